@@ -7,7 +7,7 @@ Bittern-EAP (``bittern_eap``) takes a 384-bit packet context from each of the ei
 Conventions
 ===========
 
-Every port except the register port and the scan clocks is sampled on the rising edge of ``clk``. We number cycles of ``clk``: a value is *in cycle t* when it is on the port during cycle t and is sampled at the edge that ends it. An output that comes from a register loaded at the end of cycle t-1 is in cycle t.
+Every port except the register port, the resets, the scan pins and ``mbist_start`` is sampled on the rising edge of ``clk``. We number cycles of ``clk``: a value is *in cycle t* when it is on the port during cycle t and is sampled at the edge that ends it. An output that comes from a register loaded at the end of cycle t-1 is in cycle t.
 
 Every data output is zero in a cycle in which its valid (or, for the register port, its acknowledge) is low. Multi-bit fields are little-endian: context byte n is ``ctx_data[8n+7:8n]``, key byte b is ``key[8b+7:8b]``.
 
@@ -28,9 +28,9 @@ Clocks and resets
    * - ``reg_rst_n``
      - Register port reset, active low, asserted asynchronously and released through a two-flop synchronizer on ``reg_clk`` and one on ``clk``.
    * - ``scan_clk0`` to ``scan_clk3``
-     - Shift clocks, 100 MHz, rising edges at 0, 2.5, 5.0 and 7.5 ns. Used only in shift mode.
+     - Shift clocks, 100 MHz with a 50% duty cycle, rising edges at 0, 2.5, 5.0 and 7.5 ns. Used only in shift mode.
 
-If ``rst_n`` is sampled high for the first time at the edge that ends cycle k, every partition and the top leave reset together: the first context accepted on ``ctx<p>_in`` is the one in cycle k+2. A context in cycle k+1 or earlier is ignored, and no context leaves on ``ctx<p>_out`` before cycle k+2. The engine links stay idle until cycle k+16 (see Engine ports).
+If ``rst_n`` is sampled high for the first time at the edge that ends cycle k, the first context accepted on ``ctx<p>_in`` is the one in cycle k+2. A context in cycle k+1 or earlier is ignored, and no context leaves on ``ctx<p>_out`` before cycle k+2. Each partition and the top have their own synchronizer, so when ``rst_n`` rises close to a clock edge one of them can count k one cycle later than another. Nothing in the block depends on them agreeing: the top judges a request's wait by its own count, and a partition judges a return's age by its own. The engine links stay idle until cycle k+16 (see Engine ports).
 
 Modes
 =====
@@ -97,9 +97,9 @@ The 128-bit lookup key is key bytes 0 to 15 and the 32-bit counter/meter index i
 Merge and status
 ----------------
 
-The lookup result (128 bits) replaces the 16-byte field f (context bytes 16f to 16f+15) chosen by ``LOOKUP_CTRL.field``, and the counter/meter result (64 bits) replaces the 8-byte field g (bytes 8g to 8g+7) chosen by ``COUNTER_CTRL.field``. A field value of 24 or more (lookup) or 48 or more (counter/meter) selects no field: the result is not written into the context. Where the two fields overlap, the counter/meter result wins. The field registers are read when the context is merged.
+The lookup result (128 bits) replaces the 16-byte field f (context bytes 16f to 16f+15, f = 0 to 2) chosen by ``LOOKUP_CTRL.field``, and the counter/meter result (64 bits) replaces the 8-byte field g (bytes 8g to 8g+7, g = 0 to 5) chosen by ``COUNTER_CTRL.field``. A lookup field value of 3, or a counter/meter field value of 6 or 7, selects no field: the result is not written into the context, and its late bit still reports it. Where the two fields overlap, the counter/meter result wins. The field registers are read when the context is merged.
 
-A result is *on time* when the engine returned it on its port no later than cycle t0+102, where t0 is the context's cycle on ``ctx<p>_in`` (see Latencies). A result that was asked for and is not back on time leaves its field unchanged and sets its late bit.
+A result is *on time* when the engine returned it on its port no later than cycle t0+102, where t0 is the context's cycle on ``ctx<p>_in``, less one cycle for each cycle it waited in the return crossbar (see Latencies and Return crossbar). A result that was asked for and is not back on time leaves its field unchanged and sets its late bit.
 
 .. list-table::
    :header-rows: 1
@@ -162,19 +162,19 @@ Credits
 
 Each side starts from the agreed depth of 8 credits and sends no initial pulses. The block sends a request only while it holds a request credit, and the engine sends a return only while it holds a return credit. The block pulses ``*_rsp_credit`` once for each entry freed in its return buffer for that port. A credit pulse counts in the cycle it is sampled.
 
-After reset (``rst_n`` first sampled high at the end of cycle k) the block sends no request and no credit pulse before cycle k+16, and accepts request credits and returns from cycle k+2. Engines must leave reset by cycle k+15, must not send before they leave reset, and must restart from 8 credits in both directions.
+After reset (``rst_n`` first sampled high at the end of cycle k) the block sends no request and no credit pulse before cycle k+16, and accepts request credits and returns from cycle k+2. Lookups of contexts in cycles k+2 to k+5 therefore always wait past ``MAX_WAIT`` at its reset value and are dropped. Every engine output is zero from the first ``clk`` edge after ``rst_n`` asserts. Engines must leave reset by cycle k+15, must not send before they leave reset, and must restart from 8 credits in both directions.
 
 Latencies
 ---------
 
-Without contention, a request for a context on ``ctx<p>_in`` in cycle t0 is on its engine port in cycle t0+7, for every partition and port. A return on its engine port in cycle P is written to the slot store in cycle P+6 and can be read for the merge from cycle P+7. The slot is read for the merge in cycle t0+109, so the result is on time when P is at most t0+102. A return that is written in the cycle of its slot's merge read (P = t0+103) is late. With an engine round trip of 92 cycles, a request may wait up to 3 cycles in the request crossbar and still be on time.
+Without contention, a request for a context on ``ctx<p>_in`` in cycle t0 is on its engine port in cycle t0+7, for every partition and port. A return on its engine port in cycle P is written to the slot store in cycle P+6 and can be read for the merge from cycle P+7. The slot is read for the merge in cycle t0+109, so the result is on time when P is at most t0+102 and it does not wait in the return crossbar. A return that is written in the cycle of its slot's merge read (P = t0+103) is late. With an engine round trip of 92 cycles, a request may wait up to 3 cycles in the request crossbar and still be on time.
 
 Request crossbar
 ----------------
 
 Each partition has one lookup queue and one counter/meter queue of 4 entries in the top. A request that finds its queue full is dropped and counted. Each engine port serves the queue heads that name it, round-robin over the partitions, one request per cycle while it holds a credit. Several partitions may name one port; their order is round-robin and otherwise free.
 
-A request's wait is counted in the top's own cycles from its entry into the queue. A lookup request whose wait exceeds ``MAX_WAIT`` is dropped at the queue head and counted, because its result can no longer be on time. A counter/meter request is never dropped for age: it moves to its port's stale queue (8 entries) and is sent when the port has a credit and no other request to send, so the packet is still counted or metered. Its result comes back late and is dropped in the partition. A counter/meter request that finds the stale queue full is dropped and counted apart.
+A request's wait is counted in the top's own cycles from its entry into the queue. A lookup request whose wait exceeds ``MAX_WAIT`` is dropped at the queue head and counted, because its result can no longer be on time. A counter/meter request is never dropped for age: it moves to its port's stale queue (8 entries) and is sent when the port has a credit and no other request to send, so the packet is still counted or metered. Its result comes back late and is dropped in the partition. A counter/meter request that finds the stale queue full, or whose wait since it entered its partition's queue exceeds 20 cycles wherever it is, is dropped and counted apart. The second bound keeps its result from returning so late that its tag aliases a newer context. A request that passes the bound inside the stale queue is dropped when it reaches the queue's head, so it is never sent, though it is counted only then.
 
 Return crossbar
 ---------------
@@ -184,7 +184,7 @@ Each engine port has a return buffer of 8 entries. Returns are routed by tag bit
 Late and stray returns
 ----------------------
 
-In the partition a return's age is its partition's count in the cycle it reaches the partition (P+4) minus its tag's 10 low bits, modulo 1024. A return is *late* when its age is outside 8 to 106. It is *stray* when its age is in range but its context did not issue a request of that kind, or a result of that kind was already written for it. Late and stray returns are dropped and counted, and never written. A return older than 1,019 cycles after its request left the block (age 1,024 or more) can alias a newer context, so the longest tolerated engine delay is 1,000 cycles.
+In the partition a return's age is its partition's count in the cycle it reaches the partition (P+4) minus its tag's 10 low bits, modulo 1024. A return is *late* when its age is outside 8 to 106. It is *stray* when its age is in range but its context did not issue a request of that kind, or a result of that kind was already written for it. Late and stray returns are dropped and counted, and never written. A return whose age reaches 1,024 + 8 aliases a newer context of the same slot. The age is the engine delay plus the request's wait in the top plus 11, and the wait is at most 20 cycles, so the longest tolerated engine delay is 1,000 cycles.
 
 Register port
 =============
@@ -208,9 +208,9 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high.
 
-The requester raises ``reg_req``, the block carries out the access and raises ``reg_ack``, the requester lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An access takes about 3 ``reg_clk`` cycles.
+The requester raises ``reg_req``, the block carries out the access and raises ``reg_ack``, the requester lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An access takes 5 to 6 ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising.
 
-``reg_addr[15:12]`` selects partition 0 to 7 or the top (8). Other values and unlisted addresses read 0, ignore writes, and are acknowledged. ``reg_addr[11:0]`` is the word address in the target; bits 11 and 10 are ignored in a partition.
+``reg_addr[15:12]`` selects partition 0 to 7 or the top (8). Other values and unlisted addresses read 0, ignore writes, and are acknowledged. ``reg_addr[11:0]`` is the word address in the target. Bits 11 and 10 are ignored in a partition and must be 0 for the top.
 
 Partition registers
 -------------------
@@ -225,12 +225,12 @@ Partition registers
      - Description
    * - 0x000
      - ``LOOKUP_CTRL``
-     - [0] enable, [2:1] port, [12:8] field
+     - [0] enable, [2:1] port, [9:8] field
      - 0
      - Lookup enable, engine port and result field.
    * - 0x001
      - ``COUNTER_CTRL``
-     - [0] enable, [1] port, [13:8] field
+     - [0] enable, [1] port, [10:8] field
      - 0
      - Counter/meter enable, engine port and result field.
    * - 0x002 to 0x005
@@ -274,7 +274,7 @@ Partition registers
      - 0
      - Contexts that left with status bit 1.
 
-Counters saturate at 0xFFFF, and any write clears one. Writes to read-only fields are ignored.
+Counters saturate at 0xFFFF, and any write clears one; a write wins over an event in the same cycle. Writes to read-only fields are ignored. ``ALIGN_ERRORS`` counts both kinds of disagreement. In ``bist`` mode returns are neither written nor counted.
 
 Top registers
 -------------
@@ -311,7 +311,7 @@ Top registers
      - ``COUNTER_STALE_DROPS<j>``
      - [15:0]
      - 0
-     - Counter/meter requests for port j dropped because the stale queue was full.
+     - Counter/meter requests for port j dropped after leaving the fresh path: the stale queue was full, or the request had waited more than 20 cycles.
    * - 0x801C + j
      - ``COUNTER_FULL_DROPS<j>``
      - [15:0]
@@ -330,7 +330,7 @@ Resets
 
 ``reg_rst_n`` alone resets the register port's state on both clocks. ``reg_ack`` is low while it is asserted. An access in flight when it asserts is carried out once or not at all, and is not acknowledged. The core keeps running.
 
-For the first 110 cycles after a partition leaves reset (cycles k+2 to k+111), contexts on ``ctx<p>_delayed`` were sent before the reset. They pass with their data unchanged, status bit 3 set, status bits 0 and 1 set for each kind that the context asks for and whose enable is set, and no alignment check.
+For the first 110 cycles after a partition leaves reset (cycles k+2 to k+111), contexts on ``ctx<p>_delayed`` were sent before the reset. They pass with their data unchanged, status bit 3 set, status bits 0 and 1 set for each kind that the context asks for and whose enable is set in the cycle it is on ``ctx<p>_delayed``, and no alignment check.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +348,7 @@ For the first 110 cycles after a partition leaves reset (cycles k+2 to k+111), c
    * - register port after ``rst_n``
      - an access waits and completes from cycle k+16 in the core
    * - register port after ``reg_rst_n``
-     - the first ``reg_req`` sampled high at the second ``reg_clk`` edge after ``reg_rst_n`` rises
+     - a ``reg_req`` that is high at the second ``reg_clk`` edge after ``reg_rst_n`` is first sampled high
 
 Test and BIST
 =============
@@ -380,7 +380,7 @@ Test and BIST
 
 Scan chains 0 to 19 run through segment c of partition 0, chains 20 to 39 through segment c of partition 1 and then of partition 2, with a lockup latch between them, chains 40 to 59 likewise through partitions 3 and 4, 60 to 79 through partitions 5 and 6, and 80 to 99 through partition 7. Chains 100 to 143 run through the top's own flops. No chain has more than 500 flops. Each partition shifts on its group's clock (partitions 2g and 2g+1 on ``scan_clk<g>``), and the top on ``scan_clk0``.
 
-BIST runs March C- over all 128 words of the three macros of every partition in parallel, once with a solid and once with a checkerboard background. It starts on a rising edge of ``mbist_start`` or on a write of 1 to ``MBIST_CTRL`` bit 0, in either case only while ``mbist_mode`` is 1 and the partition's BIST is not running. A start in ``func`` mode is ignored. ``done`` stays set until the next start or a core reset, and ``fail`` is sticky likewise. The slot store holds test patterns afterwards, so a core reset is needed before returning to ``func``.
+BIST runs March C- over all 128 words of the three macros of every partition in parallel, once with a solid and once with a checkerboard background. It starts on a rising edge of ``mbist_start`` or on a write of 1 to ``MBIST_CTRL`` bit 0, in either case only while ``mbist_mode`` is 1 and the partition's BIST is not running. A ``mbist_start`` that is already high when the core leaves reset counts as a rising edge. A full run takes 1,538 cycles. A start in ``func`` mode is ignored. ``done`` stays set until the next start or a core reset, and ``fail`` is sticky likewise. The slot store holds test patterns afterwards, so a core reset is needed before returning to ``func``.
 
 Requests that meet
 ==================

@@ -1,0 +1,95 @@
+=========================
+Bittern-EAP design review
+=========================
+
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lookup port 0 serves partitions 0 and 1 at half a request each. When both ask in one cycle (one cycle in four with independent bits), one of them waits. The port has no spare cycle, so the backlog is a random walk with no drift (about 18 deep after 1,000 cycles), waits soon pass any slack, and late results never stop. A credit held back for a few cycles leaves the same backlog.
+     - serious
+     - The sustained load is defined collision-free, with engines granting a credit every cycle, and random full-rate traffic is a contention case in which late results are expected. A lookup request too old to be on time is dropped at the queue head and counted (counter/meter requests, see 14). The slot is read as late as the merge allows.
+     - ``workload`` (6000 results per kilocycle, 0 late), ``contention``, ``credit_stall``
+   * - 2
+     - With one generation bit the tag repeats every 256 cycles. A result that an engine returns about 270 cycles late arrives while its slot belongs to the context 256 cycles younger, whose generation bit is the same, and is merged into it with no late bit.
+     - serious
+     - Three generation bits (10-bit tag in the partition, 13-bit at the engine ports), the age window of 8 to 106, the queue-head age drop, and a longest tolerated engine delay of 1,000 cycles in the interface.
+     - ``slow_engines``, protocol model
+   * - 3
+     - At the spine's busiest cut about 2,400 wires meet M4 and M6 tracks for only about 1,700 in a 65 um spine.
+     - serious
+     - The spine is sized from a track budget at 70% use of M4 and M6. With the crossbars at mid-spine the recount gives about 2,590 wires and a spine of about 100 um, and the die grows to about 650 x 245 um. Config read data is OR-reduced along the spine.
+     - global-route overflow of the top's first placement
+   * - 4
+     - With VDD and VSS alternating on one 50 um grid, each rail has half the bumps, which about doubles the top's drop against its share. The kit's macro view also charges 1.345 pJ per clock edge, about 5.4 mW per macro with free-running clocks.
+     - serious
+     - IR sources cover each bump's pad instead of one point, the macro clocks are gated by their enables, and the limits are 0.4% in the partition and 2.0% at the top at measured power. The separate offset bump grids first chosen here broke the bump pitch and were replaced (see 15).
+     - signoff's ir check at both levels in ``func`` and ``shift``
+   * - 5
+     - The block leaves reset a cycle before an engine, and its initial credit pulse reaches the engine while it is still in reset and is lost, so the engine runs a credit short until the next reset.
+     - serious
+     - Both sides start from 8 credits and send no initial pulses. Every link stays idle for 16 cycles after release, and engines must leave reset within that window.
+     - ``core_reset`` (engine model released up to 15 cycles late, then full load)
+   * - 6
+     - The core side has raised its acknowledge for a read and ``rst_n`` asserts. Its registers clear, the reg side still sees one high cycle and acknowledges with read data 0.
+     - serious
+     - The clk side of the handshake is reset only by ``reg_rst_n``. The core acknowledges only an access it has carried out, and an access in flight waits for the core to leave reset.
+     - ``reset_phases``
+   * - 7
+     - A register write starts partition 3's BIST at full load. March C- overwrites parked results, which leave without a late bit, and returns arriving during the march make a good macro fail.
+     - serious
+     - BIST runs only while ``mbist_mode`` is high, the wrappers block functional writes in ``bist`` mode, every requested result is then marked late, and a core reset is needed to return to ``func``.
+     - ``config_change`` (start in ``func`` ignored), ``bist``, ``bist_fault``
+   * - 8
+     - A 65 x 130 um outline at 52% after synthesis holds 3,551 um2 of cells. Scan flops add about 320 um2 and the tree, hold buffers and repair 8 to 24% more, so the routed partition reads 61 to 68%.
+     - serious
+     - Utilization is defined on the routed partition, and the outline (about 70 x 140 um) is sized from the scan-inserted netlist with 10% for repair.
+     - utilization script on the routed partition
+   * - 9
+     - Signoff wants a buffer between every top port and what it meets, so the 9,272 context ports, about 1,700 other ports and the spine repeaters add about 14,000 cells to the top's 18,000.
+     - serious
+     - The 18,000 cells are logic only, and port buffers and repeaters are counted apart (about 225,000 cells in all).
+     - cell counts by kind in the runs table
+   * - 10
+     - With a three-stage key extractor, the path from ``ctx_in`` to lookup port 3 for partition 0 takes 9 cycles, one past the limit.
+     - minor
+     - The extractor has two stages and the queue entry is the top's first register after the spine register. The specification counts both latencies register by register (7 cycles each).
+     - latency assertions in every run
+   * - 11
+     - The kit's SRAM model is single-port and ORs each write into the old word, so March C- fails on a good macro and a reused slot merges old and new data. A read and a write of one word in one cycle were undefined.
+     - minor
+     - The project writes its own 1R1W model from the Liberty pins, with plain overwrite and old data on a same-word read, and a return written in its slot's merge cycle counts as late.
+     - ``bist``, ``bist_fault``, ``merge_cycle`` (return at t0+103)
+   * - 12
+     - After a short core reset the stage keeps returning about 110 contexts sent before it, and each disagrees with the cleared tracker, so the alignment counter reads about 110 after every reset and hides a real error.
+     - minor
+     - The alignment check is off for the first 110 cycles after the partition leaves reset, and those contexts pass with status bit 3 and the late bits of what they asked for.
+     - ``core_reset``
+   * - 13
+     - With each queue above its partition and its arbiter elsewhere, partition 0's queue head must reach the arbiter and the grant must come back before the head moves. Even with the arbiter at mid-spine that round trip is about 570 um, 3 cycles at 250 um per cycle, and the request path grows from 7 to about 10 cycles, past the fixed 8.
+     - serious
+     - Queues, arbiters and return buffers are grouped at mid-spine, so a head is granted in the cycle it is present.
+     - latency assertions in every run
+   * - 14
+     - Partitions 0 to 3 send a burst of 8 counter/meter accesses to port 0 in a lightly loaded pipe. The port sends one per cycle, so the last ones wait past ``MAX_WAIT``, and dropping them means those packets are never counted or metered.
+     - serious
+     - A counter/meter request is not dropped for age. It moves to its port's stale queue of 8 entries and is sent when the port is otherwise idle, and only its late result is discarded in the partition.
+     - ``merge_cycle`` (counter/meter bursts)
+   * - 15
+     - Two separate 50 um bump grids for VDD and VSS, offset by 25 um, put neighbouring bumps 35 um apart, which breaks the 50 um bump pitch.
+     - serious
+     - One 50 um grid with VDD and VSS alternating, about 32 bumps per rail on 650 x 245 um, a wider and denser M8 and M9 mesh, and IR sources as pad-sized areas on the straps under each bump. The limits stay 0.4% and 2.0% at measured power.
+     - signoff's ir check at both levels, open until measured
+   * - 16
+     - The top leaves reset a cycle after the partitions, so its count lags theirs by one. If the top judged waits from the partition's tag, every request would look a cycle younger than it is. After a short credit stall at full load the queues settle at their depth, every request is sent one cycle too old, and every result is late for as long as the load lasts.
+     - serious
+     - The top stamps each queue entry with its own count and judges waits only from its stamps. The partition judges returns only with its own count.
+     - ``tests/reset_skew_tb.sv``

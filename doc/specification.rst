@@ -1,0 +1,601 @@
+==========================
+Bittern-EAP specification
+==========================
+
+Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's eight match-action stages hands it a 384-bit packet context every cycle. The block extracts a 128-bit lookup key and a 32-bit counter/meter index from the context, sends the two requests through crossbars to the pipe's four lookup engines and two counter/meter engines, parks the results in slots as they come back in any order, and writes them into the same context exactly 112 cycles after it arrived. The stage keeps the context in its own pipeline during those cycles and returns it on ``ctx<p>_delayed`` for the merge. The block therefore stores results and not contexts (a 112-deep copy of the contexts would need 43 kbit per stage).
+
+What is seen at the ports and in the registers is given in the Bittern-EAP interface. This document explains how the block is built and derives its sizes and margins.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+     - Planned cells
+   * - top
+     - ``bittern_eap``
+     - 1
+     - none of its own
+     - 18,000 of logic, plus port buffers and spine repeaters
+   * - partition
+     - ``eap_partition``
+     - ``u_partition0`` to ``u_partition7``
+     - 3 x ``fakeregfile_128x64``
+     - 24,000
+
+The partition is hardened once and placed eight times, all in R0. Partition p serves stage p and belongs to shift group p/2. All 24 SRAMs sit inside partitions.
+
+The key extractor is built with ``OFFSETS`` = 48, so every key byte can pick any context byte. If the first synthesis puts the partition well above 24,000 cells, ``OFFSETS`` is lowered within 24 to 48 and this section gives the value used. Throughput does not depend on it.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` (1.0 GHz) runs the partitions, both crossbars, the config bus, BIST and capture. ``reg_clk`` (100 MHz, asynchronous) runs only the front end of the register bridge. In shift mode the four shift clocks replace ``clk``, one per group, 2.5 ns apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Logic
+     - Shift clock
+     - Mux position
+   * - 0
+     - partitions 0 and 1, the top's own flops, the register domain
+     - ``scan_clk0``
+     - spine above partitions 0 and 1
+   * - 1
+     - partitions 2 and 3
+     - ``scan_clk1``
+     - spine above partitions 2 and 3
+   * - 2
+     - partitions 4 and 5
+     - ``scan_clk2``
+     - spine above partitions 4 and 5
+   * - 3
+     - partitions 6 and 7
+     - ``scan_clk3``
+     - spine above partitions 6 and 7
+
+Each group mux is a ``clock_mux`` wrapper built from kit gates. It selects the group's shift clock while ``test_mode`` and ``scan_en`` are both high and ``clk`` otherwise. The top's own flops are clocked through a fifth mux of the same kind at the clock entry in the middle of the north edge, which also selects ``scan_clk0``, so they belong to group 0 while their tree starts at the middle of the die. The register domain has its own mux between ``reg_clk`` and ``scan_clk0``. A partition has one clock port, which carries its group's mux output in every mode.
+
+Resets
+------
+
+The behaviour at the ports is given in the Bittern-EAP interface, Resets. The mechanism behind it is as follows.
+
+Both resets are asserted asynchronously and released through two-flop synchronizers (``reset_sync`` wrappers). ``rst_n`` has one synchronizer in the top and one in each partition. ``reg_rst_n`` has one on ``reg_clk`` and one on ``clk``. The kit's scan flops have no asynchronous reset, so every other register resets synchronously from its local synchronizer. The clocks must therefore run while a reset is asserted. Because the synchronizer output falls as soon as the reset asserts and rises only two edges after release, even a short pulse resets the logic at least once.
+
+A core reset (``rst_n`` alone) clears the partitions, the crossbars, every counter and every configuration register on ``clk``. Requests and returns in flight are lost. The partition starts its cycle count from zero, so its slots start empty, and for the 110 cycles in which the stage still returns contexts sent before the reset, the merger passes them unchecked with status bit 3. The top starts a 16-cycle link count (``link_timer``), and k below is the cycle at whose end the top's synchronizer first samples ``rst_n`` high. Arbiters grant from cycle k+14, so the first request and the first credit pulse reach the engine pins in cycle k+16. The engines see the same ``rst_n`` and must be out of reset by cycle k+15. Both sides start from 8 credits in each direction and send no initial pulses, because a pulse sent to a partner still in reset would be lost for good.
+
+A register reset (``reg_rst_n`` alone) clears the handshake state of the register bridge on both clocks. The clk side of the handshake (the synchronized request, the done flag and the held read data) is reset by ``reg_rst_n`` through its own synchronizer on ``clk``, not by ``rst_n``. A core reset therefore leaves a waiting access waiting and a completed access acknowledged, and done is raised only by a config bus access that has completed. After a core reset the bridge starts a waiting access when the link count opens the config bus in cycle k+16. A register reset in the middle of an access leaves the config bus master (on ``rst_n``) to finish any access it has already started, so the access is carried out once or not at all, and it is not acknowledged. The core keeps running.
+
+While ``test_mode`` is 1 both synchronizers are bypassed, so the tester drives the resets directly.
+
+Modes
+-----
+
+The mode pins are static (Bittern-EAP interface, Modes). In ``func`` and ``capture`` every group runs on ``clk``. In ``shift`` each group runs on its own shift clock and every flop takes its scan input. In ``bist`` the BIST controllers own the macros, the SRAM wrappers block functional writes, and the merger marks every requested result late because the partition cannot stall its traffic.
+
+Partition
+=========
+
+A context enters on the south edge. The key extractor picks 20 bytes out of it (16 key bytes and 4 index bytes), each through its own 6-bit offset register. The request issuer tags the lookup and counter/meter requests with the context's slot and sends them north. Returns come in on the north edge, the slot tracker judges them, and good ones are written into the slot store. When the stage returns the context on ``ctx_delayed``, the merger has already read the slot, writes the results into the context and sends it out south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Planned cells at 48 offsets
+   * - key extractor
+     - ``key_extractor``
+     - 20 byte selectors over ``OFFSETS`` context bytes, two pipeline stages
+     - 10,000
+   * - request issuer
+     - ``request_issuer``
+     - lookup and counter/meter requests with tag {generation, slot}
+     - 1,500
+   * - slot store
+     - ``slot_store``
+     - three ``sram_128x64_1r1w`` wrappers (lookup data low and high, counter/meter data), each macro clock gated by its enable
+     - 1,000
+   * - slot tracker
+     - ``slot_tracker``
+     - requested and returned bits per slot and kind, late and stray returns
+     - 3,000
+   * - result merger
+     - ``result_merger``
+     - slot read, results into the context, status bits
+     - 4,500
+   * - memory BIST
+     - ``mbist_controller``
+     - March C- on the three macros in parallel
+     - 800
+   * - registers
+     - ``partition_registers``
+     - config bus target, counters, reset synchronizer
+     - 1,500
+
+Slots and ages
+--------------
+
+Slots are counted in time. A 10-bit count advances every cycle from the partition's reset. The slot of a context is the count's low 7 bits in its cycle t0 on ``ctx_in`` and its generation the high 3 bits, so every cycle owns a slot whether its context is valid or not. The 10-bit tag is the count itself. A slot is reused 128 cycles after its issue, and at most 112 contexts are in flight, so the merge read at t0+109 always comes before the reuse.
+
+The tracker judges each return by its age, the partition's count in cycle P+4 minus the tag, modulo 1024. The return register is read in cycle P+5, so the tracker subtracts the tag from the count of the cycle before. An age of 8 to 106 is in range. A return is late when its age is outside that range and stray when its context issued no request of that kind or a result of that kind is already written. Late and stray returns are counted and never written. The upper bound follows from the cycle plan below (a return in cycle t0+102 reaches the partition in t0+106). The partition judges only with its own count, so the alignment of the top's count does not matter to it.
+
+The kit's SRAM view has no usable model (the shipped one is single-port and ORs its writes), so the project writes its own model from the Liberty pins. A write overwrites, and a read of the word being written in the same cycle returns the old data. A return whose write falls in the cycle of its slot's merge read is therefore late, and the tracker counts it so.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Pins
+   * - context in
+     - ``ctx_in_valid``, ``ctx_in_data[383:0]``
+     - south
+     - 385
+   * - context from the stage
+     - ``ctx_delayed_valid``, ``ctx_delayed_data[383:0]``
+     - south
+     - 385
+   * - merged context
+     - ``ctx_out_valid``, ``ctx_out_data[383:0]``, ``ctx_out_status[3:0]``
+     - south
+     - 389
+   * - lookup request
+     - ``lookup_req_valid``, ``lookup_req_port[1:0]``, ``lookup_req_tag[9:0]``, ``lookup_req_key[127:0]``
+     - north
+     - 141
+   * - counter/meter request
+     - ``counter_req_valid``, ``counter_req_port``, ``counter_req_tag[9:0]``, ``counter_req_index[31:0]``
+     - north
+     - 44
+   * - lookup return
+     - ``lookup_rsp_valid``, ``lookup_rsp_tag[9:0]``, ``lookup_rsp_data[127:0]``
+     - north
+     - 139
+   * - counter/meter return
+     - ``counter_rsp_valid``, ``counter_rsp_tag[9:0]``, ``counter_rsp_data[63:0]``
+     - north
+     - 75
+   * - config bus
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[9:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
+     - north
+     - 77
+   * - clock, reset and test
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``mbist_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - north
+     - 48
+
+That makes 1,159 pins on the south edge and 524 on the north edge. Every port is registered inside the partition. The partition issues at most one request of each kind and accepts at most one return of each kind per cycle, and nothing in it can stall.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - request crossbar
+     - ``request_crossbar``
+     - at mid-spine, a lookup and a counter/meter queue per partition, per engine port a round-robin arbiter, a credit counter and a counter/meter stale queue
+   * - return crossbar
+     - ``return_crossbar``
+     - at mid-spine, per engine port a return buffer of 8 entries, per partition and kind a round-robin grant over the ports
+   * - spine pipeline
+     - inside the two crossbars
+     - registers so that no cycle carries more than about 250 um of wire, with the same latency for every partition and port
+   * - register bridge
+     - ``register_bridge``
+     - four-phase handshake on ``reg_clk``, crossing into ``clk``, config bus master, address map
+   * - test control
+     - ``test_control``
+     - clock muxes, lockup latches, scan wiring, BIST start, done and fail
+
+Request crossbar
+----------------
+
+Each request enters its partition's queue (4 entries) at mid-spine, stamped with the top's own cycle count. The queue entry follows the top's spine register by one cycle. Each engine port has a round-robin arbiter over the eight queue heads that name it and grants in the same cycle that a head is present, while the port holds a request credit. A head's wait is the top's count minus its stamp. A lookup head whose wait exceeds ``MAX_WAIT`` is dropped and counted, because its result can no longer be on time. A counter/meter head in that state moves to its port's stale queue (8 entries), which the port serves only in a cycle in which it has a credit and no other request. The engine then still counts or meters the packet. Only the result is lost, because it normally comes back late and is dropped in the partition. A request that finds its queue full, or a stale request that finds the stale queue full, is dropped and counted apart.
+
+The top judges waits only by its stamps and does not compare its count with a partition's tag. The top's and the partitions' synchronizers can release a cycle apart, and a count that lags by one would make every request look a cycle younger than it is (see the design review, finding 16).
+
+Queues and arbiters sit together at mid-spine because arbitration needs the head and the grant in the same cycle. A queue above its partition with a remote arbiter would cost a round trip of about 570 um (285 um each way for partition 0 even with the arbiter at mid-spine), that is 3 cycles at 250 um per cycle, and the request path would grow from 7 to about 10 cycles, past the limit of 8.
+
+Return crossbar
+---------------
+
+Each engine port has an input register within about 50 um of its pins and a return buffer of 8 entries at mid-spine. A return is routed by tag bits [12:10]. Each partition has a lookup grant and a counter/meter grant, round-robin over the port buffers whose head is for it, so a partition takes at most one return of each kind per cycle. A port buffer pulses ``*_rsp_credit`` once for each entry it frees. At balanced load every port returns to its own partitions only, so no return waits. A return waits only when a port mapping was changed while requests were in flight.
+
+Register bridge
+---------------
+
+The reg side samples ``reg_req`` on ``reg_clk`` and passes it to ``clk`` through a two-flop synchronizer. The clk side carries the access out on the config bus, holds the read data and raises a done flag, which returns to ``reg_clk`` through another two-flop synchronizer. The read data is stable by then, so it needs no synchronizer of its own. The config bus is pipelined along the spine on ``clk``. ``reg_addr[15:12]`` selects the partition or the top, and each partition drives zeros on ``cfg_rdata`` unless it acknowledges, so the read data is OR-reduced along the spine.
+
+Cycle plan
+==========
+
+Both fixed latencies are counted register by register for the farthest mapping, partition 0 to lookup port 3, which is about 530 um east (partition 0's pins at x = 38 um, mid-spine at 325 um, port 3 at 571 um, see Top floorplan). No cycle may carry more than about 250 um of wire. Cycle t0 is the context's cycle on ``ctx_in``.
+
+Request path
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register, loaded at the end of the cycle before
+     - The value is in cycle
+     - Place
+     - Wire in that cycle
+   * - ``ctx_in`` port register
+     - t0+1
+     - partition south band
+     - to the extractor
+   * - extractor first stage
+     - t0+2
+     - partition
+     - to the north band
+   * - request output register (extractor second stage)
+     - t0+3
+     - partition north band
+     - partition 0 pins to the spine register, about 140 um east and up
+   * - top spine register
+     - t0+4
+     - spine, about halfway to mid-spine
+     - about 145 um to the queues
+   * - queue entry, stamped with the top's count
+     - t0+5
+     - mid-spine
+     - head to the arbiter, grant in this cycle
+   * - arbiter output register
+     - t0+6
+     - mid-spine
+     - about 200 um east and up to the port register
+   * - port output register, within about 50 um of the pin
+     - t0+7
+     - under port 3
+     - the last 50 um, within the 350 ps that the engine leaves
+
+The request is on its engine port in cycle t0+7 for every partition and port. That is one cycle inside the limit of 8. The horizontal distance is 287 um to mid-spine plus 246 um to port 3, 533 um in all, spread over four wire cycles.
+
+Return path
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - Place
+   * - return on the engine port
+     - P
+     - north edge, port 3
+   * - input register near the pins
+     - P+1
+     - within about 50 um of port 3
+   * - return buffer, granted in this cycle by the partition's round-robin
+     - P+2
+     - mid-spine, about 200 um west of the input register
+   * - per-partition output register
+     - P+3
+     - mid-spine
+   * - spine register, on the partition pins
+     - P+4
+     - about 145 um west of mid-spine, wire on to partition 0's pins
+   * - partition return register, age and stray judged
+     - P+5
+     - partition north band
+   * - slot store write pins, written at the end of the cycle
+     - P+6
+     - beside the macros
+   * - readable for the merge
+     - P+7
+     -
+
+A return is readable 7 cycles after it is on its port, again one inside the limit of 8.
+
+Merge
+-----
+
+The slot is read in cycle t0+109, the read data is registered at the end of t0+110 together with ``ctx_delayed``, which the stage presents in cycle t0+110, the merge multiplexer works in t0+111 and the merged context is on ``ctx_out`` in t0+112. The stage's offset is thus 112 minus the merge cycle and the output register, 110, and the read comes one cycle before it because the macro's read data needs a cycle.
+
+The 112-cycle budget
+--------------------
+
+With a 92-cycle engine round trip and no waiting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - context on ``ctx_in``
+     - t0
+   * - request on the engine port
+     - t0+7
+   * - return on the engine port (92 cycles)
+     - t0+99
+   * - written to the slot store (P+6)
+     - t0+105
+   * - readable (P+7), that is 7 + 92 + 7 = 106
+     - t0+106
+   * - merge read
+     - t0+109
+   * - ``ctx_delayed`` and the registered read data
+     - t0+110
+   * - ``ctx_out``
+     - t0+112
+
+The 3 cycles between t0+106 and t0+109 are the slack for waiting in the request crossbar, and they give the reset value of ``MAX_WAIT`` (3). A return on its port by t0+102 is readable at t0+109 and is on time. A return at t0+103 is written in the cycle of the merge read and is late.
+
+Credits and depths
+------------------
+
+A credit granted in cycle G puts the request on the port in G+2. The engine can pulse the credit back in G+3 at the earliest, the near-pin input register holds it in G+4 and the counter at mid-spine can use it for a grant in G+5. With one cycle inside the engine to free its entry, the request credit loop is about 6 cycles.
+
+A return buffer entry freed in cycle P+2 sends its credit through the credit register (P+3) and the port output register to the pin in P+4. The engine can send a return in P+5, which is in the buffer from P+7. The return credit loop is therefore 5 cycles, or about 6 with one engine cycle.
+
+Eight credits in each direction cover either loop at one transfer per cycle with two to spare, and the return buffer has 8 entries because the engine can never hold more return credits than that. A request waits at most ``MAX_WAIT`` = 3 cycles, and one partition adds at most one request of a kind per cycle, so a queue holds at most 4 entries (waits 0 to 3) at the reset value. A larger ``MAX_WAIT`` can fill the queue, and the extra requests are then dropped and counted.
+
+Floorplan
+=========
+
+Top floorplan
+-------------
+
+The die is about 650 x 245 um. The eight partitions (70 x 140 um each) stand in one row along the south edge with 12 um channels, 8 x 70 + 7 x 12 = 644 um, which leaves about 3 um at each end. Partition p spans x = 3 + 82p to 73 + 82p. Below the row, a strip a few rows tall holds a buffer for each of the 9,272 context ports, because a top port may not meet a partition pin directly, and the top's context ports line up with the partition pins above them. The spine fills the north part of the die, about 100 um tall (see Spine track budget). The top routes on M1 to M7 and uses only M7 over the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Position along the north edge (x, um)
+   * - lookup port i, above partitions 2i and 2i+1
+     - 79, 243, 407, 571
+   * - counter/meter port 0, above partitions 1 and 2
+     - 161
+   * - counter/meter port 1, above partitions 5 and 6
+     - 489
+   * - ``clk`` and ``rst_n``, queues, arbiters and return buffers
+     - 325 (mid-spine)
+
+The register bridge and test control sit at the west end of the spine, with the ``reg_``, ``scan_``, ``mbist_`` and ``test_mode`` pins on the west edge. Each engine port's registers sit within about 50 um of its pins. The mid-spine block holds the queues and output registers of partitions 0 to 3 and the arbiters and return buffers of lookup ports 0 and 1 and counter/meter port 0 in its west half, and the rest in its east half.
+
+Spine track budget
+------------------
+
+The spine's long wires run east-west on M4 (pitch 0.048 um, 20.8 tracks per um) and M6 (pitch 0.064 um, 15.6 tracks per um), 36.5 tracks per um together. At 70% use after power straps that is 25.5 wires per um of spine height.
+
+The bus widths are 185 for a partition's requests (lookup 1+2+10+128 and counter/meter 1+1+10+32), 214 for a partition's returns (1+10+128 and 1+10+64), 142 and 46 for a lookup and a counter/meter port's requests (1+13+128 and 1+13+32), and 142 and 78 for their returns (1+13+128 and 1+13+64). With the crossbars at mid-spine, a partition's buses run only between the partition and the middle, and a port's buses only between the port and the middle. The busiest cuts are the two edges of the mid-spine block, over partitions 3 and 4, where everything of one half enters or leaves the block. At the west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buses crossing
+     - Wires
+   * - requests of partitions 0 to 3, 4 x 185
+     - 740
+   * - returns to partitions 0 to 3, 4 x 214
+     - 856
+   * - requests to lookup ports 0 and 1 and counter/meter port 0, 142 + 142 + 46
+     - 330
+   * - returns from the same ports, 142 + 142 + 78
+     - 362
+   * - credits, one each way per port
+     - 6
+   * - config bus, 43 out, 5 selects, 33 back
+     - 81
+   * - scan in and out of chains 40 to 99 (120), of the top's chains that reach the block (up to 88), and about 10 test and BIST wires
+     - up to 218
+   * - total
+     - about 2,590
+
+The cut through the middle of the block, between partitions 3 and 4, carries the eight queue heads to the other half's arbiters (8 x 185 = 1,480), the six port buffer heads to the other half's partition grants (4 x 142 + 2 x 78 = 724), config and scan, about 2,450 in all.
+
+At 25.5 wires per um, 2,590 wires need about 102 um of spine. The die's 245 um leave about 100 um above the partitions and the port-buffer strip, so the spine takes the full remaining height and runs at about 72% at its busiest cut, slightly above the 70% plan (the plan's estimate was 2,400 wires and 95 um). The first global route of the top shows whether this holds (overflow in runs/), and otherwise the die grows by the few microns needed.
+
+Partition floorplan
+-------------------
+
+The outline is about 70 x 140 um (1:2 tall). The three macros (8.36 x 33.6 um each, 100.8 um stacked) stand in one column on the east edge in R0, so their pins, all on M4 along the macro's west side, face into the logic. Each macro has its read data at the bottom of its pin edge and its write data, addresses and write mask above, which matches the flow from the returns in the north to the merger in the south. The south band holds the port registers of the three context groups and the merger, the key extractor sits above it, and the north band holds the request issuer, the return registers, the slot tracker and the config registers. The context pins are on the south edge on M3 and M5, about 60 nm apart on average (1,159 pins over 70 um). The crossbar, config, clock and test pins are on the north edge. The partition routes on M1 to M6.
+
+Utilization is cells (without fill and taps) plus macros over the core area of the routed partition, and it must be 52%. At 70 x 140 um that is at most 0.52 x 9,800 = 5,100 um2 (a little less once the core margin is taken off), of which the macros take 3 x 8.36 x 33.6 = 843 um2 and the cells about 4,250 um2. Scan flops, the clock tree, hold buffers and repair add area after synthesis, so the outline is sized from the scan-inserted netlist with about 10% added for repair, which allows a scan-inserted cell area of about 3,870 um2 in this outline. The first scan-inserted synthesis gives the real figure (runs/), the outline is set from it, and the utilization script checks the routed partition.
+
+Clocking and scan
+=================
+
+``clk`` enters at the middle of the north edge and is balanced to the four group muxes and the top's mux, and the top's flops are balanced against the partitions' insertion delay.
+
+Each partition has 20 scan segments of at most 250 flops, stitched by location in the partition flow. The top joins segment c of partition 2g+1 to segment c of partition 2g+2 (g = 0 to 2) through a lockup latch in the spine above that boundary, giving the 144 chains of the Bittern-EAP interface, Test and BIST. The top's own flops form chains 100 to 143 inside group 0, at most 44 x 500 = 22,000 flops.
+
+The lockup latch is transparent while the launching group's clock is low. One shift from group g to group g+1, with clocks high for 5 ns:
+
+1. At 0 ns group g rises. Its last flop launches the new bit, and the latch closes, still holding the old bit.
+2. At 2.5 ns group g+1 rises and its first flop captures the old bit from the latch, which is the correct shift.
+3. At 5 ns group g falls, the latch reopens and passes the new bit, which group g+1 captures at 12.5 ns.
+
+Without the latch, group g+1 would capture at 2.5 ns the bit that group g launched at 0 ns, and a bit would be lost. STA with separate staggered clocks sees that as an ordinary 2.5 ns path and does not flag it, so the scan shift simulation on the final netlists runs with the stagger and catches it. The latch needs the shift clocks' high phase to last longer than the 2.5 ns stagger.
+
+Hold in shift across each group boundary is a fast-corner risk. The latch closes on group g's rising edge at the spine while the last flop of partition 2g+1 launches on the same edge at the end of the partition's tree, so the hold margin into the latch is the flop's clock-to-output and wire delay minus how much later the clock edge reaches the latch than the flop. STA checks hold into each latch and from it into the next group at the fast corner. Any hold buffers go on the scan wire between the segment and the latch, which no functional path uses, so they cost no functional setup.
+
+Memory BIST
+===========
+
+Each partition's ``mbist_controller`` runs March C- over all 128 words of its three macros in parallel, with a solid and a checkerboard background. It starts only while ``mbist_mode`` is high, on ``mbist_start`` or a register write, and the SRAM wrappers block functional writes in ``bist`` mode. March C- makes 10 operations per word, 1,280 per background. The top ANDs the partitions' done bits into ``mbist_done`` and ORs their fail bits into ``mbist_fail``. The slot store holds test patterns afterwards, so a core reset is needed before ``func``.
+
+Power
+=====
+
+Partition grid
+--------------
+
+M1 and M2 rails follow the cell rows. M5 straps run north-south and M6 straps east-west, and the M6 straps are the partition's power pins. The macros block M1 to M4 only, so the M5 straps cross them and drop onto the macros' M4 rails.
+
+Top grid and bumps
+------------------
+
+M7 straps run north-south over the whole die and meet the partitions' M6 pin straps. An M8 (east-west) and M9 (north-south) mesh carries power from the bumps.
+
+The bumps stand on one 50 um grid with VDD and VSS alternating in both directions. Two separate 50 um grids offset by 25 um would put each bump 35 um (25 x 1.41) from its neighbours of the other rail, which breaks the 50 um pitch. On 650 x 245 um the single grid has 13 x 5 = 65 sites, so each rail has about 32 bumps, half of what two grids would give. The M9 straps run in VDD and VSS pairs under every bump column and the M8 straps in pairs under every bump row, each bump connecting to its own rail's strap, and the mesh is made wider and denser than with two grids to make up for the longer path to a bump. The IR analysis feeds each bump as a pad-sized area on the strap under it, not as one point. Strap widths and pitches are set from the first IR run of the top.
+
+IR budget
+---------
+
+Static IR drop per rail is at most 3% at 1.25 times the measured power, in ``func`` and in ``shift``. It is shared out as 0.5% in the partition and 2.5% at the top, which add to 3%. Drop is linear in current, so at the measured power the limits are 0.4% and 2.0%. Each macro counts 1.5 mW at full load and 0.1 mW in shift. The kit's macro view also charges 1.345 pJ per edge on each macro clock pin, so the macro clocks are gated by their enables, and where that energy is counted on top of the 1.5 mW the IR figure is conservative. The single bump grid leaves the top's drop open until sign-off measures it at both levels.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+     - Margin
+   * - request latency
+     - cycle plan, partition 0 to lookup port 3
+     - 7 cycles
+     - 1 cycle to the limit of 8
+   * - return latency
+     - cycle plan, port to readable slot
+     - 7 cycles
+     - 1 cycle to the limit of 8
+   * - wait slack and ``MAX_WAIT``
+     - 109 - (7 + 92 + 7)
+     - 3 cycles
+     - none at a 92-cycle engine
+   * - request and return credits
+     - loops of about 6 cycles at one transfer per cycle
+     - 8
+     - 2 transfers
+   * - queue depth
+     - waits 0 to ``MAX_WAIT``
+     - 4
+     - none at the reset value
+   * - return buffer
+     - as deep as the credits
+     - 8
+     - none needed
+   * - longest tolerated engine delay
+     - the 10-bit tag aliases at true age 1,032, age = delay + wait + 11
+     - 1,000 cycles
+     - 5 cycles even at ``MAX_WAIT`` = 15
+   * - spine height
+     - about 2,590 wires / 25.5 per um
+     - about 100 um
+     - 72% use against 70% planned
+   * - partition utilization
+     - (cells + 843 um2) / core area
+     - 52%
+     - sized with 10% for repair
+   * - scan chains
+     - partition segments 250, two per chain
+     - at most 500 flops
+     - none
+   * - IR drop
+     - 0.4% + 2.0% at measured power, x 1.25
+     - 3%
+     - open until measured
+
+The top's registers alone come to about 19,300 flops before stamps and counters. They are the request spine registers (8 x 185 = 1,480), the queues (8 x 4 x 183 = 5,856), the stale queues (2 x 8 x 45 = 720), the arbiter and port output registers (2 x 660), the port input registers (724), the return buffers (8 x 718 = 5,744) and the per-partition return and spine registers (2 x 8 x 214 = 3,424). That is more than the plan's 18,000-cell logic estimate for the whole top, so the top's count is taken from its first synthesis (runs/). The 44 top chains hold up to 22,000 flops, which leaves about 2,000 once the stamps, counters and bridge are added.
+
+Protocol model
+==============
+
+The protocol of tags, generations, credits, stale requests and late returns is model-checked in Murphi before its RTL is written. ``model/messages.m`` models the messages between the partitions, the request and return crossbars and an engine, and treats a message that a state does not expect as an error. ``model/tracker.m`` models the slot tracker and merger pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both check ownership, data, order and deadlock at the smallest size at which requests collide. ``make model`` runs them outside CI.
+
+The models have not been run yet. Their sizes, what they leave out, their results and the decisions they forced will be recorded in this section, and each counterexample becomes a testbench run.
+
+Verification
+============
+
+The self-checking testbench is written from this specification and the interface against a reference model, and checks every context at ``ctx_out``. Each of the two fixed latencies has an assertion (7 cycles each), active in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``workload``
+     - collision-free sustained full load (lookups from partition 2i on even and 2i+1 on odd cycles, counter/meter accesses from partition 4j+m on cycles equal to m modulo 4), 92-cycle engines granting a credit every cycle
+     - ``FIGURE results_per_kilocycle`` 6000 and ``FIGURE late_results`` 0, the activity for power
+   * - ``contention``
+     - random traffic at the same average rate
+     - late results and drop counters against the model
+   * - ``slow_engines``
+     - engine delays past 256 cycles and up to the 1,000-cycle limit
+     - late and stray returns never written, counters
+   * - ``credit_stall``
+     - engines hold back credits for some cycles at full load
+     - the backlog clears through age drops, late bits against the model
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, engine model released up to 15 cycles late, then full load, and a context and a register access in the first accepted cycle
+     - status bit 3 and late bits in the unchecked window, alignment counter, no credit lost
+   * - ``register_reset``
+     - ``reg_rst_n`` alone in mid-traffic and in mid-access, and an access at the first accepted edge
+     - no acknowledge, core traffic unaffected
+   * - ``reset_phases``
+     - ``rst_n`` asserted at every phase of a register read and write
+     - never acknowledged from reset data, completes from cycle k+16
+   * - ``config_change``
+     - writes to enables, ports, offsets, fields and ``MAX_WAIT`` in mid-traffic, and a BIST start by register in ``func``
+     - the outcome of the Bittern-EAP interface, Configuration changes, BIST start ignored
+   * - ``bist``
+     - ``bist`` mode with good macro models, start by pin and by register
+     - done, no fail, every requested result late, core reset back to ``func``
+   * - ``bist_fault``
+     - a faulty macro model
+     - the fail bit of that macro
+   * - ``merge_cycle``
+     - returns at t0+102 and t0+103, and bursts of 8 counter/meter accesses from partitions 0 to 3 on port 0
+     - on time and late respectively, and every counter/meter request reaches the engine
+   * - ``shift``
+     - the mode pins and the staggered shift clocks, then a core reset and traffic in ``func``
+     - the block returns to normal operation
+
+``tests/reset_skew_tb.sv`` releases the top's reset a cycle before and a cycle after the partitions', then runs full load after a credit stall. Every request sent within ``MAX_WAIT`` must come back on time.
+
+The project's own scripts cover what sign-off does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - scan shift
+     - a pattern through every chain on the final netlists with the stagger
+   * - four-state reset
+     - no control output unknown after reset
+   * - flat timing
+     - setup and hold across the hierarchy with both levels' parasitics
+   * - BIST on netlists
+     - a BIST pass on each macro on the final netlists
+   * - IR in shift
+     - 0.4% and 2.0% at the measured shift power
+   * - SLVT share
+     - at most 25% of cells
+   * - hold-buffer share
+     - under 8% of cell area
+   * - utilization
+     - 52% on the routed partition
+   * - skew
+     - skew between the top's flops and the partition flops they exchange data with
+   * - floorplan rules
+     - utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design
