@@ -1,5 +1,8 @@
 package eap_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // context and requests
   localparam int CONTEXT_BITS = 384;
   localparam int CONTEXT_BYTES = 48;
@@ -35,6 +38,7 @@ package eap_pkg;
   localparam int CREDIT_DEPTH = 8;
   localparam int QUEUE_DEPTH = 4;
   localparam int STALE_DEPTH = 8;
+  localparam int STALE_LIMIT = 20;
   localparam int MAX_WAIT_RESET = 3;
   localparam int LINK_IDLE_CYCLES = 16;
 

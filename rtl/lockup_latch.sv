@@ -1,0 +1,14 @@
+// Lockup latch from the kit, transparent while clk is low
+module lockup_latch (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  DLLx1_ASAP7_75t_R u_latch (
+    .Q  (q),
+    .D  (d),
+    .CLK(clk)
+  );
+
+endmodule
