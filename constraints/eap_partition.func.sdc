@@ -1,0 +1,133 @@
+# eap_partition constraints, functional mode (times in ps, loads in fF)
+#
+# The capture, bist and shift files set sdc_mode and read this file, so the four
+# modes share one set of budgets. The layout flow reads it with sdc_mode "flow":
+# the test pins are then left free, so that shift paths get hold repair.
+
+if {![info exists sdc_mode]} {
+  set sdc_mode func
+}
+
+# Core clock
+# In shift mode the clock port carries the group's 100 MHz shift clock.
+if {$sdc_mode eq "shift"} {
+  set clock_period 10000
+} else {
+  set clock_period 1000
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The slot store macro has only a typical Liberty view, used at every corner, so its
+# timing is an estimate and its delays carry a 10% derate instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Port groups
+set context_inputs [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
+set context_outputs [get_ports {ctx_out_valid ctx_out_data[*] ctx_out_status[*]}]
+set north_inputs [get_ports {lookup_rsp_* counter_rsp_* cfg_req cfg_write cfg_addr[*] cfg_wdata[*] mbist_start}]
+set north_outputs [get_ports {lookup_req_* counter_req_* cfg_ack cfg_rdata[*] mbist_done mbist_fail}]
+set mode_inputs [get_ports {test_mode scan_en mbist_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Mode pins
+# Functional mode holds every test pin low (interface, Modes table).
+if {$sdc_mode eq "func"} {
+  # static low in functional mode
+  set_case_analysis 0 [get_ports test_mode]
+  # static low in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+  # static low in functional mode
+  set_case_analysis 0 [get_ports mbist_mode]
+}
+if {$sdc_mode eq "shift"} {
+  # static high while shifting
+  set_case_analysis 1 [get_ports test_mode]
+  # static high while shifting
+  set_case_analysis 1 [get_ports scan_en]
+  # static low while shifting
+  set_case_analysis 0 [get_ports mbist_mode]
+}
+if {$sdc_mode eq "capture"} {
+  # static high in capture
+  set_case_analysis 1 [get_ports test_mode]
+  # capture pulses run with the scan enable low
+  set_case_analysis 0 [get_ports scan_en]
+  # static low in capture
+  set_case_analysis 0 [get_ports mbist_mode]
+}
+if {$sdc_mode eq "bist"} {
+  # static low in memory BIST mode
+  set_case_analysis 0 [get_ports test_mode]
+  # static low in memory BIST mode
+  set_case_analysis 0 [get_ports scan_en]
+  # static high in memory BIST mode
+  set_case_analysis 1 [get_ports mbist_mode]
+}
+
+# Drivers and loads
+# Each port meets a buffer of the top next to the pin.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the partition's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Context ports (south edge)
+# The top takes 450 ps outside and adds its buffer strip (about 30 ps at SS);
+# the partition registers these ports in its south band.
+set context_budget [expr {450 + 30}]
+set_input_delay {*}$outside -max $context_budget $context_inputs
+set_input_delay {*}$outside -min 0 $context_inputs
+set_output_delay {*}$outside -max $context_budget $context_outputs
+set_output_delay {*}$outside -min 0 $context_outputs
+
+# Request, return and config ports (north edge)
+# Registered on both sides, across up to 250 um of spine wire: 60% of the cycle
+# is left outside until the top's placement gives the figure.
+set north_budget 600
+set_input_delay {*}$outside -max $north_budget $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max $north_budget $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# Scan and mode pins
+# Scan ports take 4 ns at the 100 MHz shift clock; the mode pins are static and share that budget.
+set scan_budget 4000
+set_input_delay {*}$outside -max $scan_budget [concat $scan_inputs $mode_inputs]
+set_input_delay {*}$outside -min 0 [concat $scan_inputs $mode_inputs]
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+if {$sdc_mode eq "flow"} {
+  # The layout times scan and mode pins at the core clock, but they shift at
+  # 100 MHz or stay static: give them ten core cycles and keep the same-edge hold check.
+  set_multicycle_path -setup 10 -from [concat $scan_inputs $mode_inputs]
+  # as above, the hold check stays on the launch edge
+  set_multicycle_path -hold 9 -from [concat $scan_inputs $mode_inputs]
+  # scan outputs shift at 100 MHz as well
+  set_multicycle_path -setup 10 -to $scan_outputs
+  # as above, the hold check stays on the launch edge
+  set_multicycle_path -hold 9 -to $scan_outputs
+} elseif {$sdc_mode ne "shift"} {
+  # Scan inputs reach only the scan flops' SI pins, which load only in shift mode.
+  set_false_path -from $scan_inputs
+  # Scan outputs are strobed only in shift mode.
+  set_false_path -to $scan_outputs
+}
+
+# Core reset
+# rst_n is asynchronous to clk and released through the partition's synchronizer;
+# in test modes it bypasses it. Bound its spread to one core cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# asynchronous input, so no hold check
+set_false_path -hold -from [get_ports rst_n]

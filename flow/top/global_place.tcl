@@ -1,0 +1,102 @@
+source $::env(TOP_FLOW)/load.tcl
+
+set_wire_rc -clock -layer M5
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M1-M7
+
+# Below the spine the rows keep only the context buffers: the placer would
+# otherwise spill crossbar logic down the channels, far from its wires. The
+# soft blockage binds the global placement alone, so repair buffers can still
+# go there.
+set spine_bottom 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "eap_partition"} {
+        set spine_bottom [expr {max($spine_bottom, [[$inst getBBox] yMax])}]
+    }
+}
+create_blockage -soft -region [list 0 0 [microns [[$block getDieArea] xMax]] [microns $spine_bottom]]
+
+# Clock muxes and lockup latches where the clock plan puts them: group g's
+# mux in the spine above partitions 2g and 2g+1, the register clock's mux at
+# the west end, and the lockup latches from partition 2g+1 to 2g+2 above the
+# channel between them. They are legalized and held before the logic is
+# placed around them.
+set partitions [lmap entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "eap_partition"} continue
+    list [$inst getName] $inst
+}]] { lindex $entry 1 }]
+proc channel_east_of {index} {
+    set west [[lindex $::partitions $index] getBBox]
+    set east [[lindex $::partitions [expr {$index + 1}]] getBBox]
+    expr {([$west xMax] + [$east xMin]) / 2}
+}
+
+# Cells already held, by row bottom, as {x_min x_max}
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Puts a cell on the row at y, on the first free sites from x eastwards
+proc hold_at {inst x y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+            break
+        }
+    }
+    set site [$row getSpacing]
+    set bottom [$box yMin]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span [expr {[dict exists $::occupied $bottom] ? [dict get $::occupied $bottom] : {}}] {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+                set x [expr {[$box xMin] + (($high - [$box xMin] + $site - 1) / $site) * $site}]
+                set moved 1
+            }
+        }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $bottom
+    $inst setPlacementStatus FIRM
+    dict lappend ::occupied $bottom [list $x [expr {$x + $width}]]
+}
+
+set held 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_test_control\.g_group\[(\d)\]\.u_clock_mux\.} $name -> group]} {
+        set x [channel_east_of [expr {2 * $group}]]
+        set y [expr {$spine_bottom + [units 3.0]}]
+    } elseif {[regexp {^u_test_control\.u_reg_clock_mux\.} $name]} {
+        set x [units 5.0]
+        set y [expr {$spine_bottom + [units 50.0]}]
+    } elseif {[regexp {^u_test_control\.g_chain\[(\d+)\]\.g_crossing\[(\d)\]\.u_lockup_latch\.} $name -> chain group]} {
+        set x [channel_east_of [expr {2 * $group + 1}]]
+        set y [expr {$spine_bottom + [units [expr {1.0 + 0.27 * $chain}]]}]
+    } else {
+        continue
+    }
+    hold_at $inst $x $y
+    incr held
+}
+if {$held != 4 * 2 + 2 + 60} {
+    error "found $held clock muxes, inverters and lockup latches, expected 70"
+}
+
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+
+source $::env(TOP_FLOW)/scan_stitch.tcl
+
+# Place the stitched design again from where it stands
+global_placement -incremental -timing_driven -density $::env(TOP_PLACE_DENSITY)
+detailed_placement
+check_placement -verbose
+
+save_stage 1

@@ -1,0 +1,115 @@
+# Design and libraries for a top-level stage
+
+set_thread_count $::env(TOP_THREADS)
+
+foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
+}
+
+if {$::env(TOP_INPUT_DB) eq ""} {
+    foreach lef $::env(TOP_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $::env(TOP_NETLIST)
+    link_design bittern_eap
+} else {
+    read_db $::env(TOP_INPUT_DB)
+}
+
+# Constraints: the flow's variant of the functional file, or one mode's file
+# for a report, in which a warning stops the stage
+source flow/common/checks.tcl
+set mode [expr {[info exists ::env(TOP_MODE)] ? $::env(TOP_MODE) : "flow"}]
+if {$mode eq "flow"} {
+    set sdc_mode flow
+    read_constraints constraints/bittern_eap.func.sdc
+} else {
+    read_constraints constraints/bittern_eap.$mode.sdc
+}
+
+# Wire values: the platform's, and M8 and M9, which the platform leaves
+# without resistance, from the extraction rules. No signal routes there.
+source $::env(PLATFORM)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc units {value} {
+    expr {round($value * $::dbu)}
+}
+
+# Supply connections of every cell, as the power grid stage defines them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# Database for the next stage, DEF for pictures and sign-off, after the
+# checks that every stage must pass. Endpoints are checked once the scan
+# chains are stitched.
+proc save_stage {{stitched 0}} {
+    global_connect
+    check_macros
+    check_supplies
+    if {$stitched} {
+        check_constraints
+    }
+    write_db $::env(TOP_OUTPUT_DB)
+    write_def [file rootname $::env(TOP_OUTPUT_DB)].def
+}
+
+# Cells by kind, for the run records
+proc report_cells {file} {
+    set counts [dict create partitions 0 logic 0 flops 0 scan_flops 0 latches 0 clock_gates 0 \
+        port_buffers 0 strip_buffers 0 scan_enable_buffers 0 synthesis_buffers 0 repair_buffers 0 ties 0 taps 0]
+    set strip_top 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set bottom [[$inst getBBox] yMin]
+            set strip_top [expr {$strip_top == 0 ? $bottom : min($strip_top, $bottom)}]
+        }
+    }
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set kind logic
+        if {[$master isBlock]} {
+            set kind partitions
+        } elseif {[string match TAPCELL* $name]} {
+            set kind taps
+        } elseif {[string match TIE* $name]} {
+            set kind ties
+        } elseif {[string match SDF* $name]} {
+            set kind scan_flops
+        } elseif {[regexp {^(DFF|ASYNC_DFF)} $name]} {
+            set kind flops
+        } elseif {[regexp {^(DLL|DHL)} $name]} {
+            set kind latches
+        } elseif {[string match ICG* $name]} {
+            set kind clock_gates
+        } elseif {[regexp {^(BUF|HB)} $name]} {
+            set inst_name [$inst getName]
+            if {[regexp {^(input|output)} $inst_name]} {
+                set kind [expr {[[$inst getBBox] yMax] <= $strip_top ? "strip_buffers" : "port_buffers"}]
+            } elseif {[string match scan_enable* $inst_name]} {
+                set kind scan_enable_buffers
+            } elseif {[regexp {^_\d+_$} $inst_name]} {
+                set kind synthesis_buffers
+            } else {
+                set kind repair_buffers
+            }
+        }
+        dict incr counts $kind
+    }
+    set channel [open $file w]
+    dict for {kind count} $counts {
+        puts $channel "cells $kind $count"
+    }
+    close $channel
+    puts [read [open $file]]
+}

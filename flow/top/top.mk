@@ -1,0 +1,148 @@
+# Top level (bittern_eap): floorplan, pins, buffer strip, power grid and
+# placement, each stage saving a database in build/top.
+
+TOP_BUILD ?= build/top
+TOP_FLOW := flow/top
+TOP_THREADS ?= 6
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+include tools/top.mk
+ifndef SYNTHESIS_TOOL
+include tools/tools.mk
+endif
+
+# Partition abstract from the placed partition, slow corner for layout
+TOP_PARTITION_ABSTRACT ?= build/partition/abstract
+TOP_PARTITION_LEF ?= $(TOP_PARTITION_ABSTRACT)/eap_partition.lef
+TOP_PARTITION_LIB ?= $(TOP_PARTITION_ABSTRACT)/eap_partition_SS.lib
+TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
+
+# IR feed points for sign-off, written by the power grid stage
+TOP_SOURCES ?= signoff/bittern_eap.power.toml
+
+# Spine height in microns above the partitions: the specification's track
+# budget of 2,590 wires at 25.5 wires per um
+TOP_SPINE_HEIGHT ?= 102
+
+# Kit: the partition's cells, RVT first (flops and clock buffers), LVT beside it
+TOP_VT_TAGS := RVT LVT
+TOP_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_PARTITION_LEF)
+TOP_CELL_LIBS := $(foreach vt,$(TOP_VT_TAGS),$(foreach kind,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib.gz))) \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+TOP_LIBS := $(TOP_CELL_LIBS) $(TOP_PARTITION_LIB)
+# ICGx1 stays free for the clock gates that synthesis adds on wide enable
+# registers; the stronger gates are barred.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# Synthesis with the partition as a black box
+TOP_RTL := $(filter-out rtl/key_extractor.sv rtl/request_issuer.sv rtl/slot_store.sv rtl/slot_tracker.sv \
+	rtl/result_merger.sv rtl/mbist_controller.sv rtl/partition_registers.sv rtl/sram_128x64_1r1w.sv \
+	rtl/clock_gate.sv,$(wildcard rtl/*.sv))
+$(TOP_BUILD)/1_synth.v: export SYNTH_TOP = bittern_eap
+$(TOP_BUILD)/1_synth.v: export SYNTH_FILES = rtl/eap_pkg.sv $(filter-out rtl/eap_pkg.sv,$(TOP_RTL))
+$(TOP_BUILD)/1_synth.v: export SYNTH_LIBS = $(TOP_CELL_LIBS)
+$(TOP_BUILD)/1_synth.v: export SYNTH_DONT_USE = $(TOP_DONT_USE)
+$(TOP_BUILD)/1_synth.v: export SYNTH_BLACKBOXES = eap_partition
+$(TOP_BUILD)/1_synth.v: export SYNTH_SDC = constraints/bittern_eap.func.sdc
+$(TOP_BUILD)/1_synth.v: export SYNTH_SDC_MODE = flow
+$(TOP_BUILD)/1_synth.v: export SYNTH_EFFORT = medium
+$(TOP_BUILD)/1_synth.v: export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
+$(TOP_BUILD)/1_synth.v: export SYNTH_CLOCK_GATE_BITS = 32
+$(TOP_BUILD)/1_synth.v: export SYNTH_STAGES = $(TOP_BUILD)/synth_stages
+$(TOP_BUILD)/1_synth.v: export SYNTH_REPORTS = $(TOP_BUILD)/reports
+$(TOP_BUILD)/1_synth.v: export SYNTH_OUT = $(TOP_BUILD)/1_synth.v
+$(TOP_BUILD)/1_synth.v: export THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) constraints/bittern_eap.func.sdc
+	rm -rf $(SYNTH_STAGES) && mkdir -p $(SYNTH_STAGES) $(SYNTH_REPORTS)
+	$(call synthesize,$(TOP_BUILD)/1_synth.log)
+top-synth: $(TOP_BUILD)/1_synth.v
+
+# Global placement density: the top's logic fills about a fifth of the spine,
+# and a lower density would spread the crossbars along it.
+TOP_PLACE_DENSITY ?= 0.55
+
+# Scan chains of the top's own flops: scan_in and scan_out 100 to 143
+TOP_SCAN_FIRST ?= 100
+TOP_SCAN_CHAINS ?= 44
+TOP_SCAN_CHAIN_MAX ?= 500
+
+# Fanout bound of the placement's repair, which also builds the scan enable trees
+TOP_MAX_FANOUT ?= 32
+
+# Layout stages: $(call TOP_STAGE,INPUT_DB,OUTPUT_DB,SCRIPT)
+# Every stage stops on a constraint that matches nothing, an illegal
+# partition place or an unconnected supply pin, and from the scan stitch on
+# also on an unconstrained endpoint.
+export TOP_FLOW TOP_THREADS TOP_NETLIST TOP_SPINE_HEIGHT
+export TOP_LEFS TOP_LIBS PLATFORM TOP_DONT_USE TOP_PLACE_DENSITY
+export TOP_SCAN_FIRST TOP_SCAN_CHAINS TOP_SCAN_CHAIN_MAX TOP_MAX_FANOUT
+TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2) \
+	$(TOP_LAYOUT_TOOL) -log $(basename $(2)).log $(3) >/dev/null
+TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl $(wildcard constraints/bittern_eap.*.sdc)
+
+.PHONY: top-synth top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
+	place-top early-top ci-top top-modes
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_NETLIST)
+	mkdir -p $(TOP_BUILD)/reports
+	$(call TOP_STAGE,,$@,$<)
+
+$(TOP_BUILD)/2_pins.odb: $(TOP_FLOW)/pins.tcl $(TOP_BUILD)/1_floorplan.odb
+	$(call TOP_STAGE,$(TOP_BUILD)/1_floorplan.odb,$@,$<)
+
+$(TOP_BUILD)/3_strip.odb: $(TOP_FLOW)/buffer_strip.tcl $(TOP_BUILD)/2_pins.odb
+	$(call TOP_STAGE,$(TOP_BUILD)/2_pins.odb,$@,$<)
+
+$(TOP_BUILD)/4_grid.odb: $(TOP_FLOW)/power_grid.tcl $(TOP_FLOW)/bumps.tcl $(TOP_BUILD)/3_strip.odb
+	TOP_SOURCES=$(TOP_SOURCES) $(call TOP_STAGE,$(TOP_BUILD)/3_strip.odb,$@,$<)
+
+$(TOP_BUILD)/5_scan.odb: $(TOP_FLOW)/scan_swap.tcl $(TOP_BUILD)/4_grid.odb
+	$(call TOP_STAGE,$(TOP_BUILD)/4_grid.odb,$@,$<)
+
+$(TOP_BUILD)/6_gpl.odb: $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_BUILD)/5_scan.odb
+	$(call TOP_STAGE,$(TOP_BUILD)/5_scan.odb,$@,$<)
+
+$(TOP_BUILD)/7_place.odb: $(TOP_FLOW)/place.tcl $(TOP_BUILD)/6_gpl.odb
+	$(call TOP_STAGE,$(TOP_BUILD)/6_gpl.odb,$@,$<)
+
+$(TOP_BUILD)/8_groute.odb: $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/7_place.odb
+	$(call TOP_STAGE,$(TOP_BUILD)/7_place.odb,$@,$<)
+
+top-floorplan: $(TOP_BUILD)/3_strip.odb
+top-grid: $(TOP_BUILD)/4_grid.odb
+top-gpl: $(TOP_BUILD)/6_gpl.odb
+top-place: $(TOP_BUILD)/7_place.odb
+top-groute: $(TOP_BUILD)/8_groute.odb
+place-top: top-groute
+
+# Mode timing on the placed design, for the run records:
+# make top-modes TOP_MODE_STAGE=7_place (placement parasitics) or 8_groute
+TOP_MODE_STAGE ?= 7_place
+TOP_MODE_RUNS ?= func:SS shift:SS shift:FF
+top_corner_libs = $(foreach vt,$(TOP_VT_TAGS),$(foreach kind,AO OA SIMPLE,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz) $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
+	$(TOP_PARTITION_ABSTRACT)/eap_partition_$(1).lib
+top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
+	$(foreach run,$(TOP_MODE_RUNS),TOP_MODE=$(word 1,$(subst :, ,$(run))) \
+	TOP_LIBS="$(call top_corner_libs,$(word 2,$(subst :, ,$(run))))" \
+	TOP_MODE_ROUTED=$(if $(filter 8_groute,$(TOP_MODE_STAGE)),1,0) \
+	TOP_MODE_REPORT=$(TOP_BUILD)/reports/$(TOP_MODE_STAGE)_$(subst :,_,$(run)) \
+	REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$< TOP_OUTPUT_DB= \
+	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/reports/$(TOP_MODE_STAGE)_$(subst :,_,$(run)).log \
+	$(TOP_FLOW)/mode_timing.tcl >/dev/null && ) true
+
+# Pictures of a stage's DEF: make top-pictures TOP_PICTURE_STAGE=4_grid
+TOP_PICTURE_STAGE ?= 4_grid
+top-pictures: $(TOP_BUILD)/$(TOP_PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(TOP_BUILD)/$(TOP_PICTURE_STAGE).def \
+	TOP_PICTURE_PREFIX=$(TOP_BUILD)/$(TOP_PICTURE_STAGE)_ \
+	$(TOP_PICTURE_TOOL) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/$(TOP_PICTURE_STAGE)_pictures.log 2>&1
+
+# Static IR estimate of the placed top before sign-off, with each partition
+# at a power of TOP_PARTITION_MW
+TOP_PARTITION_MW ?= 35
+top-ir: $(TOP_BUILD)/7_place.odb
+	TOP_INPUT_DB=$< TOP_OUTPUT_DB= TOP_SOURCES=$(TOP_SOURCES) TOP_PARTITION_MW=$(TOP_PARTITION_MW) \
+	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/7_place_ir.log $(TOP_FLOW)/ir_estimate.tcl >/dev/null

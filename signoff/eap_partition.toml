@@ -1,0 +1,78 @@
+# eap_partition sign-off: the implementation's part, beside the specification's limits
+include = "signoff/eap_partition.limits.toml"
+design = "designs/eap_partition.json"
+
+[files]
+synth = "build/partition/1_synth.v"
+def = "build/partition/9_final.def"
+gds = "build/partition/9_final.gds"
+
+# Slot store register file: the kit's layout and Liberty, the project's own model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Port budgets, from the top's floorplan (Bittern-EAP interface, timing). Each
+# port meets a BUFx4 of the top beside its pin and drives 4 fF.
+# Context ports: 450 ps outside the top and its 30 ps buffer strip
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Request, return, config and BIST ports: registered on both sides of the spine
+[[timing.port]]
+name = ["lookup_*", "counter_*", "cfg_*", "mbist_start", "mbist_done", "mbist_fail"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports: 4 ns of the 100 MHz shift clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Modes: each file sets its mode's pins and reads the functional file
+[[mode]]
+name = "func"
+sdc = ["constraints/eap_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eap_partition.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eap_partition.capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/eap_partition.bist.sdc"]
+
+# Scan: the RTL declares the ports, with the outputs tied low; the layout swaps
+# the flops for scan flops and stitches the chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout after global placement; functional mode holds scan_en low"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset, asserted asynchronously and released through the partition's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the reset of every register directly and holds it static while shifting and capturing"
