@@ -2,7 +2,7 @@
 Bittern-EAP design review
 =========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification).
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Findings 17 to 20 came up in later work on the contract, the protocol models and the first synthesis. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification).
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +21,12 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 2
      - With one generation bit the tag repeats every 256 cycles. A result that an engine returns about 270 cycles late arrives while its slot belongs to the context 256 cycles younger, whose generation bit is the same, and is merged into it with no late bit.
      - serious
-     - Three generation bits (10-bit tag in the partition, 13-bit at the engine ports), the age window of 8 to 106, the queue-head age drop, and a longest tolerated engine delay of 1,000 cycles in the interface.
-     - ``slow_engines``, protocol model
+     - Three generation bits (10-bit tag in the partition, 13-bit at the engine ports), the age window of 8 to 106, the queue-head age drop, a 20-cycle bound on every request's wait, and a longest tolerated engine delay of 1,000 cycles in the interface.
+     - ``slow_engines``, both protocol models
    * - 3
      - At the spine's busiest cut about 2,400 wires meet M4 and M6 tracks for only about 1,700 in a 65 um spine.
      - serious
-     - The spine is sized from a track budget at 70% use of M4 and M6. With the crossbars at mid-spine the recount gives about 2,590 wires and a spine of about 100 um, and the die grows to about 650 x 245 um. Config read data is OR-reduced along the spine.
+     - The spine is sized from a track budget at 70% use of M4 and M6. With the crossbars at mid-spine the recount gives about 2,590 wires and a spine of 102 um, and the die, derived with the partition as synthesized, is about 579 x 227 um. Config read data is OR-reduced along the spine.
      - global-route overflow of the top's first placement
    * - 4
      - With VDD and VSS alternating on one 50 um grid, each rail has half the bumps, which about doubles the top's drop against its share. The kit's macro view also charges 1.345 pJ per clock edge, about 5.4 mW per macro with free-running clocks.
@@ -51,12 +51,12 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 8
      - A 65 x 130 um outline at 52% after synthesis holds 3,551 um2 of cells. Scan flops add about 320 um2 and the tree, hold buffers and repair 8 to 24% more, so the routed partition reads 61 to 68%.
      - serious
-     - Utilization is defined on the routed partition, and the outline (about 70 x 140 um) is sized from the scan-inserted netlist with 10% for repair.
+     - Utilization is defined on the routed partition, and the outline (core 58.914 x 117.990 um) is sized from the scan-inserted netlist and the port buffers with 10% for repair. The first placement reads 49.8%.
      - utilization script on the routed partition
    * - 9
      - Signoff wants a buffer between every top port and what it meets, so the 9,272 context ports, about 1,700 other ports and the spine repeaters add about 14,000 cells to the top's 18,000.
      - serious
-     - The 18,000 cells are logic only, and port buffers and repeaters are counted apart (about 225,000 cells in all).
+     - The 18,000 cells are logic only, and port buffers and repeaters are counted apart. The logic estimate itself was low (see 19).
      - cell counts by kind in the runs table
    * - 10
      - With a three-stage key extractor, the path from ``ctx_in`` to lookup port 3 for partition 0 takes 9 cycles, one past the limit.
@@ -81,15 +81,35 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 14
      - Partitions 0 to 3 send a burst of 8 counter/meter accesses to port 0 in a lightly loaded pipe. The port sends one per cycle, so the last ones wait past ``MAX_WAIT``, and dropping them means those packets are never counted or metered.
      - serious
-     - A counter/meter request is not dropped for age. It moves to its port's stale queue of 8 entries and is sent when the port is otherwise idle, and only its late result is discarded in the partition.
-     - ``merge_cycle`` (counter/meter bursts)
+     - A counter/meter request is not dropped for ``MAX_WAIT``. It moves to its port's stale queue of 8 entries and is sent when the port is otherwise idle, and only its late result is discarded in the partition. It is dropped and counted only when the stale queue is full or its wait exceeds 20 cycles (see 2).
+     - ``merge_cycle`` (counter/meter bursts), ``credit_stall``, messages model
    * - 15
      - Two separate 50 um bump grids for VDD and VSS, offset by 25 um, put neighbouring bumps 35 um apart, which breaks the 50 um bump pitch.
      - serious
-     - One 50 um grid with VDD and VSS alternating, about 32 bumps per rail on 650 x 245 um, a wider and denser M8 and M9 mesh, and IR sources as pad-sized areas on the straps under each bump. The limits stay 0.4% and 2.0% at measured power.
-     - signoff's ir check at both levels, open until measured
+     - One 50 um grid with VDD and VSS alternating, 60 sites and 30 bumps per rail on about 579 x 227 um, 2.0 um M8 and M9 straps in VDD and VSS pairs every 6.25 um with a pair under every bump row and column, and IR sources as 16 um pads on the straps under each bump. The limits stay 0.4% and 2.0% at measured power. An early estimate of the top gave 1.08% on VDD and 1.10% on VSS.
+     - signoff's ir check at both levels, open until sign-off measures it
    * - 16
      - The top leaves reset a cycle after the partitions, so its count lags theirs by one. If the top judged waits from the partition's tag, every request would look a cycle younger than it is. After a short credit stall at full load the queues settle at their depth, every request is sent one cycle too old, and every result is late for as long as the load lasts.
      - serious
      - The top stamps each queue entry with its own count and judges waits only from its stamps. The partition judges returns only with its own count.
-     - ``tests/reset_skew_tb.sv``
+     - ``tests/reset_skew_tb.sv`` (partitions 0 and 1 leave reset one cycle before the top, then full load with no late result), which passes
+   * - 17
+     - The field ranges of the first contract counted 16-bit units. A 48-byte context has only 3 lookup fields of 16 bytes and 6 counter/meter fields of 8 bytes, so most field values pointed past the context.
+     - serious
+     - ``LOOKUP_CTRL.field`` is [9:8] with values 0 to 2 and ``COUNTER_CTRL.field`` is [10:8] with values 0 to 5. The remaining values select no field.
+     - random fields in every run, overlapping fields in ``config_change``, values that select no field in ``merge_cycle``
+   * - 18
+     - The tracker model's counterexample: a duplicate return arrives one cycle after the first copy. With the returned bit set by the data write, the duplicate is judged before the bit is set and both copies are written.
+     - serious
+     - The tracker sets the returned bit at the end of the judge cycle, and the RTL does so.
+     - ``model/tracker.m``, duplicate returns in ``slow_engines``
+   * - 19
+     - Plain synthesis of the top gives 59,180 cells, far over the plan's 18,000 and above the 54,000 that the sign-off size check allows. The contract's depths and pipeline need about 21,000 flops, and each loaded-on-enable register had a hold multiplexer.
+     - serious
+     - Synthesis puts a clock gate on every enable register of 32 bits or more, which gives 46,623 cells with 467 clock gates. The gates are opened by ``scan_en`` in shift mode.
+     - the sign-off size check
+   * - 20
+     - The first RTL had asynchronous resets, and the kit's scan flops have none, so 1,346 flops could not be scanned.
+     - serious
+     - Every register resets synchronously, apart from the synchronizers and the register port's acknowledge and read data registers.
+     - the scan-chain count of the floorplan check (3,337 scan flops of 3,339 registers in the partition)

@@ -40,7 +40,7 @@ The engines are reset by the same ``rst_n`` and must leave reset by cycle k+15 o
 Engine delay and ``MAX_WAIT``
 -----------------------------
 
-Without contention a request is on its engine port in cycle t0+7, and a result is on time when it is back on its port by t0+102. With an engine round trip of D cycles and a wait of w cycles in the request crossbar, the condition is D + w at most 95. The top drops a lookup request whose wait exceeds ``MAX_WAIT``, so ``MAX_WAIT`` should be 95 - D.
+Without contention a request is on its engine port in cycle t0+7, and a result is on time when it is back on its port by t0+102 and does not wait in the return crossbar. Returns wait there only when several ports return to one partition, which happens only after a port mapping was changed with requests in flight. With an engine round trip of D cycles and a wait of w cycles in the request crossbar, the condition is D + w at most 95. The top drops a lookup request whose wait exceeds ``MAX_WAIT``, so ``MAX_WAIT`` should be 95 - D.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,9 @@ A queue holds 4 entries, so a ``MAX_WAIT`` above 3 helps only when requests do n
 Longest tolerated delay
 -----------------------
 
-The partition judges a return by its age, its count at the return's arrival (cycle P+4) minus the 10-bit tag. For a request that waited w cycles and an engine delay of D cycles the age is D + w + 11. Ages up to 106 are on time and ages from 107 to 1,031 are rejected as late. From 1,032 the 10-bit count has wrapped past the window start, and the return could be written into a newer context of the same slot. The engine delay must therefore stay below 1,021 - w cycles, which is at least 1,006 with ``MAX_WAIT`` at its largest. The Bittern-EAP interface, Late and stray returns, states 1,000 cycles as the longest tolerated engine delay.
+The partition judges a return by its age, its count at the return's arrival (cycle P+4) minus the 10-bit tag. For a request that waited w cycles and an engine delay of D cycles the age is D + w + 11. Ages up to 106 are on time and ages from 107 to 1,031 are rejected as late. From 1,024 + 8 = 1,032 the 10-bit count has wrapped past the window start, and the return could be written into a newer context of the same slot.
 
-A counter/meter request that moved to the stale queue adds its time there to w, and that time is not bounded by ``MAX_WAIT``. It stays short while the port has idle cycles, but at a sustained full load a stale request can wait until the load eases. Integration should keep counter/meter engines well inside the 1,000-cycle limit for that reason.
+A lookup request waits at most ``MAX_WAIT`` (at most 15) cycles. A counter/meter request that moved to the stale queue can wait longer, but one whose wait since it entered its queue exceeds 20 cycles is dropped and counted in ``COUNTER_STALE_DROPS<j>``, so w is at most 20 for every request that is sent. The age then stays at most 1,031 for D up to 1,031 - 20 - 11 = 1,000 cycles, which is the longest tolerated engine delay of the Bittern-EAP interface, Late and stray returns. A dropped counter/meter request is never sent, so its packet is not counted or metered. At a sustained full load with few idle cycles on a port, ``COUNTER_STALE_DROPS<j>`` shows how many packets were lost that way.
 
 Port mapping
 ------------
@@ -99,14 +99,14 @@ Each partition's lookup and counter/meter ports are chosen by its registers. The
      - 1
      - 0b11
 
-The result fields in bits [12:8] and [13:8] are set as the stage's context layout needs. At full load the stage sets context bit 0 on half its contexts and bit 1 on a quarter, and the traffic must follow the collision-free pattern of the Bittern-EAP specification, Verification (``workload``) to reach 6,000 results per 1,000 cycles with none late. Random traffic at the same rate collides and leaves late results.
+The result fields are set as the stage's context layout needs. ``LOOKUP_CTRL`` bits [9:8] pick one of the three 16-byte fields of the 48-byte context and ``COUNTER_CTRL`` bits [10:8] one of its six 8-byte fields. At full load the stage sets context bit 0 on half its contexts and bit 1 on a quarter, and the traffic must follow the collision-free pattern of the Bittern-EAP specification, Verification (``workload``) to reach 6,000 results per 1,000 cycles with none late. Random traffic at the same rate collides and leaves late results.
 
 Register port
 =============
 
-The register port is a four-phase handshake on ``reg_clk`` with 5 ns outside the block in each direction. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, waits for ``reg_ack``, takes ``reg_rdata`` while ``reg_ack`` is high, lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access. An access takes about 3 ``reg_clk`` cycles. The master should still time out an access, because no access is acknowledged while ``reg_rst_n`` is asserted, and an access made during a core reset waits until cycle k+16.
+The register port is a four-phase handshake on ``reg_clk`` with 5 ns outside the block in each direction. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, waits for ``reg_ack``, takes ``reg_rdata`` while ``reg_ack`` is high, lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access. An access takes a few ``reg_clk`` cycles, as given in the Bittern-EAP interface, Register port. The master should still time out an access, because no access is acknowledged while ``reg_rst_n`` is asserted, and an access made during a core reset waits until cycle k+16. After ``reg_rst_n`` is released, the master can start an access two ``reg_clk`` edges later (Bittern-EAP interface, Resets).
 
-``reg_addr[15:12]`` selects partition 0 to 7 or the top (8), so partition p's ``LOOKUP_CTRL`` is at p x 0x1000 (0x3000 for partition 3) and the top's ``MAX_WAIT`` at 0x8000. The register map and the order of a configuration write against the traffic are in the Bittern-EAP interface, Register port and Configuration changes. A bring-up sets ``MAX_WAIT`` for the engines' round trip, then each partition's ``LOOKUP_CTRL`` and ``COUNTER_CTRL``, and the counters can be read and cleared (any write) while traffic runs.
+``reg_addr[15:12]`` selects partition 0 to 7 or the top (8), so partition p's ``LOOKUP_CTRL`` is at p x 0x1000 (0x3000 for partition 3) and the top's ``MAX_WAIT`` at 0x8000. The register map and the order of a configuration write against the traffic are in the Bittern-EAP interface, Register port and Configuration changes. A bring-up sets ``MAX_WAIT`` for the engines' round trip, then each partition's ``LOOKUP_CTRL`` and ``COUNTER_CTRL``, and the counters can be read and cleared (any write) while traffic runs. A clear wins over an event in the same cycle, so that event is not counted.
 
 Test
 ====
@@ -114,7 +114,7 @@ Test
 Shift
 -----
 
-The tester supplies four shift clocks at 100 MHz, rising at 0, 2.5, 5.0 and 7.5 ns in each 10 ns period, so that the groups shift at different times and the package's shift current is spread. The lockup latches between groups need each shift clock to stay high for longer than the 2.5 ns stagger. We time shift with a 50% duty cycle (5 ns high).
+The tester supplies four shift clocks at 100 MHz, rising at 0, 2.5, 5.0 and 7.5 ns in each 10 ns period, so that the groups shift at different times and the package's shift current is spread. The shift clocks have a 50% duty cycle (5 ns high), and the lockup latches between groups need each shift clock to stay high for longer than the 2.5 ns stagger.
 
 Each chain's ``scan_in`` is sampled by the clock of its first flop and its ``scan_out`` is driven by the clock of its last flop, with 4 ns outside the block each way.
 
@@ -150,14 +150,14 @@ Each chain's ``scan_in`` is sampled by the clock of its first flop and its ``sca
      - ``scan_clk0``
      - ``scan_clk0``
 
-The tester changes each ``scan_in`` within 4 ns after a rising edge of its clock, and strobes each ``scan_out`` from 6 ns after a rising edge of its clock until that clock's next rising edge. For chains 60 to 99 that window is 3.5 to 7.5 ns into the following period. No chain is longer than 500 flops, so a full load or unload takes at most 500 shift cycles. The exact chain lengths come from the scan-inserted netlists.
+The tester changes each ``scan_in`` within 4 ns after a rising edge of its clock, and strobes each ``scan_out`` from 6 ns after a rising edge of its clock until that clock's next rising edge. For chains 60 to 99 that window is 3.5 to 7.5 ns into the following period. No chain is longer than 500 flops, so a full load or unload takes at most 500 shift cycles. In the first placement a partition's segments hold 166 to 167 flops, so chains 20 to 79 hold at most 334, and the top's chains about 480. The final lengths come from the scan-inserted netlists.
 
 Mode changes
 ------------
 
-The mode pins are static. ``test_mode`` and ``scan_en`` should change only while ``clk`` and the shift clocks are stopped low, because the group clock muxes are built from plain gates and would pass a glitch. While ``test_mode`` is 1 both reset synchronizers are bypassed, so the tester holds ``rst_n`` and ``reg_rst_n`` high in shift and capture unless it tests them. Capture takes its launch and capture pulses on ``clk`` at 1.0 GHz with ``scan_en`` low.
+The mode pins are static. ``test_mode`` and ``scan_en`` should change only while ``clk`` and the shift clocks are stopped low, because the group clock muxes are built from plain gates and would pass a glitch. While ``test_mode`` is 1 both reset synchronizers are bypassed, so the tester holds ``rst_n`` and ``reg_rst_n`` high in shift and capture unless it tests them. Capture takes its launch and capture pulses on ``clk`` at 1.0 GHz with ``scan_en`` low. The macro clocks stop while ``scan_en`` is high, because their enables are forced off, so the macros see no clock edge in shift. Every clock gate on the top's wide registers is opened by ``scan_en``.
 
 Memory BIST
 -----------
 
-BIST runs with ``mbist_mode`` at 1, ``test_mode`` and ``scan_en`` at 0, ``clk`` running and the core out of reset. A rising edge on ``mbist_start``, or a write of 1 to ``MBIST_CTRL`` bit 0 of a partition, starts it. March C- takes 1,280 operations per background and two backgrounds are run. ``mbist_done`` rises when every partition has finished, and ``mbist_fail`` is valid from then. ``MBIST_CTRL`` shows which macro failed. The slot store then holds test patterns, so ``mbist_mode`` returns to 0 with a core reset before functional traffic.
+BIST runs with ``mbist_mode`` at 1, ``test_mode`` and ``scan_en`` at 0, ``clk`` running and the core out of reset. A rising edge on ``mbist_start``, or a write of 1 to ``MBIST_CTRL`` bit 0 of a partition, starts it. A full run of March C- with both backgrounds takes 1,538 cycles. ``mbist_done`` rises when every partition has finished, and ``mbist_fail`` is valid from then. ``MBIST_CTRL`` shows which macro failed. The slot store then holds test patterns, so ``mbist_mode`` returns to 0 with a core reset before functional traffic.

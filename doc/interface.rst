@@ -208,7 +208,7 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high.
 
-The requester raises ``reg_req``, the block carries out the access and raises ``reg_ack``, the requester lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. An access takes 5 to 6 ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` rising.
+The requester raises ``reg_req``, the block carries out the access and raises ``reg_ack``, the requester lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_ack`` rises at the fourth or fifth rising edge of ``reg_clk`` after ``reg_req`` rises, depending on the phase of ``clk``.
 
 ``reg_addr[15:12]`` selects partition 0 to 7 or the top (8). Other values and unlisted addresses read 0, ignore writes, and are acknowledged. ``reg_addr[11:0]`` is the word address in the target. Bits 11 and 10 are ignored in a partition and must be 0 for the top.
 

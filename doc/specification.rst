@@ -17,20 +17,23 @@ Levels
      - Instances
      - Macros
      - Planned cells
+     - First synthesis
    * - top
      - ``bittern_eap``
      - 1
      - none of its own
      - 18,000 of logic, plus port buffers and spine repeaters
+     - 46,623 with 467 clock gates
    * - partition
      - ``eap_partition``
      - ``u_partition0`` to ``u_partition7``
      - 3 x ``fakeregfile_128x64``
      - 24,000
+     - 14,528 with 3,339 registers
 
 The partition is hardened once and placed eight times, all in R0. Partition p serves stage p and belongs to shift group p/2. All 24 SRAMs sit inside partitions.
 
-The key extractor is built with ``OFFSETS`` = 48, so every key byte can pick any context byte. If the first synthesis puts the partition well above 24,000 cells, ``OFFSETS`` is lowered within 24 to 48 and this section gives the value used. Throughput does not depend on it.
+The key extractor is built with ``OFFSETS`` = 48, so every key byte can pick any context byte. The first synthesis at the slow corner gave 14,169 partition cells at ``OFFSETS`` = 48 and 11,780 at ``OFFSETS`` = 24. Both are far under the 24,000 estimate, and 48 is the top of the accepted range and comes nearest to it, so 48 is built. Throughput does not depend on it. After the registers were moved to a synchronous reset (see Resets) the partition synthesized to 14,528 cells, 3,339 of them registers. The top's figure is explained in Sizes and margins. All synthesis and layout figures in this document come from the first pass through the flow and will move as the design closes.
 
 Clocks, resets and modes
 ========================
@@ -64,25 +67,27 @@ Clocks
      - ``scan_clk3``
      - spine above partitions 6 and 7
 
-Each group mux is a ``clock_mux`` wrapper built from kit gates. It selects the group's shift clock while ``test_mode`` and ``scan_en`` are both high and ``clk`` otherwise. The top's own flops are clocked through a fifth mux of the same kind at the clock entry in the middle of the north edge, which also selects ``scan_clk0``, so they belong to group 0 while their tree starts at the middle of the die. The register domain has its own mux between ``reg_clk`` and ``scan_clk0``. A partition has one clock port, which carries its group's mux output in every mode.
+Each group mux is a ``clock_mux`` wrapper built from kit gates. It selects the group's shift clock while ``test_mode`` and ``scan_en`` are both high and ``clk`` otherwise. The top's own flops are clocked from group 0's mux, so they shift on ``scan_clk0`` with partitions 0 and 1, and there is no separate mux for them. The register domain has its own mux between ``reg_clk`` and ``scan_clk0``. A partition has one clock port, which carries its group's mux output in every mode.
+
+The macro clocks are gated by the read and write enables, and both enables are forced off while ``scan_en`` is high, because in shift they come from flops that are shifting. The macros therefore see no clock edge in shift mode.
 
 Resets
 ------
 
 The behaviour at the ports is given in the Bittern-EAP interface, Resets. The mechanism behind it is as follows.
 
-Both resets are asserted asynchronously and released through two-flop synchronizers (``reset_sync`` wrappers). ``rst_n`` has one synchronizer in the top and one in each partition. ``reg_rst_n`` has one on ``reg_clk`` and one on ``clk``. The kit's scan flops have no asynchronous reset, so every other register resets synchronously from its local synchronizer. The clocks must therefore run while a reset is asserted. Because the synchronizer output falls as soon as the reset asserts and rises only two edges after release, even a short pulse resets the logic at least once.
+Both resets are asserted asynchronously and released through two-flop synchronizers (``reset_sync`` wrappers). ``rst_n`` has one synchronizer in the top and one in each partition. ``reg_rst_n`` has one on ``reg_clk`` and one on ``clk``. The kit's scan flops have no asynchronous reset, so every register resets synchronously from its local synchronizer. The only exceptions are the synchronizers themselves and the register port's acknowledge and read data registers, which clear as soon as ``reg_rst_n`` asserts so that ``reg_ack`` falls at once. The clocks must run while a reset is asserted. Because the synchronizer output falls as soon as the reset asserts and rises only two edges after release, even a short pulse resets the logic at least once, and every engine output is zero from the first ``clk`` edge after ``rst_n`` asserts.
 
 A core reset (``rst_n`` alone) clears the partitions, the crossbars, every counter and every configuration register on ``clk``. Requests and returns in flight are lost. The partition starts its cycle count from zero, so its slots start empty, and for the 110 cycles in which the stage still returns contexts sent before the reset, the merger passes them unchecked with status bit 3. The top starts a 16-cycle link count (``link_timer``), and k below is the cycle at whose end the top's synchronizer first samples ``rst_n`` high. Arbiters grant from cycle k+14, so the first request and the first credit pulse reach the engine pins in cycle k+16. The engines see the same ``rst_n`` and must be out of reset by cycle k+15. Both sides start from 8 credits in each direction and send no initial pulses, because a pulse sent to a partner still in reset would be lost for good.
 
-A register reset (``reg_rst_n`` alone) clears the handshake state of the register bridge on both clocks. The clk side of the handshake (the synchronized request, the done flag and the held read data) is reset by ``reg_rst_n`` through its own synchronizer on ``clk``, not by ``rst_n``. A core reset therefore leaves a waiting access waiting and a completed access acknowledged, and done is raised only by a config bus access that has completed. After a core reset the bridge starts a waiting access when the link count opens the config bus in cycle k+16. A register reset in the middle of an access leaves the config bus master (on ``rst_n``) to finish any access it has already started, so the access is carried out once or not at all, and it is not acknowledged. The core keeps running.
+A register reset (``reg_rst_n`` alone) clears the handshake state of the register bridge on both clocks. On the register side, ``reg_ack`` and ``reg_rdata`` come from registers that the register reset clears. The clk side of the handshake (the synchronized request and the pending, issued and done flags) is reset by ``reg_rst_n`` through its own synchronizer on ``clk``, not by ``rst_n``. A core reset therefore leaves a waiting access waiting and a completed access acknowledged, and done is raised only by a config bus access that has completed. After a core reset the bridge starts a waiting access when the link count opens the config bus in cycle k+16. A register reset in the middle of an access leaves the config bus master (on ``rst_n``) to finish any access it has already started, so the access is carried out once or not at all, and it is not acknowledged. The core keeps running.
 
 While ``test_mode`` is 1 both synchronizers are bypassed, so the tester drives the resets directly.
 
 Modes
 -----
 
-The mode pins are static (Bittern-EAP interface, Modes). In ``func`` and ``capture`` every group runs on ``clk``. In ``shift`` each group runs on its own shift clock and every flop takes its scan input. In ``bist`` the BIST controllers own the macros, the SRAM wrappers block functional writes, and the merger marks every requested result late because the partition cannot stall its traffic.
+The mode pins are static (Bittern-EAP interface, Modes). In ``func`` and ``capture`` every group runs on ``clk``. In ``shift`` each group runs on its own shift clock, every flop takes its scan input, and the macro clocks are stopped. In ``bist`` the BIST controllers own the macros, the SRAM wrappers block functional writes, and the merger marks every requested result late because the partition cannot stall its traffic.
 
 Partition
 =========
@@ -125,12 +130,18 @@ A context enters on the south edge. The key extractor picks 20 bytes out of it (
      - config bus target, counters, reset synchronizer
      - 1,500
 
+The planned figures add up to 22,300 cells. The first synthesis gave 14,169 in all at 48 offsets. The key extractor is much smaller than its planned 10,000 cells, since halving its offsets to 24 saved only about 2,400 cells.
+
 Slots and ages
 --------------
 
 Slots are counted in time. A 10-bit count advances every cycle from the partition's reset. The slot of a context is the count's low 7 bits in its cycle t0 on ``ctx_in`` and its generation the high 3 bits, so every cycle owns a slot whether its context is valid or not. The 10-bit tag is the count itself. A slot is reused 128 cycles after its issue, and at most 112 contexts are in flight, so the merge read at t0+109 always comes before the reuse.
 
 The tracker judges each return by its age, the partition's count in cycle P+4 minus the tag, modulo 1024. The return register is read in cycle P+5, so the tracker subtracts the tag from the count of the cycle before. An age of 8 to 106 is in range. A return is late when its age is outside that range and stray when its context issued no request of that kind or a result of that kind is already written. Late and stray returns are counted and never written. The upper bound follows from the cycle plan below (a return in cycle t0+102 reaches the partition in t0+106). The partition judges only with its own count, so the alignment of the top's count does not matter to it.
+
+The tracker sets the slot's returned bit at the end of the judge cycle (P+5), not with the data write in P+6. A duplicate that arrives one cycle after the first copy is judged in P+6 and must already see the bit, or both copies are written (the tracker model found this case).
+
+The age of a return is the engine delay plus the request's wait in the top plus 11 (7 cycles to the port and 4 from the port to the partition). From a true age of 1,024 + 8 = 1,032 the count has wrapped past the window start, and the return would be written into a newer context of the same slot. A request that has waited more than 20 cycles is never sent (see Request crossbar), so the age stays at most 1,031 for an engine delay of up to 1,031 - 20 - 11 = 1,000 cycles. That is the longest tolerated engine delay of the Bittern-EAP interface, Late and stray returns.
 
 The kit's SRAM view has no usable model (the shipped one is single-port and ORs its writes), so the project writes its own model from the Liberty pins. A write overwrites, and a read of the word being written in the same cycle returns the old data. A return whose write falls in the cycle of its slot's merge read is therefore late, and the tracker counts it so.
 
@@ -213,24 +224,28 @@ Request crossbar
 
 Each request enters its partition's queue (4 entries) at mid-spine, stamped with the top's own cycle count. The queue entry follows the top's spine register by one cycle. Each engine port has a round-robin arbiter over the eight queue heads that name it and grants in the same cycle that a head is present, while the port holds a request credit. A head's wait is the top's count minus its stamp. A lookup head whose wait exceeds ``MAX_WAIT`` is dropped and counted, because its result can no longer be on time. A counter/meter head in that state moves to its port's stale queue (8 entries), which the port serves only in a cycle in which it has a credit and no other request. The engine then still counts or meters the packet. Only the result is lost, because it normally comes back late and is dropped in the partition. A request that finds its queue full, or a stale request that finds the stale queue full, is dropped and counted apart.
 
-The top judges waits only by its stamps and does not compare its count with a partition's tag. The top's and the partitions' synchronizers can release a cycle apart, and a count that lags by one would make every request look a cycle younger than it is (see the design review, finding 16).
+A counter/meter request whose wait since it entered its partition's queue exceeds 20 cycles is dropped and counted in ``COUNTER_STALE_DROPS<j>``, wherever it is. The stale queue keeps each entry's stamp, and an entry that passes the bound inside the queue is dropped when it reaches the head, so it is never sent. The bound keeps the tag from aliasing (see Slots and ages). The messages model showed that it is needed. Without it, a stale request held for 100 cycles and then delayed 930 cycles by its engine returns with an age of 1,041, which reads as 17 modulo 1,024, inside the window, and its result is written into a newer context of the same slot.
 
-Queues and arbiters sit together at mid-spine because arbitration needs the head and the grant in the same cycle. A queue above its partition with a remote arbiter would cost a round trip of about 570 um (285 um each way for partition 0 even with the arbiter at mid-spine), that is 3 cycles at 250 um per cycle, and the request path would grow from 7 to about 10 cycles, past the limit of 8.
+The top judges waits only by its stamps and never compares its count with a partition's tag. The top's and the partitions' synchronizers can release a cycle apart, and a count that lags by one would make every request look a cycle younger than it is (see the design review, finding 16).
+
+Queues and arbiters sit together at mid-spine because arbitration needs the head and the grant in the same cycle. A queue above its partition with a remote arbiter would cost a round trip of about 510 um (about 255 um each way for partition 0 even with the arbiter at mid-spine), that is 3 cycles at 250 um per cycle, and the request path would grow from 7 to about 10 cycles, past the limit of 8.
 
 Return crossbar
 ---------------
 
-Each engine port has an input register within about 50 um of its pins and a return buffer of 8 entries at mid-spine. A return is routed by tag bits [12:10]. Each partition has a lookup grant and a counter/meter grant, round-robin over the port buffers whose head is for it, so a partition takes at most one return of each kind per cycle. A port buffer pulses ``*_rsp_credit`` once for each entry it frees. At balanced load every port returns to its own partitions only, so no return waits. A return waits only when a port mapping was changed while requests were in flight.
+Each engine port has an input register within about 50 um of its pins and a return buffer of 8 entries at mid-spine. A return is routed by tag bits [12:10]. Each partition has a lookup grant and a counter/meter grant, round-robin over the port buffers whose head is for it, so a partition takes at most one return of each kind per cycle. A port buffer pulses ``*_rsp_credit`` once for each entry it frees. At balanced load every port returns to its own partitions only, so no return waits. A return waits only when several ports return to one partition in the same cycle, which happens only after a port mapping was changed while requests were in flight. Each cycle of waiting delays the slot write by one cycle, so a return on its port by t0+102 is on time only if it does not wait.
 
 Register bridge
 ---------------
 
-The reg side samples ``reg_req`` on ``reg_clk`` and passes it to ``clk`` through a two-flop synchronizer. The clk side carries the access out on the config bus, holds the read data and raises a done flag, which returns to ``reg_clk`` through another two-flop synchronizer. The read data is stable by then, so it needs no synchronizer of its own. The config bus is pipelined along the spine on ``clk``. ``reg_addr[15:12]`` selects the partition or the top, and each partition drives zeros on ``cfg_rdata`` unless it acknowledges, so the read data is OR-reduced along the spine.
+The reg side registers ``reg_req`` on ``reg_clk`` and passes it to ``clk`` through a two-flop synchronizer. The clk side carries the access out on the config bus, holds the read data and raises a done flag, which returns to ``reg_clk`` through another two-flop synchronizer. The read data is stable by then, so it needs no synchronizer of its own. ``reg_ack`` and ``reg_rdata`` are driven from registers on ``reg_clk`` that the register reset clears. The two crossings and the config bus access set the access time given in the Bittern-EAP interface, Register port, which depends on the phase of ``clk`` against ``reg_clk``. The config bus is pipelined along the spine on ``clk``. ``reg_addr[15:12]`` selects the partition or the top, and each partition drives zeros on ``cfg_rdata`` unless it acknowledges, so the read data is OR-reduced along the spine.
+
+The handshake state on the clk side is reset by ``reg_rst_n`` through its own synchronizer on ``clk`` (see Resets). The access engine that drives the config bus is reset by ``rst_n``, and a completion that arrives after a register reset has cleared the handshake is not taken.
 
 Cycle plan
 ==========
 
-Both fixed latencies are counted register by register for the farthest mapping, partition 0 to lookup port 3, which is about 530 um east (partition 0's pins at x = 38 um, mid-spine at 325 um, port 3 at 571 um, see Top floorplan). No cycle may carry more than about 250 um of wire. Cycle t0 is the context's cycle on ``ctx_in``.
+Both fixed latencies are counted register by register for the farthest mapping, partition 0 to lookup port 3, which is about 475 um east (partition 0's pins at x = 34 um, mid-spine at 290 um, port 3 at 509 um, see Top floorplan). No cycle may carry more than about 250 um of wire. Cycle t0 is the context's cycle on ``ctx_in``.
 
 Request path
 ------------
@@ -253,11 +268,11 @@ Request path
    * - request output register (extractor second stage)
      - t0+3
      - partition north band
-     - partition 0 pins to the spine register, about 140 um east and up
+     - partition 0 pins to the spine register, about 130 um east and up
    * - top spine register
      - t0+4
      - spine, about halfway to mid-spine
-     - about 145 um to the queues
+     - about 130 um to the queues
    * - queue entry, stamped with the top's count
      - t0+5
      - mid-spine
@@ -265,13 +280,13 @@ Request path
    * - arbiter output register
      - t0+6
      - mid-spine
-     - about 200 um east and up to the port register
+     - about 170 um east and up to the port register
    * - port output register, within about 50 um of the pin
      - t0+7
      - under port 3
      - the last 50 um, within the 350 ps that the engine leaves
 
-The request is on its engine port in cycle t0+7 for every partition and port. That is one cycle inside the limit of 8. The horizontal distance is 287 um to mid-spine plus 246 um to port 3, 533 um in all, spread over four wire cycles.
+The request is on its engine port in cycle t0+7 for every partition and port. That is one cycle inside the limit of 8. The horizontal distance is about 256 um to mid-spine plus 219 um to port 3, about 475 um in all, spread over four wire cycles.
 
 Return path
 -----------
@@ -290,13 +305,13 @@ Return path
      - within about 50 um of port 3
    * - return buffer, granted in this cycle by the partition's round-robin
      - P+2
-     - mid-spine, about 200 um west of the input register
+     - mid-spine, about 170 um west of the input register
    * - per-partition output register
      - P+3
      - mid-spine
    * - spine register, on the partition pins
      - P+4
-     - about 145 um west of mid-spine, wire on to partition 0's pins
+     - about 130 um west of mid-spine, wire on to partition 0's pins
    * - partition return register, age and stray judged
      - P+5
      - partition north band
@@ -341,7 +356,7 @@ With a 92-cycle engine round trip and no waiting:
    * - ``ctx_out``
      - t0+112
 
-The 3 cycles between t0+106 and t0+109 are the slack for waiting in the request crossbar, and they give the reset value of ``MAX_WAIT`` (3). A return on its port by t0+102 is readable at t0+109 and is on time. A return at t0+103 is written in the cycle of the merge read and is late.
+The 3 cycles between t0+106 and t0+109 are the slack for waiting in the request crossbar, and they give the reset value of ``MAX_WAIT`` (3). A return on its port by t0+102 that does not wait in the return crossbar is readable at t0+109 and is on time. A return at t0+103 is written in the cycle of the merge read and is late, and so is a return at t0+102 that waits one cycle.
 
 Credits and depths
 ------------------
@@ -358,7 +373,7 @@ Floorplan
 Top floorplan
 -------------
 
-The die is about 650 x 245 um. The eight partitions (70 x 140 um each) stand in one row along the south edge with 12 um channels, 8 x 70 + 7 x 12 = 644 um, which leaves about 3 um at each end. Partition p spans x = 3 + 82p to 73 + 82p. Below the row, a strip a few rows tall holds a buffer for each of the 9,272 context ports, because a top port may not meet a partition pin directly, and the top's context ports line up with the partition pins above them. The spine fills the north part of the die, about 100 um tall (see Spine track budget). The top routes on M1 to M7 and uses only M7 over the partitions.
+The die is derived from the partition as synthesized (61.074 x 120.150 um, see Partition floorplan) and is about 579 x 227 um. The eight partitions stand in one row along the south edge with channels under 12 um, 8 x 61.074 + 7 x 12 = 572.6 um at most, and partition p starts at about x = 3.4 + 73.0p. Below the row, a strip of 12 rows (3.24 um) holds a buffer for each of the 9,272 context ports, because a top port may not meet a partition pin directly, and the top's context ports line up with the partition pins above them. The spine fills the north part of the die, 102 um tall (see Spine track budget), so the height is 120.150 + 3.24 + 102 um plus the core margins. The top routes on M1 to M7 and uses only M7 over the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -366,13 +381,13 @@ The die is about 650 x 245 um. The eight partitions (70 x 140 um each) stand in 
    * - Object
      - Position along the north edge (x, um)
    * - lookup port i, above partitions 2i and 2i+1
-     - 79, 243, 407, 571
+     - about 70, 216, 363, 509
    * - counter/meter port 0, above partitions 1 and 2
-     - 161
+     - about 143
    * - counter/meter port 1, above partitions 5 and 6
-     - 489
+     - about 435
    * - ``clk`` and ``rst_n``, queues, arbiters and return buffers
-     - 325 (mid-spine)
+     - about 290 (mid-spine)
 
 The register bridge and test control sit at the west end of the spine, with the ``reg_``, ``scan_``, ``mbist_`` and ``test_mode`` pins on the west edge. Each engine port's registers sit within about 50 um of its pins. The mid-spine block holds the queues and output registers of partitions 0 to 3 and the arbiters and return buffers of lookup ports 0 and 1 and counter/meter port 0 in its west half, and the rest in its east half.
 
@@ -407,21 +422,59 @@ The bus widths are 185 for a partition's requests (lookup 1+2+10+128 and counter
 
 The cut through the middle of the block, between partitions 3 and 4, carries the eight queue heads to the other half's arbiters (8 x 185 = 1,480), the six port buffer heads to the other half's partition grants (4 x 142 + 2 x 78 = 724), config and scan, about 2,450 in all.
 
-At 25.5 wires per um, 2,590 wires need about 102 um of spine. The die's 245 um leave about 100 um above the partitions and the port-buffer strip, so the spine takes the full remaining height and runs at about 72% at its busiest cut, slightly above the 70% plan (the plan's estimate was 2,400 wires and 95 um). The first global route of the top shows whether this holds (overflow in runs/), and otherwise the die grows by the few microns needed.
+At 25.5 wires per um, 2,590 wires need 102 um of spine, and the die height is set to give the spine exactly that (the plan's estimate was 2,400 wires and 95 um). The first global route of the top shows whether 70% use holds at the busiest cut, and otherwise the die grows by the few microns needed.
 
 Partition floorplan
 -------------------
 
-The outline is about 70 x 140 um (1:2 tall). The three macros (8.36 x 33.6 um each, 100.8 um stacked) stand in one column on the east edge in R0, so their pins, all on M4 along the macro's west side, face into the logic. Each macro has its read data at the bottom of its pin edge and its write data, addresses and write mask above, which matches the flow from the returns in the north to the merger in the south. The south band holds the port registers of the three context groups and the merger, the key extractor sits above it, and the north band holds the request issuer, the return registers, the slot tracker and the config registers. The context pins are on the south edge on M3 and M5, about 60 nm apart on average (1,159 pins over 70 um). The crossbar, config, clock and test pins are on the north edge. The partition routes on M1 to M6.
+The core is 58.914 x 117.990 um and the die 61.074 x 120.150 um (1:2 tall, height over width 2.003). The three macros (8.36 x 33.6 um each, 100.8 um stacked) stand in one column on the east edge in R0, so their pins, all on M4 along the macro's west side, face into the logic. Each macro has its read data at the bottom of its pin edge and its write data, addresses and write mask above, which matches the flow from the returns in the north to the merger in the south. The south band holds the port registers of the three context groups and the merger, the key extractor sits above it, and the north band holds the request issuer, the return registers, the slot tracker and the config registers. The context pins are on the south edge on M3 and M5, about 51 nm apart on average (1,159 pins over 59 um). The crossbar, config, clock and test pins are on the north edge. The partition routes on M1 to M6.
 
-Utilization is cells (without fill and taps) plus macros over the core area of the routed partition, and it must be 52%. At 70 x 140 um that is at most 0.52 x 9,800 = 5,100 um2 (a little less once the core margin is taken off), of which the macros take 3 x 8.36 x 33.6 = 843 um2 and the cells about 4,250 um2. Scan flops, the clock tree, hold buffers and repair add area after synthesis, so the outline is sized from the scan-inserted netlist with about 10% added for repair, which allows a scan-inserted cell area of about 3,870 um2 in this outline. The first scan-inserted synthesis gives the real figure (runs/), the outline is set from it, and the utilization script checks the routed partition.
+Utilization is cells (without fill and taps) plus macros over the core area of the routed partition, and it must be 52%. Scan flops, port buffers, the clock tree, hold buffers and repair add area after synthesis, so the outline is sized from the scan-inserted netlist. In the first pass that netlist had 2,387.5 um2 of cells, and the 1,682 port buffers add 122.6 um2. With 10% added for repair and the three macros (3 x 8.36 x 33.6 = 842.7 um2), 52% needs
+
+   ((2,387.5 + 122.6) x 1.1 + 842.7) / 0.52 = 6,930 um2,
+
+and the core at a height of twice its width, rounded to rows and sites, is 58.914 x 117.990 um (6,951 um2). The utilization script checks the routed partition.
+
+The first placement of this outline gave the following figures at the slow corner, with 5% OCV and the clock uncertainties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - After placement
+   * - utilization
+     - 49.8%
+   * - worst setup slack
+     - +132.8 ps
+   * - worst hold slack
+     - +15.9 ps
+   * - scan chains
+     - 20, of 166 to 167 flops
+   * - logic cells
+     - 11,281
+   * - scan flops
+     - 3,337
+   * - synchronizer flops
+     - 2
+   * - clock gates
+     - 6
+   * - buffers
+     - 1,077
+   * - port buffers
+     - 1,671
+   * - taps
+     - 1,115
+
+Utilization is below 52% at this stage because the clock tree, hold buffers and repair are still to come.
 
 Clocking and scan
 =================
 
-``clk`` enters at the middle of the north edge and is balanced to the four group muxes and the top's mux, and the top's flops are balanced against the partitions' insertion delay.
+``clk`` enters at the middle of the north edge and is balanced to the four group muxes. Group 0's mux drives partitions 0 and 1 and also the tree of the top's own flops, which spreads from it along the spine. The top's flops are balanced against the partitions' insertion delay.
 
-Each partition has 20 scan segments of at most 250 flops, stitched by location in the partition flow. The top joins segment c of partition 2g+1 to segment c of partition 2g+2 (g = 0 to 2) through a lockup latch in the spine above that boundary, giving the 144 chains of the Bittern-EAP interface, Test and BIST. The top's own flops form chains 100 to 143 inside group 0, at most 44 x 500 = 22,000 flops.
+Each partition has 20 scan segments of at most 250 flops, stitched by location in the partition flow. The first placement has 3,337 scan flops in 20 segments of 166 to 167 flops, so a chain through two partitions holds at most 334. The top joins segment c of partition 2g+1 to segment c of partition 2g+2 (g = 0 to 2) through a lockup latch in the spine above that boundary, giving the 144 chains of the Bittern-EAP interface, Test and BIST. The top's own flops form chains 100 to 143 inside group 0, at most 44 x 500 = 22,000 flops.
+
+Every register is a scan flop except the synchronizers and the register port's acknowledge and read data registers. The clock gates that synthesis puts on wide enable registers (see Sizes and margins) are opened by ``scan_en`` in shift mode, so every flop behind them shifts.
 
 The lockup latch is transparent while the launching group's clock is low. One shift from group g to group g+1, with clocks high for 5 ns:
 
@@ -436,7 +489,7 @@ Hold in shift across each group boundary is a fast-corner risk. The latch closes
 Memory BIST
 ===========
 
-Each partition's ``mbist_controller`` runs March C- over all 128 words of its three macros in parallel, with a solid and a checkerboard background. It starts only while ``mbist_mode`` is high, on ``mbist_start`` or a register write, and the SRAM wrappers block functional writes in ``bist`` mode. March C- makes 10 operations per word, 1,280 per background. The top ANDs the partitions' done bits into ``mbist_done`` and ORs their fail bits into ``mbist_fail``. The slot store holds test patterns afterwards, so a core reset is needed before ``func``.
+Each partition's ``mbist_controller`` runs March C- over all 128 words of its three macros in parallel, with a solid and a checkerboard background. It starts only while ``mbist_mode`` is high, on ``mbist_start`` or a register write, and the SRAM wrappers block functional writes in ``bist`` mode. March C- has six elements over the 128 words. A read-write element reads and writes one word in one cycle, which relies on the macro returning the old word on a read of the word being written, so every element takes one cycle per word and a background takes 6 x 128 = 768 cycles. The last reads are compared two cycles later, from the slot store's read data register, so a full run of both backgrounds takes 2 x 768 + 2 = 1,538 cycles. The top ANDs the partitions' done bits into ``mbist_done`` and ORs their fail bits into ``mbist_fail``. The slot store holds test patterns afterwards, so a core reset is needed before ``func``.
 
 Power
 =====
@@ -449,14 +502,14 @@ M1 and M2 rails follow the cell rows. M5 straps run north-south and M6 straps ea
 Top grid and bumps
 ------------------
 
-M7 straps run north-south over the whole die and meet the partitions' M6 pin straps. An M8 (east-west) and M9 (north-south) mesh carries power from the bumps.
+M7 straps run north-south over the whole die and meet the partitions' M6 pin straps. They are 0.544 um wide, one per rail every 5.4 um. An M8 (east-west) and M9 (north-south) mesh carries power from the bumps.
 
-The bumps stand on one 50 um grid with VDD and VSS alternating in both directions. Two separate 50 um grids offset by 25 um would put each bump 35 um (25 x 1.41) from its neighbours of the other rail, which breaks the 50 um pitch. On 650 x 245 um the single grid has 13 x 5 = 65 sites, so each rail has about 32 bumps, half of what two grids would give. The M9 straps run in VDD and VSS pairs under every bump column and the M8 straps in pairs under every bump row, each bump connecting to its own rail's strap, and the mesh is made wider and denser than with two grids to make up for the longer path to a bump. The IR analysis feeds each bump as a pad-sized area on the strap under it, not as one point. Strap widths and pitches are set from the first IR run of the top.
+The bumps stand on one 50 um grid with VDD and VSS alternating in both directions. Two separate 50 um grids offset by 25 um would put each bump 35 um (25 x 1.41) from its neighbours of the other rail, which breaks the 50 um pitch. On the 579 x 227 um die the single grid has 60 sites (12 columns by 5 rows), so each rail has 30 bumps, half of what two grids would give. The pads are 16 um across. The M8 and M9 straps are 2.0 um wide and run in VDD and VSS pairs repeated every 6.25 um, eight pairs to the bump pitch, so a pair lies under every bump row (M8) and every bump column (M9) and each bump connects to its own rail's strap. The mesh is wider and denser than two grids would need, to make up for the longer path to a bump. The IR analysis feeds each bump as a pad-sized area on the strap under it, not as one point.
 
 IR budget
 ---------
 
-Static IR drop per rail is at most 3% at 1.25 times the measured power, in ``func`` and in ``shift``. It is shared out as 0.5% in the partition and 2.5% at the top, which add to 3%. Drop is linear in current, so at the measured power the limits are 0.4% and 2.0%. Each macro counts 1.5 mW at full load and 0.1 mW in shift. The kit's macro view also charges 1.345 pJ per edge on each macro clock pin, so the macro clocks are gated by their enables, and where that energy is counted on top of the 1.5 mW the IR figure is conservative. The single bump grid leaves the top's drop open until sign-off measures it at both levels.
+Static IR drop per rail is at most 3% at 1.25 times the measured power, in ``func`` and in ``shift``. It is shared out as 0.5% in the partition and 2.5% at the top, which add to 3%. Drop is linear in current, so at the measured power the limits are 0.4% and 2.0%. Each macro counts 1.5 mW at full load and 0.1 mW in shift. The kit's macro view also charges 1.345 pJ per edge on each macro clock pin, so the macro clocks are gated by their enables, and where that energy is counted on top of the 1.5 mW the IR figure is conservative. An early estimate of the top's static drop, with 35 mW assumed per partition and not part of sign-off, gave 1.08% on VDD and 1.10% on VSS against the top's 2.0%. The top's drop stays open until sign-off measures it at both levels with measured power.
 
 Sizes and margins
 =================
@@ -493,34 +546,69 @@ Sizes and margins
      - 8
      - none needed
    * - longest tolerated engine delay
-     - the 10-bit tag aliases at true age 1,032, age = delay + wait + 11
+     - the 10-bit tag aliases at true age 1,024 + 8, age = delay + wait + 11, wait at most 20
      - 1,000 cycles
-     - 5 cycles even at ``MAX_WAIT`` = 15
+     - none at the 20-cycle wait bound
    * - spine height
      - about 2,590 wires / 25.5 per um
-     - about 100 um
-     - 72% use against 70% planned
-   * - partition utilization
-     - (cells + 843 um2) / core area
-     - 52%
-     - sized with 10% for repair
+     - 102 um
+     - none against 70% use
+   * - partition outline
+     - (scan-inserted cells + port buffers) x 1.1 + 842.7 um2 at 52%
+     - core 58.914 x 117.990 um
+     - 10% for repair, 49.8% after placement
+   * - top die
+     - eight partitions, channels under 12 um, strip and spine
+     - about 579 x 227 um
+     - a few um at each end
    * - scan chains
-     - partition segments 250, two per chain
-     - at most 500 flops
-     - none
+     - partition segments of 166 to 167, two per chain, and the top's 44 chains
+     - at most 334 through partitions, about 480 in the top
+     - about 20 flops per top chain to the 500 limit
    * - IR drop
      - 0.4% + 2.0% at measured power, x 1.25
      - 3%
-     - open until measured
+     - open until measured, early top estimate 1.10%
 
-The top's registers alone come to about 19,300 flops before stamps and counters. They are the request spine registers (8 x 185 = 1,480), the queues (8 x 4 x 183 = 5,856), the stale queues (2 x 8 x 45 = 720), the arbiter and port output registers (2 x 660), the port input registers (724), the return buffers (8 x 718 = 5,744) and the per-partition return and spine registers (2 x 8 x 214 = 3,424). That is more than the plan's 18,000-cell logic estimate for the whole top, so the top's count is taken from its first synthesis (runs/). The 44 top chains hold up to 22,000 flops, which leaves about 2,000 once the stamps, counters and bridge are added.
+The plan's 18,000-cell estimate for the top was low. The contract's depths and the spine pipeline give the top about 21,000 flops, most of them in the queues (whose entries carry 128-bit keys and stamps), the return buffers and the two register stages per partition on the return path. Plain synthesis gave 59,180 cells, above the 54,000 that the sign-off size check allows (1.5 times the top's configured ceiling of 36,000). Most queue and buffer entries are loaded only when a request or return enters them, and each such register had a hold multiplexer. Synthesis therefore puts a clock gate on every enable register of 32 bits or more, which replaces those multiplexers and gives 46,623 cells with 467 clock gates. The gating is part of the design, for area and for power, and in shift mode every such gate is opened by ``scan_en``. The 44 top chains hold up to 22,000 flops, about 480 each at 21,000.
 
 Protocol model
 ==============
 
-The protocol of tags, generations, credits, stale requests and late returns is model-checked in Murphi before its RTL is written. ``model/messages.m`` models the messages between the partitions, the request and return crossbars and an engine, and treats a message that a state does not expect as an error. ``model/tracker.m`` models the slot tracker and merger pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both check ownership, data, order and deadlock at the smallest size at which requests collide. ``make model`` runs them outside CI.
+The protocol of tags, generations, credits, stale requests and late returns was model-checked in Murphi before its RTL was written. There are two models at the smallest size at which requests collide, and both check ownership, data, order and deadlock. ``make model`` runs them outside CI on 4 threads. A broken copy of each, with one rule changed, must fail with its named error, and every one does.
 
-The models have not been run yet. Their sizes, what they leave out, their results and the decisions they forced will be recorded in this section, and each counterexample becomes a testbench run.
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time on 4 threads
+     - Result
+   * - ``model/messages.m``
+     - 1,594,096
+     - 24.2 million
+     - about 3 minutes
+     - No error found
+   * - ``model/tracker.m``
+     - 2,255,611
+     - 126.3 million
+     - about 3 minutes
+     - No error found
+
+The messages model has two partitions sharing one engine port, with 4 slots, 8 tag values, 2 request credits and 1 return credit, and one rule per clock cycle. It models the messages between the partitions, the request and return crossbars and the engine, through reset and the idle window, and treats a message that a state does not expect as an error. It checks that a result is written only into its own context and before its merge read, that no on-time result is dropped, that credits are conserved in both directions, and that the block can always drain to idle. To stay small it models one port at a time, fixes ``MAX_WAIT`` at its scaled reset value, and gives the queue and the stale queue one entry each. It has no reset skew, no configuration changes and no BIST.
+
+The tracker model runs one partition's slot tracker and merger cycle by cycle, with 6 slots and 12 tag values. It holds the return register, judge, slot store write and merge read stages, the tracker tables and the slot store, and has no stalls or bypasses. Each cycle takes an arbitrary context and an arbitrary return, and the merged data and late bits are checked against a reference that accepts returns in arrival order. It takes at most one return per cycle in all, where the partition takes one of each kind. It tries three sample late ages (too young, written in the merge read cycle, and the previous generation of a slot in the window), since every other late age takes the same path. It does not check the late bits in the unchecked window after reset, has no enables or BIST, and covers the alignment check only in part.
+
+The models forced these decisions:
+
+- The engines are reset with ``rst_n`` and must leave reset inside the 16-cycle idle window.
+- In the model an engine frees a request credit when it returns the result, so the credits bound what it holds.
+- A credit pulse takes one cycle on its wire in each direction.
+- The 20-cycle bound on a counter/meter request's wait is needed, as the counterexample in Request crossbar shows, and at the models' scale it is sufficient.
+- The tracker sets the returned bit at the end of the judge cycle (see Slots and ages). With the bit set by the data write, a duplicate one cycle after the first copy was written twice.
+
+The two counterexamples are covered by the testbench. ``slow_engines`` sends duplicate returns, and every run fails a counter/meter request that reaches its engine more than 7 + 20 cycles after its context, while ``credit_stall`` and ``merge_cycle`` fill the stale queues.
 
 Verification
 ============
@@ -540,15 +628,15 @@ The self-checking testbench is written from this specification and the interface
      - random traffic at the same average rate
      - late results and drop counters against the model
    * - ``slow_engines``
-     - engine delays past 256 cycles and up to the 1,000-cycle limit
-     - late and stray returns never written, counters
+     - engine delays past 256 cycles and up to the 1,000-cycle limit, with duplicate and stray returns
+     - late and stray returns never written, a duplicate never written twice, counters
    * - ``credit_stall``
      - engines hold back credits for some cycles at full load
      - the backlog clears through age drops, late bits against the model
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, engine model released up to 15 cycles late, then full load, and a context and a register access in the first accepted cycle
      - status bit 3 and late bits in the unchecked window, alignment counter, no credit lost
-   * - ``register_reset``
+   * - ``reg_reset``
      - ``reg_rst_n`` alone in mid-traffic and in mid-access, and an access at the first accepted edge
      - no acknowledge, core traffic unaffected
    * - ``reset_phases``
@@ -569,8 +657,11 @@ The self-checking testbench is written from this specification and the interface
    * - ``shift``
      - the mode pins and the staggered shift clocks, then a core reset and traffic in ``func``
      - the block returns to normal operation
+   * - ``reset_skew``
+     - a core reset after which partitions 0 and 1 leave reset one cycle before the top, then full load
+     - no late result
 
-``tests/reset_skew_tb.sv`` releases the top's reset a cycle before and a cycle after the partitions', then runs full load after a credit stall. Every request sent within ``MAX_WAIT`` must come back on time.
+The ``reset_skew`` run is built by ``tests/reset_skew_tb.sv``, which forces the synchronizer outputs of partitions 0 and 1 high one cycle early on every release. It passes.
 
 The project's own scripts cover what sign-off does not measure:
 
