@@ -72,10 +72,10 @@ $(eval $(call layout_stage,3_pdn,$(P)/2_floorplan.odb,flow/partition/pdn.tcl))
 $(eval $(call layout_stage,3_scan,$(P)/3_pdn.odb,flow/partition/scan_swap.tcl))
 $(eval $(call layout_stage,4_gpl,$(P)/3_scan.odb,flow/partition/global_place.tcl flow/partition/scan_stitch.tcl))
 $(eval $(call layout_stage,5_place,$(P)/4_gpl.odb,flow/partition/place.tcl))
-$(eval $(call layout_stage,6_cts,$(P)/5_place.odb,flow/partition/cts.tcl flow/common/corners.tcl))
-$(eval $(call layout_stage,7_route,$(P)/6_cts.odb,flow/partition/route.tcl flow/common/corners.tcl))
-$(eval $(call layout_stage,8_eco,$(P)/7_route.odb,flow/partition/eco.tcl flow/common/corners.tcl))
-$(eval $(call layout_stage,9_final,$(P)/8_eco.odb,flow/partition/final.tcl flow/common/corners.tcl))
+$(eval $(call layout_stage,6_cts,$(P)/5_place.odb,flow/partition/cts.tcl flow/common/corners.tcl tools/layout.tcl))
+$(eval $(call layout_stage,7_route,$(P)/6_cts.odb,flow/partition/route.tcl flow/common/corners.tcl tools/layout.tcl))
+$(eval $(call layout_stage,8_eco,$(P)/7_route.odb,flow/partition/eco.tcl flow/common/corners.tcl tools/layout.tcl))
+$(eval $(call layout_stage,9_final,$(P)/8_eco.odb,flow/partition/final.tcl flow/common/corners.tcl tools/layout.tcl))
 
 floorplan-partition: $(P)/2_floorplan.odb
 pdn-partition: $(P)/3_pdn.odb
@@ -89,7 +89,7 @@ final-partition: $(P)/9_final.odb
 
 # Clock report of the final partition, one corner a session
 CLOCK_CORNERS := SS TT FF
-clocks-partition: $(P)/9_final.odb flow/partition/clocks.tcl
+clocks-partition: $(P)/9_final.odb flow/partition/clocks.tcl tools/layout.tcl
 	$(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_ENV) CLOCKS_SOURCE=$(P)/9_final.odb CLOCKS_CORNER=$(corner) \
 	  CLOCKS_LIBS="$(call corner_libs,$(corner))" \
 	  $(call layout,flow/partition/clocks.tcl,$(P)/logs/clocks_$(corner).log) || { tail -20 $(P)/logs/clocks_$(corner).log; exit 1; }$(newline))
@@ -116,7 +116,8 @@ check-floorplan-selftest: $(PLACED)
 	  || { echo "the floorplan check failed, but not on the broken rules"; exit 1; }
 	@echo "floorplan check self-test passed: the broken copy fails"
 
-# Equivalence of the netlist after global placement and scan stitching with the RTL
+# Equivalence of the netlist after global placement and scan stitching, or of the
+# routed one, with the RTL
 E := $(P)/equivalence
 EQUIVALENCE_LIBS = $(LIB_FILES)
 EQUIVALENCE_CLOCKS := clk
@@ -126,8 +127,11 @@ $(E)/in/ref.v: export SYNTH_FILES = $(PARTITION_RTL)
 $(E)/in/ref.v: $(PARTITION_RTL) $(P)/1_synth.v
 	rm -rf $(E) && mkdir -p $(E)/in
 	$(call reference,$(PARTITION_TOP),$@,$(P)/logs/reference.log) || { tail -20 $(P)/logs/reference.log; exit 1; }
-equivalence-partition: $(E)/in/ref.v $(P)/4_gpl.odb
-	python3 scripts/drop_ports.py --top $(PARTITION_TOP) --port scan_out $(P)/4_gpl.v > $(E)/in/net.v
+# The netlist after global placement by default; EQUIVALENCE_NETLIST=$(P)/9_final.v
+# checks the routed one (fill and taps have no pins and drop out).
+EQUIVALENCE_NETLIST ?= $(P)/4_gpl.v
+equivalence-partition: $(E)/in/ref.v $(EQUIVALENCE_NETLIST)
+	python3 scripts/drop_ports.py --top $(PARTITION_TOP) --port scan_out $(EQUIVALENCE_NETLIST) > $(E)/in/net.v
 	rm -rf $(E)/in/stages && cp -r $(P)/synth_stages $(E)/in/stages
 	$(call equivalence_job,$(PARTITION_TOP),$(E))
 	$(call equivalence,$(E),$(realpath $(E))/equivalence.log) || { tail -30 $(realpath $(E))/equivalence.log; exit 1; }
@@ -155,7 +159,7 @@ picture-partition: $(P)/5_place.odb
 A := $(P)/abstract
 ABSTRACT_SOURCE ?= $(P)/9_final.odb
 ABSTRACT_CORNERS := SS TT FF
-abstract-partition: $(ABSTRACT_SOURCE) flow/partition/abstract.tcl
+abstract-partition: $(ABSTRACT_SOURCE) flow/partition/abstract.tcl tools/layout.tcl
 	rm -rf $(A) && mkdir -p $(A)
 	$(foreach corner,$(ABSTRACT_CORNERS),$(LAYOUT_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(A) \
 	  ABSTRACT_CORNER=$(corner) ABSTRACT_LEF=$(if $(filter SS,$(corner)),1,0) ABSTRACT_LIBS="$(call corner_libs,$(corner))" \
@@ -179,7 +183,8 @@ ci-partition:
 	$(MAKE) check-floorplan-selftest PLACED=$(P)/4_gpl.odb
 	$(MAKE) equivalence-partition
 	$(MAKE) early-partition EARLY_DEF=$(P)/4_gpl.def
-ci: ci-partition
+ci:
+	bash scripts/ci.sh
 
 # Protocol models
 -include model/model.mk

@@ -2,8 +2,9 @@
 """Copy of a flat gate netlist with some output ports taken off its top module.
 
 The port leaves the module's port list, its declaration and the assignments
-that drive it; the nets behind it stay. Any port that is not found, or a
-netlist whose top module is not found, is an error.
+that drive it; the nets behind it stay, and a port that cells still drive
+becomes a wire. Any port that is not found, or a netlist whose top module is
+not found, is an error.
 """
 import argparse
 import re
@@ -22,14 +23,18 @@ def drop_ports(text, top, ports):
     text = text[: header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
 
     for port in ports:
-        declaration = re.compile(r"^\s*output\s+(\[\d+:\d+\]\s+)?" + re.escape(port) + r"\s*;\s*\n", re.M)
-        text, count = declaration.subn("", text)
-        if count != 1:
-            raise SystemExit(f"{count} declarations of {port}")
+        declaration = re.compile(r"^(\s*)output(\s+(?:\[\d+:\d+\]\s+)?" + re.escape(port) + r"\s*;\s*\n)", re.M)
+        found = declaration.search(text)
+        if not found or len(declaration.findall(text)) != 1:
+            raise SystemExit(f"{len(declaration.findall(text))} declarations of {port}")
         assignment = re.compile(r"^\s*assign\s+" + re.escape(port) + r"(\[\d+\])?\s*=.*;\s*\n", re.M)
         text = assignment.sub("", text)
-        if re.search(r"\b" + re.escape(port) + r"\b", text):
-            raise SystemExit(f"{port} is still used in the netlist")
+        # A port that cells drive (a port buffer of the layout) stays as a wire.
+        rest = text[: found.start()] + text[found.end():]
+        if re.search(r"\b" + re.escape(port) + r"\b", rest):
+            text = text[: found.start()] + found.group(1) + "wire" + found.group(2) + text[found.end():]
+        else:
+            text = rest
     return text
 
 

@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source tools/layout.tcl
 
 # Open a stage's database with the slow and the fast corner, for the stages
 # from the clock tree on. Setup binds at the slow corner and hold at the fast
@@ -118,10 +119,10 @@ proc port_registers {} {
     }
   }
   set names {}
-  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+  foreach cell [fanout_end_cells $inputs] {
     dict set names [get_full_name $cell] 1
   }
-  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+  foreach cell [fanin_start_cells [all_outputs]] {
     dict set names [get_full_name $cell] 1
   }
   return $names
@@ -246,7 +247,7 @@ proc routed_overflow {command} {
 # Router markers on the routed design, counted from the checker's report
 proc router_markers {file} {
   file delete $file
-  detailed_route -check_only -output_drc $file
+  check_route_rules $file
   if {![file exists $file]} {
     error "the router's check wrote no report at $file"
   }

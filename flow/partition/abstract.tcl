@@ -3,6 +3,7 @@
 # corner's Liberty loaded; with several, every view takes the slow corner's
 # clock-to-output.
 source flow/common/checks.tcl
+source tools/layout.tcl
 read_db $::env(ABSTRACT_SOURCE)
 foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
@@ -47,7 +48,7 @@ if {$::clock_tree_built} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

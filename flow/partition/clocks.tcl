@@ -13,7 +13,7 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 set corner $::env(CLOCKS_CORNER)
 set scene [lindex [sta::scenes] 0]

@@ -2,7 +2,7 @@
 source flow/common/corners.tcl
 load_corners $::env(RESULTS_DIR)/5_place.odb
 
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) {*}$::env(CTS_ARGS)
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) {*}$::env(CTS_ARGS)
 
 # Port budgets follow the tree: the constraints are read again, now against the
 # registers' mean clock arrival.

@@ -10,7 +10,7 @@ check_placement -verbose
 check_macros
 check_supplies
 set markers [router_markers $::env(REPORTS_DIR)/9_final_drc.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 if {$markers || $wiring} {
   error "the final partition has $markers router markers and $wiring wiring faults"
 }
@@ -19,11 +19,11 @@ if {$markers || $wiring} {
 save_stage 9_final 1
 write_verilog $::env(RESULTS_DIR)/9_final.v
 # The register file has no layout in the kit; its cell stays empty in the GDS.
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $::env(GDS_FILES) \
-  -allow_empty $::env(GDS_ALLOW_EMPTY) $::env(RESULTS_DIR)/9_final.gds
+write_layout_gds $::env(RESULTS_DIR)/9_final.gds $::env(PLATFORM_DIR)/KLayout/asap7.lyt $::env(GDS_FILES) \
+  $::env(GDS_ALLOW_EMPTY)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_corners 9_final
 report_paths 9_final
 puts "final: $markers router markers, $wiring wiring faults"

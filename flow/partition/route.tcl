@@ -32,6 +32,9 @@ report_paths 7_groute
 # Judgement at global route: no overflow, and setup and hold within the
 # allowance at both corners, before the long detailed route
 set misses {}
+if {$overflow} {
+  lappend misses "overflow $overflow"
+}
 foreach corner {slow fast} {
   if {[worst_slack -max -corner $corner] < -$::env(ROUTE_SETUP_ALLOWANCE)} {
     lappend misses "setup at $corner"
@@ -40,13 +43,13 @@ foreach corner {slow fast} {
     lappend misses "hold at $corner"
   }
 }
-if {$overflow || [llength $misses]} {
-  error "not routed in detail: overflow $overflow, [join $misses {, }] beyond the allowance (see 7_groute*.rpt)"
+if {[llength $misses]} {
+  error "not routed in detail: [join $misses {; }] (setup and hold against the allowance; see 7_groute*.rpt)"
 }
 puts "global route: no overflow, timing within the allowance"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/7_route_drc.rpt -droute_end_iter 64
-set markers [finish_route]
-set wiring [check_wiring]
+set markers [mend_route]
+set wiring [wiring_faults]
 save_stage 7_route
 puts "detailed route: $markers markers, $wiring wiring faults"
