@@ -93,8 +93,7 @@
       "+test=reset_phases",
       "+test=config_change +seed=4",
       "+test=merge_cycle",
-      "+test=bist",
-      "+test=bist_fault +seed=5",
+      "+test=bist +seed=5",
       "+test=shift +seed=6"
     ],
     "timescale": "1ns/1ps"

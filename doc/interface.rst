@@ -179,7 +179,7 @@ A request's wait is counted in the top's own cycles from its entry into the queu
 Return crossbar
 ---------------
 
-Each engine port has a return buffer of 8 entries. Returns are routed by tag bits [12:10]. Each partition takes one lookup and one counter/meter return per cycle. Where several ports hold a return for one partition, they are served round-robin and the others wait; each cycle of waiting delays the write by one cycle. A partition whose lookup port changed while requests were in flight can therefore see returns from two ports.
+Each engine port has a return buffer of 8 entries. A return that an engine sends without a credit into a full buffer is lost. Returns are routed by tag bits [12:10]. Each partition takes one lookup and one counter/meter return per cycle. Where several ports hold a return for one partition, they are served round-robin and the others wait; each cycle of waiting delays the write by one cycle. A partition whose lookup port changed while requests were in flight can therefore see returns from two ports.
 
 Late and stray returns
 ----------------------
@@ -380,7 +380,7 @@ Test and BIST
 
 Scan chains 0 to 19 run through segment c of partition 0, chains 20 to 39 through segment c of partition 1 and then of partition 2, with a lockup latch between them, chains 40 to 59 likewise through partitions 3 and 4, 60 to 79 through partitions 5 and 6, and 80 to 99 through partition 7. Chains 100 to 143 run through the top's own flops. No chain has more than 500 flops. Each partition shifts on its group's clock (partitions 2g and 2g+1 on ``scan_clk<g>``), and the top on ``scan_clk0``.
 
-BIST runs March C- over all 128 words of the three macros of every partition in parallel, once with a solid and once with a checkerboard background. It starts on a rising edge of ``mbist_start`` or on a write of 1 to ``MBIST_CTRL`` bit 0, in either case only while ``mbist_mode`` is 1 and the partition's BIST is not running. A ``mbist_start`` that is already high when the core leaves reset counts as a rising edge. A full run takes 1,538 cycles. A start in ``func`` mode is ignored. ``done`` stays set until the next start or a core reset, and ``fail`` is sticky likewise. The slot store holds test patterns afterwards, so a core reset is needed before returning to ``func``.
+BIST runs March C- over all 128 words of the three macros of every partition in parallel, once with a solid and once with a checkerboard background. It starts on a rising edge of ``mbist_start`` or on a write of 1 to ``MBIST_CTRL`` bit 0, in either case only while ``mbist_mode`` is 1 and the partition's BIST is not running. A ``mbist_start`` that is already high when the core leaves reset counts as a rising edge. A full run takes 1,538 cycles. When ``mbist_start`` is first high in cycle C (raised just after the edge that starts C), ``mbist_done`` is first high in cycle C+1543 (synchronizer, start register, run and output register), in every partition at once. A start in ``func`` mode is ignored. ``done`` stays set until the next start or a core reset, and ``fail`` is sticky likewise. The slot store holds test patterns afterwards, so a core reset is needed before returning to ``func``. Leaving ``bist`` mode without a BIST run needs no reset: results that came back while ``mbist_mode`` was 1 were not written, so their contexts leave late.
 
 Requests that meet
 ==================

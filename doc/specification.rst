@@ -69,7 +69,7 @@ Clocks
 
 Each group mux is a ``clock_mux`` wrapper built from kit gates. It selects the group's shift clock while ``test_mode`` and ``scan_en`` are both high and ``clk`` otherwise. The top's own flops are clocked from group 0's mux, so they shift on ``scan_clk0`` with partitions 0 and 1, and there is no separate mux for them. The register domain has its own mux between ``reg_clk`` and ``scan_clk0``. A partition has one clock port, which carries its group's mux output in every mode.
 
-The macro clocks are gated by the read and write enables, and both enables are forced off while ``scan_en`` is high, because in shift they come from flops that are shifting. The macros therefore see no clock edge in shift mode.
+The macro clocks are gated by the read and write enables, and both enables are forced off while ``scan_en`` is high, because in shift they come from flops that are shifting. The macros therefore see no clock edge in shift mode. In ``func`` a lookup macro pair is clocked for a read only for a context whose lookup was issued and whose result was written, and a counter/meter macro likewise, and a macro is clocked for a write only for an accepted return or by BIST.
 
 Resets
 ------

@@ -15,14 +15,16 @@ module fakeregfile_128x64 (
   string instance_path;
 
   initial begin
-    instance_path = $sformatf("%m");
+    instance_path = macro_faults::clean_path($sformatf("%m"));
+    macro_faults::read_edges[instance_path] = 0;
+    macro_faults::write_edges[instance_path] = 0;
   end
 
   // Stuck-at-1 bit of the instance named in the fault package
   function automatic logic [63:0] faulty(input logic [63:0] word);
     logic [63:0] result;
     result = word;
-    if (macro_faults::stuck_path == instance_path) begin
+    if (macro_faults::path_ends_with(instance_path, macro_faults::clean_path(macro_faults::stuck_path))) begin
       result[macro_faults::stuck_bit] = 1'b1;
     end
     return result;
@@ -40,6 +42,15 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
+  end
+
+  // Clock edges, for the testbench
+  always @(posedge rclk) begin
+    macro_faults::read_edges[instance_path] = macro_faults::read_edges[instance_path] + 1;
+  end
+
+  always @(posedge wclk) begin
+    macro_faults::write_edges[instance_path] = macro_faults::write_edges[instance_path] + 1;
   end
 
 endmodule

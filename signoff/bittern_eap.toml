@@ -36,3 +36,11 @@ lib = { slow = "$partition/abstract/eap_partition_SS.lib", typical = "$partition
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# RTL-only check of the shift clocks: with clk stopped, each group's partitions
+# move on their own scan clock. Netlists shift scan chains instead, so this
+# bench stays out of the netlist runs.
+[[extra_bench]]
+top = "shift_clock_tb"
+files = ["models/macro_faults_pkg.sv", "tb/eap_tb_pkg.sv", "tb/shift_clock_tb.sv"]
+plusargs = ["+test=shift_clocks"]

@@ -26,6 +26,8 @@ module bittern_eap_tb;
   localparam int ERROR_LIMIT = 10;
   // start pin synchronizer and done flops on top of the run's own cycles
   localparam int BIST_SLACK = 8;
+  // mbist_start first sampled high to mbist_done, by the interface
+  localparam int BIST_PIN_LATENCY = 1543;
 
   // ports
   logic clk = 1'b0;
@@ -241,6 +243,9 @@ module bittern_eap_tb;
   bit exact_latency = 1'b0;
   int no_late_from = NEVER;
   int flip_delayed [PARTITIONS][2];
+  // cycles of bist mode set by the cycle step, from and before
+  int bist_window_from = NEVER;
+  int bist_window_to = NEVER;
 
   // engine policy
   int trip_mode = TRIP_FIXED;
@@ -342,6 +347,16 @@ module bittern_eap_tb;
   int return_busy [PARTITIONS][2];
   int last_return [PARTITIONS][2];
   int fabricated_count = 0;
+
+  // macro clock edges the specification allows since the last baseline, per partition and kind
+  longint macro_base_reads [PARTITIONS][3];
+  longint macro_base_writes [PARTITIONS][3];
+  int expect_reads [PARTITIONS][2];
+  int expect_writes [PARTITIONS][2];
+  int read_tolerance [PARTITIONS][2];
+  int write_tolerance [PARTITIONS][2];
+  // mbist_mode by cycle, as the merge read saw it
+  bit mbist_history [HISTORY];
 
   // configuration history: entries take effect between request and acknowledge
   int cfg_request [CONFIG_IDS][CONFIG_ENTRIES];
@@ -496,6 +511,11 @@ module bittern_eap_tb;
       expect_align[p] = 0;
       seen_lookup_late[p] = 0;
       seen_counter_late[p] = 0;
+      // writes and merge reads in flight when the reset hits
+      for (int kind = 0; kind < 2; kind++) begin
+        write_tolerance[p][kind] += 8;
+        read_tolerance[p][kind] += 4;
+      end
       last_return[p][0] = -100;
       last_return[p][1] = -100;
     end
@@ -818,6 +838,14 @@ module bittern_eap_tb;
     end
   endtask
 
+  // The partition judges a return in the cycle after it arrives, with mbist_mode of that cycle
+  function automatic bit bist_when_judged(int port_cycle);
+    if (bist_window_from != NEVER) begin
+      return port_cycle + RETURN_TO_PARTITION + 1 >= bist_window_from && port_cycle + RETURN_TO_PARTITION + 1 < bist_window_to;
+    end
+    return mbist_mode;
+  endfunction
+
   // Late or stray, as the partition counts it on arrival
   task automatic classify_return(int p, int kind, int port_cycle, int tag, bit uncertain);
     int age;
@@ -829,7 +857,7 @@ module bittern_eap_tb;
       deferred_returns.push_back('{partition: p, kind: kind, port_cycle: port_cycle, tag: tag, uncertain: uncertain});
       return;
     end
-    if (mbist_mode) begin
+    if (bist_when_judged(port_cycle)) begin
       return;
     end
     if (uncertain) begin
@@ -861,12 +889,16 @@ module bittern_eap_tb;
         expect_stray_returns[p]++;
       end else begin
         h_lookup_written[p][i] = 1'b1;
+        expect_writes[p][0]++;
+        if (uncertain || unsure) write_tolerance[p][0]++;
       end
     end else begin
       if (!asked || h_counter_written[p][i]) begin
         expect_stray_returns[p]++;
       end else begin
         h_counter_written[p][i] = 1'b1;
+        expect_writes[p][1]++;
+        if (uncertain || unsure) write_tolerance[p][1]++;
       end
     end
   endtask
@@ -897,7 +929,7 @@ module bittern_eap_tb;
       return_tolerance[p]++;
     end
     last_return[p][kind] = c;
-    if (!entry.fabricated && count_known[p]) begin
+    if (!entry.fabricated && count_known[p] && !bist_when_judged(c)) begin
       t = context_of_tag(p, entry.tag, entry.origin);
       i = t % HISTORY;
       if (h_cycle[p][i] == t) begin
@@ -1186,6 +1218,11 @@ module bittern_eap_tb;
       if (valid) begin
         fail($sformatf("ctx%0d_out valid although ctx%0d_delayed_valid was low", p, p));
       end
+      // the slot is read for the merge all the same
+      if (!mbist_history[(t + DELAYED_OFFSET - 1) % HISTORY]) begin
+        expect_reads[p][0] += h_lookup_written[p][i];
+        expect_reads[p][1] += h_counter_written[p][i];
+      end
       return;
     end
 
@@ -1211,6 +1248,9 @@ module bittern_eap_tb;
               expected_status = {2'b00, 1'(counter_asked && !counter_written), 1'(lookup_asked && !lookup_written)};
               if (!matched && expected == data && expected_status == status) begin
                 matched = 1'b1;
+                // a written result is read from its macros for the merge
+                expect_reads[p][0] += lookup_written;
+                expect_reads[p][1] += counter_written;
                 if (c >= window_from && c < window_to) begin
                   window_results += (lookup_asked && !lookup_written) ? 0 : lookup_asked;
                   window_results += (counter_asked && !counter_written) ? 0 : counter_asked;
@@ -1253,7 +1293,7 @@ module bittern_eap_tb;
     if (asked == 1 && !yes) return 1'b0;
     if (asked == 0 && (!no || seen)) return 1'b0;
     if (asked == 0) return written == 0;
-    if (mbist_mode) return written == 0;
+    if (mbist_history[(t + DELAYED_OFFSET - 1) % HISTORY]) return written == 0;
     if (returned < 0 || returned > t + LAST_ON_TIME) return written == 0;
     if (returned_max <= t + LAST_ON_TIME) return written == 1;
     return 1'b1;
@@ -1286,6 +1326,10 @@ module bittern_eap_tb;
     context_t data;
     int j;
     c = cycle;
+    if (bist_window_from != NEVER) begin
+      mbist_mode = c >= bist_window_from && c < bist_window_to;
+    end
+    mbist_history[c % HISTORY] = mbist_mode;
     if (c > max_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
       $display("BENCH FAIL");
@@ -1639,6 +1683,7 @@ module bittern_eap_tb;
     wait_cycles(4);
     release_core_reset();
     wait_cycles(20);
+    macro_baseline();
   endtask
 
   // Stop traffic, let queues and engines empty
@@ -1653,6 +1698,61 @@ module bittern_eap_tb;
     end
     if (waited > 0) begin
       wait_cycles(20);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- macro clocks
+
+  function automatic string macro_name(int partition, int macro);
+    return $sformatf("u_partition%0d.%s", partition, macro_instance(macro));
+  endfunction
+
+  // Counts from here on are judged against the model's expectations, which start at zero
+  task automatic macro_baseline();
+    for (int p = 0; p < partition_count; p++) begin
+      for (int m = 0; m < 3; m++) begin
+        macro_base_reads[p][m] = macro_faults::edges_of(macro_name(p, m), 1'b0);
+        macro_base_writes[p][m] = macro_faults::edges_of(macro_name(p, m), 1'b1);
+      end
+      for (int kind = 0; kind < 2; kind++) begin
+        expect_reads[p][kind] = 0;
+        expect_writes[p][kind] = 0;
+        read_tolerance[p][kind] = 0;
+        write_tolerance[p][kind] = 0;
+      end
+    end
+  endtask
+
+  // In func, a macro is clocked for a read only for a context whose result of its
+  // kind was issued and written, and for a write only for an accepted return
+  task automatic check_macro_edges();
+    longint reads;
+    longint writes;
+    int kind;
+    for (int p = 0; p < partition_count; p++) begin
+      for (int m = 0; m < 3; m++) begin
+        kind = (m == 2) ? 1 : 0;
+        reads = macro_faults::edges_of(macro_name(p, m), 1'b0);
+        writes = macro_faults::edges_of(macro_name(p, m), 1'b1);
+        if (reads < 0 || writes < 0 || macro_base_reads[p][m] < 0 || macro_base_writes[p][m] < 0) begin
+          fail($sformatf("no clock edge count for one instance named %s", macro_name(p, m)));
+          continue;
+        end
+        reads -= macro_base_reads[p][m];
+        writes -= macro_base_writes[p][m];
+        if (trace > 0) begin
+          $display("macro %s: %0d reads (model %0d + %0d), %0d writes (model %0d - %0d)", macro_name(p, m), reads,
+                   expect_reads[p][kind], read_tolerance[p][kind], writes, expect_writes[p][kind], write_tolerance[p][kind]);
+        end
+        if (reads < expect_reads[p][kind] || reads > expect_reads[p][kind] + read_tolerance[p][kind]) begin
+          fail($sformatf("macro %s clocked for %0d reads, the model allows %0d (tolerance %0d)", macro_name(p, m), reads,
+                         expect_reads[p][kind], read_tolerance[p][kind]));
+        end
+        if (writes > expect_writes[p][kind] || writes < expect_writes[p][kind] - write_tolerance[p][kind]) begin
+          fail($sformatf("macro %s clocked for %0d writes, the model allows %0d (tolerance %0d)", macro_name(p, m), writes,
+                         expect_writes[p][kind], write_tolerance[p][kind]));
+        end
+      end
     end
   endtask
 
@@ -1673,6 +1773,7 @@ module bittern_eap_tb;
     if (deferred_requests.size() != 0 || deferred_returns.size() != 0) begin
       fail("requests or returns never matched to a partition's slot count");
     end
+    check_macro_edges();
     for (int p = 0; p < partition_count; p++) begin
       expect_counter(partition_address(p, LATE_RETURNS), expect_late_returns[p], return_tolerance[p],
                      $sformatf("partition %0d LATE_RETURNS", p));
@@ -1928,6 +2029,89 @@ module bittern_eap_tb;
     expect_register(partition_address(2, LOOKUP_CTRL), planned[config_id(2, 0)], 32'hFFFF_FFFF, "LOOKUP_CTRL");
     drain(150);
     check_counters(1'b1);
+    register_map_sweep();
+  endtask
+
+  // Value a mapped register holds while the block is idle, from the model; -1 when unmapped
+  function automatic longint register_model(logic [15:0] address);
+    int p;
+    int word;
+    if (address[15:12] == 4'h8) begin
+      if (address[11:0] == 12'h000) return longint'(cfg_base_now(MAX_WAIT_ID));
+      return -1;
+    end
+    if (address[15:12] > 4'h7) return -1;
+    p = int'(address[15:12]);
+    word = int'(address[9:0]);
+    if (word < 7) return longint'(cfg_base_now(config_id(p, word)));
+    case (word)
+      8: return 0;
+      16: return longint'(expect_late_returns[p]);
+      17: return longint'(expect_stray_returns[p]);
+      18: return longint'(expect_align[p]);
+      19: return longint'(seen_lookup_late[p]);
+      20: return longint'(seen_counter_late[p]);
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] cfg_base_now(int id);
+    logic [31:0] value0;
+    logic [31:0] value1;
+    config_at(id, cycle, value0, value1);
+    return value0;
+  endfunction
+
+  // Every mapped register of every partition and of the top read back, and each address
+  // one bit away from a mapped one read: another mapped register or zero. The top's
+  // counters are read first and must hold while the block is idle.
+  task automatic register_map_sweep();
+    logic [15:0] mapped [$];
+    logic [15:0] address;
+    bit done [logic [15:0]];
+    logic [31:0] top_value [logic [15:0]];
+    logic [31:0] data;
+    longint expected;
+    int reads;
+    for (int p = 0; p < partition_count; p++) begin
+      for (int word = 0; word < 7; word++) mapped.push_back(partition_address(p, 12'(word)));
+      mapped.push_back(partition_address(p, MBIST_CTRL));
+      for (int word = 16; word < 21; word++) mapped.push_back(partition_address(p, 12'(word)));
+    end
+    mapped.push_back(MAX_WAIT);
+    for (int word = 16'h10; word < 16'h1E; word++) begin
+      read_register(16'h8000 + 16'(word), data);
+      top_value[16'h8000 + 16'(word)] = data;
+      mapped.push_back(16'h8000 + 16'(word));
+    end
+    reads = 0;
+    foreach (mapped[n]) begin
+      for (int b = -1; b < 16; b++) begin
+        address = (b < 0) ? mapped[n] : mapped[n] ^ (16'h1 << b);
+        // partitions ignore bits 11 and 10, and targets above the top hold nothing
+        if (address[15:12] < 8 && b >= 10 && b < 12) continue;
+        if (done.exists(address)) continue;
+        done[address] = 1'b1;
+        read_register(address, data);
+        reads++;
+        if (top_value.exists(address)) begin
+          expected = longint'(top_value[address]);
+        end else begin
+          expected = register_model({address[15:12], 2'b00, address[9:0]});
+          if (address[15:12] == 4'h8 && address[11:10] != 2'b00) expected = -1;
+        end
+        if (expected < 0) begin
+          if (data != 32'h0) fail($sformatf("unmapped address %04x reads %08x, not 0", address, data));
+        end else if (address[15:12] < 8 && address[9:0] > 12'h00F) begin
+          if (int'(data) != ((expected > 65535) ? 65535 : expected)) begin
+            fail($sformatf("counter at %04x reads %0d, model %0d", address, data, expected));
+          end
+        end else if (data != 32'(expected)) begin
+          fail($sformatf("register at %04x reads %08x, model %08x", address, data, 32'(expected)));
+        end
+      end
+    end
+    $display("register map sweep: %0d addresses read", reads);
   endtask
 
   // Core reset at each phase of a read and of a write of MAX_WAIT
@@ -2116,12 +2300,32 @@ module bittern_eap_tb;
     expect_register(partition_address(0, LATE_RETURNS), 32'h0, 32'hFFFF, "LATE_RETURNS after a write");
     expect_register(partition_address(0, ALIGN_ERRORS), 32'h0, 32'hFFFF, "ALIGN_ERRORS after a write");
     expect_register(COUNTER_STALE, 32'h0, 32'hFFFF, "COUNTER_STALE after a write");
+    expect_late_returns[0] = 0;
+    expect_align[0] = 0;
+
+    // every lookup field with both counter/meter fields inside it, in every partition
+    // under traffic, so that each kind writes every byte of every partition
+    traffic = TRAFFIC_SCHEDULED;
+    exact_latency = 1'b1;
+    for (int pair = 0; pair < 6; pair++) begin
+      for (int p = 0; p < partition_count; p++) begin
+        if (pair % 2 == 0) begin
+          write_register(partition_address(p, LOOKUP_CTRL),
+                         (planned[config_id(p, 0)] & ~LOOKUP_FIELD_MASK) | (32'(pair / 2) << 8));
+        end
+        write_register(partition_address(p, COUNTER_CTRL), (planned[config_id(p, 1)] & ~COUNTER_FIELD_MASK) | (32'(pair) << 8));
+      end
+    end
+    wait_cycles(300);
+    drain(150);
+    // COUNTER_STALE was cleared above, so the top's counters are not compared again
+    check_counters(1'b0);
   endtask
 
   // A full run takes BIST_CYCLES after its start, which fell in cycles first to last
   task automatic wait_bist_done(int first, int last);
     while (mbist_done !== 1'b1) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle > last + BIST_CYCLES + BIST_SLACK) begin
         fail($sformatf("BIST started in cycles %0d to %0d not done after %0d cycles", first, last, cycle - first));
         return;
@@ -2134,100 +2338,168 @@ module bittern_eap_tb;
     end
   endtask
 
-  task automatic run_bist(bit faulty);
+  // mbist_start raised just after a clk edge, so in cycle sampled and first sampled high
+  // at the edge that ends it: mbist_done is first high BIST_PIN_LATENCY cycles later
+  task automatic bist_by_pin(int sampled);
+    while (mbist_done !== 1'b1 && cycle <= sampled + BIST_PIN_LATENCY + BIST_SLACK) begin
+      @(negedge clk);
+    end
+    $display("mbist_start high from cycle %0d, first sampled at the edge ending it, mbist_done high from cycle %0d (%0d cycles)",
+             sampled, cycle, cycle - sampled);
+    if (cycle - sampled != BIST_PIN_LATENCY) begin
+      fail($sformatf("mbist_done high %0d cycles after mbist_start was first sampled high, not %0d",
+                     cycle - sampled, BIST_PIN_LATENCY));
+    end
+  endtask
+
+  // BIST started by register in one partition while the others hold done: the top's
+  // mbist_done falls with the start and rises again one full run later
+  task automatic bist_by_register(int p);
+    int fell;
+    int rose;
+    fork
+      write_register(partition_address(p, MBIST_CTRL), 32'h1);
+      begin
+        fell = -1;
+        rose = -1;
+        while (rose < 0 && cycle < max_cycles) begin
+          @(negedge clk);
+          if (fell < 0 && mbist_done === 1'b0) begin
+            fell = cycle;
+          end
+          if (fell >= 0 && mbist_done === 1'b1) begin
+            rose = cycle;
+          end
+        end
+      end
+    join
+    $display("partition %0d BIST by register: mbist_done low in cycles %0d to %0d", p, fell, rose - 1);
+    if (rose - fell != BIST_CYCLES) begin
+      fail($sformatf("partition %0d BIST by register: mbist_done low for %0d cycles, a full run takes %0d", p, rose - fell,
+                     BIST_CYCLES));
+    end
+    expect_register(partition_address(p, MBIST_CTRL), 32'h0702, MBIST_READ_MASK,
+                    $sformatf("partition %0d MBIST_CTRL after its BIST by register", p));
+  endtask
+
+  // Bist mode held over planned cycles, with no run: the mode pin is set by the cycle step
+  task automatic bist_windows();
+    traffic = TRAFFIC_SPARSE;
+    sparse_period = 40;
+    exact_latency = 1'b1;
+    trip_mode = TRIP_FIXED;
+    round_trip = 92;
+    wait_cycles(300);
+    for (int k = 0; k < partition_count; k++) begin
+      // from a cycle with no return or merge read near it, to one between the
+      // return of partition k's context and its merge read
+      bist_window_from = cycle + 60 - ((cycle + 60) % sparse_period) + 14;
+      bist_window_to = bist_window_from + sparse_period + 12 + 3 * k;
+      while (cycle < bist_window_to + 20) begin
+        @(posedge clk);
+      end
+    end
+    wait_cycles(200);
+    bist_window_from = NEVER;
+    bist_window_to = NEVER;
+    drain(150);
+    check_counters(1'b1);
+  endtask
+
+  // Bist mode with no run and back, BIST by pin, by register in each partition, and with a faulty macro
+  task automatic run_bist();
     logic [31:0] data;
     int bad_partition;
     int bad_macro;
-    int start_from;
-    int start_to;
+    int sampled;
     start_up();
     bad_partition = 2 + seed % 5;
     bad_macro = seed % 3;
 
     // starts outside bist mode do nothing
-    if (!faulty) begin
-      configure_all();
-      traffic = TRAFFIC_SCHEDULED;
-      exact_latency = 1'b1;
-      no_late_from = cycle + 1;
-      wait_cycles(150);
-      mbist_start = 1'b1;
-      wait_cycles(5);
-      mbist_start = 1'b0;
-      for (int p = 0; p < partition_count; p++) begin
-        write_register(partition_address(p, MBIST_CTRL), 32'h1);
-      end
-      expect_register(partition_address(3, MBIST_CTRL), 32'h0, MBIST_READ_MASK, "MBIST_CTRL after a start in func mode");
-      if (mbist_done !== 1'b0) begin
-        fail("mbist_done set after a start in func mode");
-      end
-      wait_cycles(150);
-      traffic = TRAFFIC_IDLE;
-      no_late_from = NEVER;
-      wait_cycles(120);
+    configure_all();
+    traffic = TRAFFIC_SCHEDULED;
+    exact_latency = 1'b1;
+    no_late_from = cycle + 1;
+    wait_cycles(150);
+    mbist_start = 1'b1;
+    wait_cycles(5);
+    mbist_start = 1'b0;
+    for (int p = 0; p < partition_count; p++) begin
+      write_register(partition_address(p, MBIST_CTRL), 32'h1);
     end
+    expect_register(partition_address(3, MBIST_CTRL), 32'h0, MBIST_READ_MASK, "MBIST_CTRL after a start in func mode");
+    if (mbist_done !== 1'b0) begin
+      fail("mbist_done set after a start in func mode");
+    end
+    wait_cycles(150);
+    no_late_from = NEVER;
 
-    // BIST mode, entered through a core reset
+    // bist mode entered and left under traffic without a run or a reset
+    bist_windows();
+
+    // BIST mode, entered through a core reset, started by the pin under traffic
     assert_core_reset();
     mbist_mode = 1'b1;
     drops_unknown = 1'b1;
     wait_cycles(10);
-    if (faulty) begin
-      // a start pin already high when the core leaves reset counts as a rising edge
-      macro_faults::stuck_path = fault_path(bad_partition, bad_macro);
-      macro_faults::stuck_bit = 17;
-      $display("fault planted in %s", macro_faults::stuck_path);
-      mbist_start = 1'b1;
-      release_core_reset();
-      start_from = last_release;
-      start_to = last_release + 2;
-    end else begin
-      release_core_reset();
-      wait_cycles(20);
-      configure_ports();
-      traffic = TRAFFIC_SCHEDULED;
-      exact_latency = 1'b0;
-      wait_cycles(200);
-      mbist_start = 1'b1;
-      start_from = cycle;
-      start_to = cycle;
-      wait_cycles(4);
-      mbist_start = 1'b0;
-    end
+    release_core_reset();
+    wait_cycles(20);
+    configure_ports();
+    traffic = TRAFFIC_SCHEDULED;
+    exact_latency = 1'b0;
+    wait_cycles(200);
+    // just after a clk edge
+    #(period_ns / 10.0);
+    mbist_start = 1'b1;
+    sampled = cycle;
     wait_cycles(50);
+    mbist_start = 1'b0;
     if (mbist_done !== 1'b0) begin
       fail("mbist_done high while BIST runs");
     end
     expect_register(partition_address(4, MBIST_CTRL), 32'h1, 32'h3, "MBIST_CTRL while running");
-    wait_bist_done(start_from, start_to);
+    bist_by_pin(sampled);
+    if (mbist_fail !== 1'b0) begin
+      fail("mbist_fail is 1 after BIST with a good macro model");
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      expect_register(partition_address(p, MBIST_CTRL), 32'h0702, MBIST_READ_MASK, $sformatf("partition %0d MBIST_CTRL after BIST", p));
+    end
+
+    // a start by register in each partition in turn
+    for (int p = 0; p < partition_count; p++) begin
+      bist_by_register(p);
+    end
+    if (mbist_fail !== 1'b0) begin
+      fail("mbist_fail is 1 after BIST by register with a good macro model");
+    end
+    // no run from here: bist mode clocks the macros for nothing
+    macro_baseline();
+    // returns in bist mode are neither written nor counted
+    drain(150);
+    check_counters(1'b0);
+
+    // a faulty macro; a start pin already high when the core leaves reset counts as a rising edge
+    assert_core_reset();
+    macro_faults::stuck_path = macro_name(bad_partition, bad_macro);
+    macro_faults::stuck_bit = 17;
+    $display("fault planted in %s", macro_faults::stuck_path);
+    wait_cycles(10);
+    mbist_start = 1'b1;
+    release_core_reset();
+    wait_cycles(50);
+    wait_bist_done(last_release, last_release + 2);
     mbist_start = 1'b0;
-    if (mbist_fail !== faulty) begin
-      fail($sformatf("mbist_fail is %0d after BIST with %s macro model", mbist_fail, faulty ? "a faulty" : "a good"));
+    if (mbist_fail !== 1'b1) begin
+      fail("mbist_fail is 0 after BIST with a faulty macro model");
     end
     for (int p = 0; p < partition_count; p++) begin
       data = 32'h0702;
-      if (faulty && p == bad_partition) begin
+      if (p == bad_partition) begin
         data = data | 32'h4 | (32'h10 << bad_macro);
       end
       expect_register(partition_address(p, MBIST_CTRL), data, MBIST_READ_MASK, $sformatf("partition %0d MBIST_CTRL after BIST", p));
-    end
-
-    // a start by register in one partition
-    if (!faulty) begin
-      write_register(partition_address(5, MBIST_CTRL), 32'h1);
-      start_from = req_rise_cycle;
-      start_to = ack_rise_cycle;
-      wait_cycles(20);
-      expect_register(partition_address(5, MBIST_CTRL), 32'h1, 32'h3, "MBIST_CTRL after a start by register");
-      expect_register(partition_address(6, MBIST_CTRL), 32'h0702, MBIST_READ_MASK, "MBIST_CTRL of a partition not started");
-      if (mbist_done !== 1'b0) begin
-        fail("mbist_done high while one partition's BIST runs");
-      end
-      wait_bist_done(start_from, start_to);
-      expect_register(partition_address(5, MBIST_CTRL), 32'h0702, MBIST_READ_MASK, "MBIST_CTRL after BIST by register");
-      // returns in bist mode are neither written nor counted
-      drain(150);
-      check_counters(1'b0);
     end
 
     // back to func through a core reset
@@ -2238,16 +2510,15 @@ module bittern_eap_tb;
     wait_cycles(10);
     release_core_reset();
     wait_cycles(20);
+    macro_baseline();
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
       fail("mbist_done or mbist_fail still set after a core reset");
     end
-    if (!faulty) begin
-      configure_ports();
-      traffic = TRAFFIC_SCHEDULED;
-      exact_latency = 1'b1;
-      no_late_from = cycle + 1;
-      wait_cycles(400);
-    end
+    configure_ports();
+    traffic = TRAFFIC_SCHEDULED;
+    exact_latency = 1'b1;
+    no_late_from = cycle + 1;
+    wait_cycles(400);
     drain(150);
     check_counters(1'b1);
   endtask
@@ -2255,19 +2526,21 @@ module bittern_eap_tb;
   // Scan shift with staggered clocks and a random fill
   task automatic run_shift();
     logic [159:0] fill;
+    longint edges;
     start_up();
-    traffic = TRAFFIC_RANDOM;
-    wait_cycles(50);
-    traffic = TRAFFIC_IDLE;
-    wait_cycles(130);
+    configure_all();
+    traffic = TRAFFIC_SCHEDULED;
+    wait_cycles(300);
 
-    // shift mode with the core clocks stopped
+    // shift mode with the core clocks stopped while returns are on their way to the
+    // slot stores, which the scan clocks then carry on in the RTL
     finished = 1'b1;
     clk_run = 1'b0;
     reg_clk_run = 1'b0;
     #(20.0);
     test_mode = 1'b1;
     scan_en = 1'b1;
+    edges = macro_faults::all_edges();
     #(20.0);
     scan_run = 1'b1;
     for (int shifts = 0; shifts < 600; shifts++) begin
@@ -2288,6 +2561,10 @@ module bittern_eap_tb;
     end
     scan_run = 1'b0;
     #(20.0);
+    // the macros see no clock edge in shift mode
+    if (macro_faults::all_edges() != edges) begin
+      fail($sformatf("%0d macro clock edges in shift mode", macro_faults::all_edges() - edges));
+    end
 
     // back to func: reset first, then the mode pins
     rst_n = 1'b0;
@@ -2304,11 +2581,14 @@ module bittern_eap_tb;
     finished = 1'b0;
     wait_cycles(10);
     release_core_reset();
+    wait_cycles(20);
+    macro_baseline();
 
     // contexts pass through unchanged again
     traffic = TRAFFIC_RANDOM;
     wait_cycles(300);
     drain(150);
+    check_macro_edges();
   endtask
 
   // Partitions 0 and 1 may leave reset a cycle early; no result may be late
@@ -2329,16 +2609,6 @@ module bittern_eap_tb;
     drain(150);
     check_counters(1'b1);
   endtask
-
-  // Instance name of one macro, as %m prints it, from this bench's own name
-  function automatic string fault_path(int partition, int macro);
-    string here;
-    here = $sformatf("%m");
-    if (here.len() > 11 && here.substr(here.len() - 11, here.len() - 1) == ".fault_path") begin
-      here = here.substr(0, here.len() - 12);
-    end
-    return $sformatf("%s.dut.u_partition%0d.%s", here, partition, macro_instance(macro));
-  endfunction
 
   function automatic string macro_instance(int macro);
     case (macro)
@@ -2398,12 +2668,11 @@ module bittern_eap_tb;
       "slow_engines": begin max_cycles = 20000; run_slow_engines(); end
       "credit_stall": begin max_cycles = 20000; run_credit_stall(); end
       "core_reset": begin max_cycles = 20000; run_core_reset(); end
-      "reg_reset": begin max_cycles = 20000; run_reg_reset(); end
+      "reg_reset": begin max_cycles = 120000; run_reg_reset(); end
       "reset_phases": begin max_cycles = 40000; run_reset_phases(); end
       "config_change": begin max_cycles = 20000; run_config_change(); end
-      "merge_cycle": begin max_cycles = 20000; run_merge_cycle(); end
-      "bist": begin max_cycles = 50000; run_bist(1'b0); end
-      "bist_fault": begin max_cycles = 30000; run_bist(1'b1); end
+      "merge_cycle": begin max_cycles = 40000; run_merge_cycle(); end
+      "bist": begin max_cycles = 50000; run_bist(); end
       "shift": begin max_cycles = 20000; run_shift(); end
       "reset_skew": begin max_cycles = 20000; run_reset_skew(); end
       default: fail($sformatf("unknown test %s", test_name));
