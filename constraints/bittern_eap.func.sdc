@@ -107,29 +107,26 @@ set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en mbist_mode}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en mbist_mode}]
 
 # Scan ports
-# The shift budget, against the core clock; the false paths below take them
-# out of timing in these modes, and the flow's variant gives them ten cycles.
+# The shift budget, against the core clock
 set_input_delay {*}$core -max 4000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 4000 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
-set mode_inputs [get_ports {test_mode scan_en mbist_mode}]
+# Scan inputs reach only the scan flops' SI pins and the lockup latches,
+# which capture only while shifting at 100 MHz, so they get ten core cycles.
+set_multicycle_path -setup 10 -from $scan_inputs
+# as above, the hold check stays on the launch edge
+set_multicycle_path -hold 9 -from $scan_inputs
+# Scan outputs are strobed only while shifting, at 100 MHz as well.
+set_multicycle_path -setup 10 -to $scan_outputs
+# as above, the hold check stays on the launch edge
+set_multicycle_path -hold 9 -to $scan_outputs
 if {$sdc_mode eq "flow"} {
-  # The layout times scan and mode pins at the core clock, but they shift at
-  # 100 MHz or stay static: give them ten core cycles and keep the same-edge hold check.
-  set_multicycle_path -setup 10 -from [concat $scan_inputs $mode_inputs]
+  # The layout times the free mode pins at the core clock, but they are
+  # static or switch at the shift rate: ten core cycles as well.
+  set_multicycle_path -setup 10 -from [get_ports {test_mode scan_en mbist_mode}]
   # as above, the hold check stays on the launch edge
-  set_multicycle_path -hold 9 -from [concat $scan_inputs $mode_inputs]
-  # scan outputs shift at 100 MHz as well
-  set_multicycle_path -setup 10 -to $scan_outputs
-  # as above, the hold check stays on the launch edge
-  set_multicycle_path -hold 9 -to $scan_outputs
-} else {
-  # Scan inputs reach only the scan flops' SI pins and the lockup latches, which
-  # load only in shift mode.
-  set_false_path -from $scan_inputs
-  # Scan outputs are strobed only in shift mode.
-  set_false_path -to $scan_outputs
+  set_multicycle_path -hold 9 -from [get_ports {test_mode scan_en mbist_mode}]
 }
 
 # Resets and BIST start
@@ -142,10 +139,6 @@ set_input_delay {*}$core -min 0 [get_ports {rst_n reg_rst_n mbist_start}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n mbist_start}]
 # asynchronous inputs, so no hold check
 set_false_path -hold -from [get_ports {rst_n reg_rst_n mbist_start}]
-# reg_ack and reg_rdata fall straight from reg_rst_n, so that no acknowledge
-# or read data is seen while the register port is in reset. Those paths keep
-# the one-cycle bound inside and the port's 5 ns outside.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports {reg_ack reg_rdata[*]}]
 
 # Register bridge crossings
 # The request level goes into clk and the done level back into reg_clk

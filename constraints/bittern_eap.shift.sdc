@@ -118,6 +118,3 @@ set_input_delay {*}[lindex $group_clocks 0] -min 0 [get_ports {rst_n reg_rst_n m
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n mbist_start}]
 # asynchronous inputs, so no hold check
 set_false_path -hold -from [get_ports {rst_n reg_rst_n mbist_start}]
-# reg_ack and reg_rdata fall straight from reg_rst_n; the paths keep the port's 5 ns
-# outside, as in the other modes.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports {reg_ack reg_rdata[*]}]

@@ -90,7 +90,7 @@ if {$held != 4 * 2 + 2 + 60} {
     error "found $held clock muxes, inverters and lockup latches, expected 70"
 }
 
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) {*}$::env(TOP_GPL_OPTIONS)
 
 source $::env(TOP_FLOW)/scan_stitch.tcl
 

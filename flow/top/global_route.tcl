@@ -5,13 +5,14 @@ set_routing_layers -signal M1-M7
 
 # Overflow and its places, for the first look at the spine's track budget
 set report [file rootname $::env(TOP_OUTPUT_DB)]
+file delete ${report}_congestion.rpt
 global_route -allow_congestion -congestion_report_file ${report}_congestion.rpt -verbose
 
 # Setup repair with the routes' parasitics, rerouting what it changes
 estimate_parasitics -global_routing
 set_dont_use $::env(TOP_DONT_USE)
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose

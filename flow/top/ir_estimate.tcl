@@ -3,9 +3,6 @@
 # their default activity.
 source $::env(TOP_FLOW)/load.tcl
 
-set sdc_mode func
-read_sdc constraints/bittern_eap.func.sdc
-
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "eap_partition"} {
         set_pdnsim_inst_power -inst [$inst getName] -power [expr {$::env(TOP_PARTITION_MW) / 1000.0}]

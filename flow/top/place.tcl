@@ -4,6 +4,14 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal M1-M7
 
+# Port buffers outside the strip were held through the global placement; the
+# repair may now size them and buffer their wires, but removes no buffer.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] ne "FIRM"} {
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+}
+
 # Slew, capacitance and fanout; the fanout limit also builds the scan enable
 # trees of the chains and the clock gates
 estimate_parasitics -placement
@@ -13,7 +21,7 @@ detailed_placement
 
 # Setup at the slow corner; hold waits for the clock tree
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

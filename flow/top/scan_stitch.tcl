@@ -161,10 +161,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr y $cy
     }
 
+    # The port buffer is held against repair, so it is released for the change.
     set input [tied_input $scan_out]
     dict set ties [[$input getNet] getId] [$input getNet]
+    set output_buffer [get_cells [[$input getInst] getName]]
+    unset_dont_touch $output_buffer
     $input disconnect
     $input connect $previous
+    set_dont_touch $output_buffer
 
     # Scan enable buffer at the chain's centre
     set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_$port"]

@@ -1,5 +1,6 @@
-# Top level (bittern_eap): floorplan, pins, buffer strip, power grid and
-# placement, each stage saving a database in build/top.
+# Top level (bittern_eap): synthesis, floorplan, pins, buffer strip, power
+# grid, scan, placement and global route, each stage saving a database in
+# build/top.
 
 TOP_BUILD ?= build/top
 TOP_FLOW := flow/top
@@ -62,6 +63,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # Global placement density: the top's logic fills about a fifth of the spine,
 # and a lower density would spread the crossbars along it.
 TOP_PLACE_DENSITY ?= 0.55
+TOP_GPL_OPTIONS ?=
 
 # Scan chains of the top's own flops: scan_in and scan_out 100 to 143
 TOP_SCAN_FIRST ?= 100
@@ -76,7 +78,7 @@ TOP_MAX_FANOUT ?= 32
 # partition place or an unconnected supply pin, and from the scan stitch on
 # also on an unconstrained endpoint.
 export TOP_FLOW TOP_THREADS TOP_NETLIST TOP_SPINE_HEIGHT
-export TOP_LEFS TOP_LIBS PLATFORM TOP_DONT_USE TOP_PLACE_DENSITY
+export TOP_LEFS TOP_LIBS PLATFORM TOP_DONT_USE TOP_PLACE_DENSITY TOP_GPL_OPTIONS
 export TOP_SCAN_FIRST TOP_SCAN_CHAINS TOP_SCAN_CHAIN_MAX TOP_MAX_FANOUT
 TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2) \
 	$(TOP_LAYOUT_TOOL) -log $(basename $(2)).log $(3) >/dev/null
@@ -117,6 +119,18 @@ top-place: $(TOP_BUILD)/7_place.odb
 top-groute: $(TOP_BUILD)/8_groute.odb
 place-top: top-groute
 
+# Early sign-off of the top: constraints and taps in every mode and corner.
+# CI gives it the synthesized netlist, since it doesn't place the top;
+# TOP_EARLY_INPUT=$(TOP_BUILD)/8_groute.def judges the placed design.
+TOP_EARLY_INPUT ?= $(TOP_BUILD)/1_synth.v
+TOP_EARLY_CORES ?= $(TOP_THREADS)
+early-top: $(TOP_EARLY_INPUT)
+	signoff run signoff/bittern_eap.toml --early $< --out build/signoff-early/bittern_eap -j $(TOP_EARLY_CORES)
+
+# What CI runs for the top
+ci-top: top-synth
+	$(MAKE) early-top TOP_EARLY_INPUT=$(TOP_BUILD)/1_synth.v
+
 # Mode timing on the placed design, for the run records:
 # make top-modes TOP_MODE_STAGE=7_place (placement parasitics) or 8_groute
 TOP_MODE_STAGE ?= 7_place
@@ -144,5 +158,5 @@ top-pictures: $(TOP_BUILD)/$(TOP_PICTURE_STAGE).odb
 # at a power of TOP_PARTITION_MW
 TOP_PARTITION_MW ?= 35
 top-ir: $(TOP_BUILD)/7_place.odb
-	TOP_INPUT_DB=$< TOP_OUTPUT_DB= TOP_SOURCES=$(TOP_SOURCES) TOP_PARTITION_MW=$(TOP_PARTITION_MW) \
+	TOP_MODE=func REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$< TOP_OUTPUT_DB= TOP_SOURCES=$(TOP_SOURCES) TOP_PARTITION_MW=$(TOP_PARTITION_MW) \
 	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/7_place_ir.log $(TOP_FLOW)/ir_estimate.tcl >/dev/null
