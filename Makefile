@@ -149,10 +149,11 @@ early-partition: $(EARLY_DEF)
 	tail -1 $(P)/logs/early.log
 
 # Pictures of the placed partition
-picture-partition: $(P)/5_place.odb
-	DEF=$(P)/5_place.def PICTURE=$(abspath $(P))/5_place \
+PICTURE_STAGE ?= 9_final
+picture-partition: $(P)/$(PICTURE_STAGE).odb
+	DEF=$(P)/$(PICTURE_STAGE).def PICTURE=$(abspath $(P))/$(PICTURE_STAGE) $(LAYOUT_ENV) \
 	  $(call picture,flow/common/picture.tcl,$(P)/logs/picture.log) || { tail $(P)/logs/picture.log; exit 1; }
-	ls $(P)/5_place_*.png
+	ls $(P)/$(PICTURE_STAGE)_*.png
 
 # Abstract of the routed partition for the top: LEF and a timing view of each
 # corner, slow first, each corner in a session of its own

@@ -27,6 +27,12 @@ step() {
   fi
 }
 
+# The top's early sign-off takes longest, so it runs beside the other steps.
+echo "== top-synthesis-and-early (in the background)"
+top_start=$SECONDS
+( make top-synth && make early-top ) > "$logs/top-synthesis-and-early.log" 2>&1 &
+top_job=$!
+
 step lock-design-bench-top signoff run signoff/bittern_eap.toml --only lock,design,bench,mutants --out build/ci/signoff/bittern_eap
 step lock-design-bench-partition signoff run signoff/eap_partition.toml --only lock,design,bench,mutants --out build/ci/signoff/eap_partition
 step reset-skew bash tests/run_reset_skew.sh
@@ -35,8 +41,17 @@ step partition-equivalence make equivalence-partition
 step partition-early make early-partition
 step floorplan-rules make check-floorplan PLACED=build/partition/4_gpl.odb
 step floorplan-rules-selftest make check-floorplan-selftest PLACED=build/partition/4_gpl.odb
-step top-synthesis make top-synth
-step top-early make early-top
+
+echo "== top-synthesis-and-early (waiting)"
+if wait "$top_job"; then
+  passed=$((passed + 1))
+  echo "   passed ($((SECONDS - top_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("top-synthesis-and-early")
+  echo "   FAILED ($((SECONDS - top_start)) s), last lines of $logs/top-synthesis-and-early.log:"
+  tail -n 25 "$logs/top-synthesis-and-early.log" | sed 's/^/   | /'
+fi
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
