@@ -39,6 +39,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Write data bits that no register field of the partition register map holds
+# (Bittern-EAP interface, Partition registers)
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition register map uses no write data bits 7:6, 15:14, 23:22 or 31:30, so synthesis removes their capture flops"
+
 # Modes: each file sets its mode's pins and reads the functional file
 [[mode]]
 name = "func"
