@@ -85,7 +85,7 @@ TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2
 TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl $(wildcard constraints/bittern_eap.*.sdc)
 
 .PHONY: top-synth top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
-	place-top early-top ci-top top-modes
+	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_NETLIST)
 	mkdir -p $(TOP_BUILD)/reports
@@ -112,11 +112,21 @@ $(TOP_BUILD)/7_place.odb: $(TOP_FLOW)/place.tcl $(TOP_BUILD)/6_gpl.odb
 $(TOP_BUILD)/8_groute.odb: $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/7_place.odb
 	$(call TOP_STAGE,$(TOP_BUILD)/7_place.odb,$@,$<)
 
+# Clock tree after global route, outside CI: skew and slew aimed at the slow
+# corner, as in the partition; hold repaired with a small margin there.
+TOP_CTS_MAX_SKEW ?= 20
+TOP_CTS_MAX_SLEW ?= 45
+TOP_HOLD_MARGIN ?= 5
+export TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_HOLD_MARGIN
+$(TOP_BUILD)/9_cts.odb: $(TOP_FLOW)/cts.tcl tools/layout.tcl $(TOP_BUILD)/8_groute.odb
+	$(call TOP_STAGE,$(TOP_BUILD)/8_groute.odb,$@,$<)
+
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb
 top-gpl: $(TOP_BUILD)/6_gpl.odb
 top-place: $(TOP_BUILD)/7_place.odb
 top-groute: $(TOP_BUILD)/8_groute.odb
+top-cts: $(TOP_BUILD)/9_cts.odb
 place-top: top-groute
 
 # Early sign-off of the top: constraints and taps in every mode and corner.
@@ -146,6 +156,37 @@ top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 	REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$< TOP_OUTPUT_DB= \
 	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/reports/$(TOP_MODE_STAGE)_$(subst :,_,$(run)).log \
 	$(TOP_FLOW)/mode_timing.tcl >/dev/null && ) true
+
+# Partition port budgets from the globally routed top, slow corner, func mode
+TOP_BUDGET_REPORT ?= $(TOP_BUILD)/reports/partition_budgets.txt
+budgets-top: $(TOP_BUILD)/8_groute.odb
+	mkdir -p $(TOP_BUILD)/reports
+	rm -f $(TOP_BUDGET_REPORT)
+	TOP_MODE=func TOP_LIBS="$(call top_corner_libs,SS)" TOP_BUDGET_REPORT=$(TOP_BUDGET_REPORT) \
+	REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$< TOP_OUTPUT_DB= \
+	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/reports/partition_budgets.log $(TOP_FLOW)/partition_budgets.tcl >/dev/null
+	cat $(TOP_BUDGET_REPORT)
+
+# Bumps against the package pitch: the power grid stage's bump list, the
+# sign-off feed points and the grid's M9 straps
+TOP_BUMP_CHECK = python3 scripts/check_bumps.py --def $(TOP_BUILD)/4_grid.def
+check-bumps: $(TOP_BUILD)/4_grid.odb
+	$(TOP_BUMP_CHECK) --bumps $(TOP_BUILD)/4_grid_bumps.txt --sources $(TOP_SOURCES)
+
+# The same check on broken copies must fail, each on its broken rule
+TOP_BUMP_SELFTEST := $(TOP_BUILD)/bump_selftest
+TOP_BUMP_CASES := offset:spacing alike:checkerboard feed:feed count:count
+check-bumps-selftest: $(TOP_BUILD)/4_grid.odb
+	rm -rf $(TOP_BUMP_SELFTEST)
+	python3 scripts/break_bumps.py --bumps $(TOP_BUILD)/4_grid_bumps.txt --sources $(TOP_SOURCES) --out $(TOP_BUMP_SELFTEST)
+	@$(foreach case,$(TOP_BUMP_CASES),\
+	if $(TOP_BUMP_CHECK) --bumps $(TOP_BUMP_SELFTEST)/$(word 1,$(subst :, ,$(case)))_bumps.txt \
+	  --sources $(TOP_BUMP_SELFTEST)/$(word 1,$(subst :, ,$(case)))_power.toml > $(TOP_BUMP_SELFTEST)/$(word 1,$(subst :, ,$(case))).log; then \
+	  echo "the bump check passed the broken copy $(word 1,$(subst :, ,$(case)))"; exit 1; fi; \
+	grep -q "^check bumps $(word 2,$(subst :, ,$(case))) FAIL" $(TOP_BUMP_SELFTEST)/$(word 1,$(subst :, ,$(case))).log \
+	  || { cat $(TOP_BUMP_SELFTEST)/$(word 1,$(subst :, ,$(case))).log; echo "the copy $(word 1,$(subst :, ,$(case))) failed, but not on $(word 2,$(subst :, ,$(case)))"; exit 1; }; \
+	echo "== broken copy $(word 1,$(subst :, ,$(case)))"; grep "^check" $(TOP_BUMP_SELFTEST)/$(word 1,$(subst :, ,$(case))).log;) true
+	@echo "bump check self-test passed: every broken copy fails on its rule"
 
 # Pictures of a stage's DEF: make top-pictures TOP_PICTURE_STAGE=4_grid
 TOP_PICTURE_STAGE ?= 4_grid
