@@ -83,23 +83,32 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Context ports (south edge)
-# The top takes 450 ps outside and adds its buffer strip (about 30 ps at SS);
-# the partition registers these ports in its south band.
-set context_budget [expr {450 + 30}]
-set_input_delay {*}$outside -max $context_budget $context_inputs
-set_input_delay {*}$outside -min 0 $context_inputs
-set_output_delay {*}$outside -max $context_budget $context_outputs
-set_output_delay {*}$outside -min 0 $context_outputs
+# Port budgets, outside the partition, from the top's placement
+# (specification, Partition port budgets): the worst top-side delay over the
+# eight partitions, from the top register to the partition pin or from the pin
+# through the spine to the top register's setup, rounded up to 5 ps.
 
-# Request, return and config ports (north edge)
-# Registered on both sides, across up to 250 um of spine wire: 60% of the cycle
-# is left outside until the top's placement gives the figure.
-set north_budget 600
-set_input_delay {*}$outside -max $north_budget $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max $north_budget $north_outputs
-set_output_delay {*}$outside -min 0 $north_outputs
+# Context ports (south edge): 450 ps outside the top plus its buffer strip
+set_input_delay {*}$outside -max 495 [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
+set_output_delay {*}$outside -max 500 $context_outputs
+
+# Returns from the spine (partition 0 is the farthest from the mid-spine crossbar)
+set_input_delay {*}$outside -max 645 [get_ports {lookup_rsp_*}]
+set_input_delay {*}$outside -max 470 [get_ports {counter_rsp_*}]
+
+# Requests into the spine (partition 7 is the farthest)
+set_output_delay {*}$outside -max 610 [get_ports {lookup_req_*}]
+set_output_delay {*}$outside -max 410 [get_ports {counter_req_*}]
+
+# Configuration bus and BIST handshake, from and to the west end of the spine
+set_input_delay {*}$outside -max 640 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$outside -max 530 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$outside -max 635 [get_ports {mbist_start}]
+set_output_delay {*}$outside -max 590 [get_ports {mbist_done mbist_fail}]
+
+# Every hold budget is 0 ns
+set_input_delay {*}$outside -min 0 [concat $context_inputs $north_inputs]
+set_output_delay {*}$outside -min 0 [concat $context_outputs $north_outputs]
 
 # Scan and mode pins
 # Scan ports take 4 ns at the 100 MHz shift clock; the mode pins are static and share that budget.

@@ -467,6 +467,72 @@ The first placement of this outline gave the following figures at the slow corne
 
 Utilization is below 52% at this stage because the clock tree, hold buffers and repair are still to come.
 
+Partition port budgets
+----------------------
+
+The partition's north ports are registered on both sides, so each budget is the top's share of one cycle on the path between a top register and a partition register. We measure that share on the top after global placement and global route, at the slow corner with route-wire parasitics and 5% OCV, with ideal clocks, because the top's flops are balanced against the partitions' registers. For a partition output the top's share is the wire and buffers from the pin to the top register plus that register's setup. For a partition input it is the top register's clock-to-output plus the wire and buffers to the pin. We take the worst of the eight partitions and round up to 5 ps. The partition's own 30 ps of uncertainty then covers the whole cycle, so the budgets carry none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Worst top share (ps)
+     - Farthest partition
+     - Budget outside (ps)
+   * - ``lookup_rsp_*``
+     - in
+     - 641.2
+     - 0
+     - 645
+   * - ``counter_rsp_*``
+     - in
+     - 468.0
+     - 6
+     - 470
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 636.8
+     - 7
+     - 640
+   * - ``mbist_start``
+     - in
+     - 633.5
+     - 7
+     - 635
+   * - ``lookup_req_*``
+     - out
+     - 605.5
+     - 7
+     - 610
+   * - ``counter_req_*``
+     - out
+     - 409.4
+     - 7
+     - 410
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 527.5
+     - 4
+     - 530
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 589.5
+     - 1
+     - 590
+   * - ``ctx_in_*``, ``ctx_delayed_*``
+     - in
+     - 450 + 44.0 (strip buffer)
+     - any
+     - 495
+   * - ``ctx_out_*``
+     - out
+     - 450 + 45.1 (strip buffer)
+     - any
+     - 500
+
+The top's share spreads from 128 to 641 ps with the partition's distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 355 ps, less 30 ps of uncertainty, from its pin to its first register. Hold budgets are 0 ns. The figures move with every top layout and are taken again from the routed top.
+
 Clocking and scan
 =================
 

@@ -12,23 +12,53 @@ gds = "build/partition/9_final.gds"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# Port budgets, from the top's floorplan (Bittern-EAP interface, timing). Each
-# port meets a BUFx4 of the top beside its pin and drives 4 fF.
-# Context ports: 450 ps outside the top and its 30 ps buffer strip
+# Port budgets, from the top's placement (specification, Partition port
+# budgets). Each port meets a BUFx4 of the top beside its pin and drives 4 fF.
+# The catch-all holds the least budget; each group below tightens it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Request, return, config and BIST ports: registered on both sides of the spine
+# Context ports: 450 ps outside the top plus its buffer strip
 [[timing.port]]
-name = ["lookup_*", "counter_*", "cfg_*", "mbist_start", "mbist_done", "mbist_fail"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
+name = ["ctx_in_*", "ctx_delayed_*"]
+input_ns = [0.0, 0.495]
+
+[[timing.port]]
+name = ["ctx_out_*"]
+output_ns = [0.0, 0.5]
+
+# Spine ports, the worst of the eight partitions
+[[timing.port]]
+name = ["lookup_rsp_*"]
+input_ns = [0.0, 0.645]
+
+[[timing.port]]
+name = ["counter_rsp_*"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["lookup_req_*"]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata"]
+input_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata"]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["mbist_start"]
+input_ns = [0.0, 0.635]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+output_ns = [0.0, 0.59]
 
 # Scan ports: 4 ns of the 100 MHz shift clock
 [[timing.port]]
