@@ -61,7 +61,8 @@
       "+test=config_change +seed=4",
       "+test=merge_cycle",
       "+test=bist +seed=5",
-      "+test=shift +seed=6"
+      "+test=shift +seed=6",
+      "+test=directed"
     ],
     "timescale": "1ns/1ps"
   },

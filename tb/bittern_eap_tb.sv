@@ -18,6 +18,7 @@ module bittern_eap_tb;
   localparam int TRAFFIC_RANDOM = 2;
   localparam int TRAFFIC_SPARSE = 3;
   localparam int TRAFFIC_BURST = 4;
+  localparam int TRAFFIC_DIRECTED = 5;
 
   localparam int NEVER = 32'h7FFF_FFFF;
   localparam int CONFIG_IDS = 57;
@@ -243,6 +244,10 @@ module bittern_eap_tb;
   bit exact_latency = 1'b0;
   int no_late_from = NEVER;
   int flip_delayed [PARTITIONS][2];
+  // directed contexts: kinds asked, by cycle * PARTITIONS + partition
+  logic [1:0] directed [int];
+  // a valid context on every ctx_delayed in every cycle, none issued
+  bit flood_delayed = 1'b0;
   // cycles of bist mode set by the cycle step, from and before
   int bist_window_from = NEVER;
   int bist_window_to = NEVER;
@@ -255,6 +260,12 @@ module bittern_eap_tb;
   bit allow_collisions = 1'b0;
   int stall_from [ENGINES];
   int stall_to [ENGINES];
+  // planned returns by plan_key: port cycle and the return crossbar wait
+  int plan_due [int];
+  int plan_wait [int];
+  int planned_sent = 0;
+  // after a core reset each engine sends eight returns with credits and a ninth without
+  bit overfill_after_reset = 1'b0;
 
   // context history, by cycle modulo HISTORY
   int h_cycle [PARTITIONS][HISTORY];
@@ -317,6 +328,9 @@ module bittern_eap_tb;
     int origin;
     logic [127:0] data;
     bit fabricated;
+    bit planned;
+    int planned_wait;
+    bit no_credit;
   } return_t;
 
   typedef struct {
@@ -571,6 +585,13 @@ module bittern_eap_tb;
         valid = p < 4 && (c % burst_period) < 2;
         counter = 1'b1;
       end
+      TRAFFIC_DIRECTED: begin
+        if (directed.exists(c * PARTITIONS + p)) begin
+          valid = 1'b1;
+          lookup = directed[c * PARTITIONS + p][0];
+          counter = directed[c * PARTITIONS + p][1];
+        end
+      end
       default: begin
       end
     endcase
@@ -809,13 +830,29 @@ module bittern_eap_tb;
     return arrival + round_trip;
   endfunction
 
+  function automatic int plan_key(int p, int kind, int t);
+    return (t * PARTITIONS + p) * 2 + kind;
+  endfunction
+
   task automatic schedule_return(int e, int p, int tag, logic [127:0] payload, int arrival);
     return_t entry;
+    int key;
     entry.due = pick_due(e, p, tag, arrival);
     entry.partition = p;
     entry.tag = tag;
     entry.origin = arrival;
     entry.fabricated = 1'b0;
+    entry.planned = 1'b0;
+    entry.planned_wait = 0;
+    entry.no_credit = 1'b0;
+    if (count_known[p]) begin
+      key = plan_key(p, (e < LOOKUP_PORTS) ? 0 : 1, context_of_tag(p, tag, arrival));
+      if (plan_due.exists(key)) begin
+        entry.due = plan_due[key];
+        entry.planned = 1'b1;
+        entry.planned_wait = plan_wait[key];
+      end
+    end
     if (e < LOOKUP_PORTS) begin
       entry.data = lookup_result(payload, e);
     end else begin
@@ -825,6 +862,7 @@ module bittern_eap_tb;
     pending.push_back(entry);
     pending_count[e]++;
     if (duplicate_percent > 0 && ($urandom % 100) < duplicate_percent) begin
+      entry.planned = 1'b0;
       entry.due = entry.due + 1 + int'($urandom % 300);
       if (entry.due > arrival + ENGINE_DELAY_MAX) begin
         entry.due = arrival + ENGINE_DELAY_MAX;
@@ -922,9 +960,14 @@ module bittern_eap_tb;
     int t;
     int i;
     bit uncertain;
+    int effective;
+    int latest;
     kind = (e < LOOKUP_PORTS) ? 0 : 1;
     p = entry.partition;
-    uncertain = allow_collisions && return_busy[p][kind] > 1;
+    // a planned return waits exactly its planned cycles in the return crossbar
+    uncertain = allow_collisions && return_busy[p][kind] > 1 && !entry.planned;
+    effective = entry.planned ? c + entry.planned_wait : c;
+    latest = (allow_collisions && !entry.planned) ? c + 3 : effective;
     if (uncertain) begin
       return_tolerance[p]++;
     end
@@ -934,18 +977,18 @@ module bittern_eap_tb;
       i = t % HISTORY;
       if (h_cycle[p][i] == t) begin
         if (kind == 0 && h_lookup_return[p][i] < 0) begin
-          h_lookup_return[p][i] = c;
-          h_lookup_return_max[p][i] = allow_collisions ? c + 3 : c;
+          h_lookup_return[p][i] = effective;
+          h_lookup_return_max[p][i] = latest;
           h_lookup_result[p][i] = entry.data;
         end
         if (kind == 1 && h_counter_return[p][i] < 0) begin
-          h_counter_return[p][i] = c;
-          h_counter_return_max[p][i] = allow_collisions ? c + 3 : c;
+          h_counter_return[p][i] = effective;
+          h_counter_return_max[p][i] = latest;
           h_counter_result[p][i] = entry.data[63:0];
         end
       end
     end
-    classify_return(p, kind, c, entry.tag, uncertain);
+    classify_return(p, kind, effective, entry.tag, uncertain);
   endtask
 
   // A return for a context that did not ask, or one long gone
@@ -984,6 +1027,8 @@ module bittern_eap_tb;
       entry.data[127:64] = '0;
     end
     entry.fabricated = 1'b1;
+    entry.planned = 1'b0;
+    entry.no_credit = 1'b0;
     entry.engine = e;
     pending.push_front(entry);
     pending_count[e]++;
@@ -1019,10 +1064,32 @@ module bittern_eap_tb;
             entry.data[127:64] = '0;
           end
           entry.fabricated = 1'b1;
+          entry.planned = 1'b0;
+          entry.no_credit = 1'b0;
           entry.engine = e;
           pending.push_front(entry);
           pending_count[e]++;
           fabricated_count++;
+        end
+        // Eight returns fill the return buffer before it can free an entry, and the
+        // ninth, sent at once without a credit, finds it full
+        if (overfill_after_reset) begin
+          for (int n = 0; n <= CREDITS; n++) begin
+            entry.due = c + n;
+            entry.partition = e;
+            entry.tag = 10'h200 + n;
+            entry.origin = c;
+            entry.data = {4{32'hF111_0000 + 32'(16 * e + n)}};
+            if (kind == 1) begin
+              entry.data[127:64] = '0;
+            end
+            entry.fabricated = 1'b1;
+            entry.planned = 1'b0;
+            entry.no_credit = n == CREDITS;
+            entry.engine = e;
+            pending.push_back(entry);
+            pending_count[e]++;
+          end
         end
       end
       if (trace > 1 && c % 50 == 0) begin
@@ -1038,29 +1105,36 @@ module bittern_eap_tb;
         if (stray_per_mille > 0 && ($urandom % 1000) < stray_per_mille) begin
           make_stray(e);
         end
-        if (engine_return_credits[e] > 0) begin
-          pick = -1;
-          for (int n = 0; n < pending.size(); n++) begin
-            if (pending[n].engine == e && pending[n].due <= c
-                && (allow_collisions || return_busy[pending[n].partition][kind] == 0)) begin
-              if (pick < 0 || pending[n].due < pending[pick].due) begin
-                pick = n;
-              end
+        pick = -1;
+        for (int n = 0; n < pending.size(); n++) begin
+          if (pending[n].engine == e && pending[n].due <= c && (engine_return_credits[e] > 0 || pending[n].no_credit)
+              && (allow_collisions || return_busy[pending[n].partition][kind] == 0)) begin
+            if (pick < 0 || pending[n].due < pending[pick].due) begin
+              pick = n;
             end
           end
-          if (pick >= 0) begin
-            entry = pending[pick];
-            pending.delete(pick);
-            pending_count[e]--;
+        end
+        if (pick >= 0) begin
+          entry = pending[pick];
+          pending.delete(pick);
+          pending_count[e]--;
+          valid = 1'b1;
+          tag = {entry.partition[2:0], entry.tag[9:0]};
+          data = entry.data;
+          if (entry.planned) begin
+            planned_sent++;
+            if (c != entry.due) begin
+              fail($sformatf("engine %0d sent the return planned for cycle %0d in cycle %0d", e, entry.due, c));
+            end
+          end
+          // a return sent without a credit into a full buffer is lost
+          if (!entry.no_credit) begin
             engine_return_credits[e]--;
             return_busy[entry.partition][kind]++;
-            valid = 1'b1;
-            tag = {entry.partition[2:0], entry.tag[9:0]};
-            data = entry.data;
             record_return(e, entry, c);
-            if (trace > 0) begin
-              $display("trace %0d engine %0d return tag %04x", c, e, tag);
-            end
+          end
+          if (trace > 0) begin
+            $display("trace %0d engine %0d return tag %04x%s", c, e, tag, entry.no_credit ? " without a credit" : "");
           end
         end
       end
@@ -1363,6 +1437,10 @@ module bittern_eap_tb;
       end else begin
         valid = 1'b0;
         data = '0;
+      end
+      if (flood_delayed) begin
+        valid = 1'b1;
+        data = {12{c[31:0] ^ 32'(p)}};
       end
       if (flip_delayed[p][0] == c || flip_delayed[p][1] == c) begin
         valid = !valid;
@@ -2062,6 +2140,78 @@ module bittern_eap_tb;
     return value0;
   endfunction
 
+  // Every mapped register address of the partitions and of the top
+  task automatic mapped_addresses(output logic [15:0] mapped [$]);
+    mapped.delete();
+    for (int p = 0; p < partition_count; p++) begin
+      for (int word = 0; word < 7; word++) mapped.push_back(partition_address(p, 12'(word)));
+      mapped.push_back(partition_address(p, MBIST_CTRL));
+      for (int word = 16; word < 21; word++) mapped.push_back(partition_address(p, 12'(word)));
+    end
+    mapped.push_back(MAX_WAIT);
+    for (int word = 16'h10; word < 16'h1E; word++) begin
+      mapped.push_back(16'h8000 + 16'(word));
+    end
+  endtask
+
+  // Model value of an address while the block is idle, -1 when unmapped; the
+  // top's counters as read before
+  function automatic longint sweep_expected(logic [15:0] address, logic [31:0] top_value [logic [15:0]]);
+    if (top_value.exists(address)) begin
+      return longint'(top_value[address]);
+    end
+    if (address[15:12] == 4'h8 && address[11:10] != 2'b00) begin
+      return -1;
+    end
+    return register_model({address[15:12], 2'b00, address[9:0]});
+  endfunction
+
+  // One read against the model: unmapped reads 0, counters saturate. While every
+  // cycle brings an alignment error, ALIGN_ERRORS lies between the model's counts
+  // around the access, give or take the cycles from the stage to the counter.
+  task automatic sweep_read(logic [15:0] address, logic [31:0] top_value [logic [15:0]]);
+    logic [31:0] data;
+    longint expected;
+    bit climbing;
+    int p;
+    int low;
+    int high;
+    p = int'(address[15:12]);
+    climbing = flood_delayed && address[15:12] < 8 && address[9:0] == 10'(ALIGN_ERRORS);
+    low = climbing ? expect_align[p] - 4 : 0;
+    read_register(address, data);
+    if (climbing) begin
+      high = expect_align[p] + 4;
+      if (low > 65535) low = 65535;
+      if (high > 65535) high = 65535;
+      if (int'(data) < low || int'(data) > high) begin
+        fail($sformatf("ALIGN_ERRORS at %04x reads %0d while alignment errors arrive in every cycle, model %0d to %0d",
+                       address, data, low, high));
+      end
+      return;
+    end
+    expected = sweep_expected(address, top_value);
+    if (expected < 0) begin
+      if (data != 32'h0) fail($sformatf("unmapped address %04x reads %08x, not 0", address, data));
+    end else if (address[15:12] < 8 && address[9:0] > 12'h00F) begin
+      if (int'(data) != ((expected > 65535) ? 65535 : expected)) begin
+        fail($sformatf("counter at %04x reads %0d, model %0d", address, data, expected));
+      end
+    end else if (data != 32'(expected)) begin
+      fail($sformatf("register at %04x reads %08x, model %08x", address, data, 32'(expected)));
+    end
+  endtask
+
+  // The top's counters, which must hold while the block is idle
+  task automatic read_top_counters(output logic [31:0] top_value [logic [15:0]]);
+    logic [31:0] data;
+    top_value.delete();
+    for (int word = 16'h10; word < 16'h1E; word++) begin
+      read_register(16'h8000 + 16'(word), data);
+      top_value[16'h8000 + 16'(word)] = data;
+    end
+  endtask
+
   // Every mapped register of every partition and of the top read back, and each address
   // one bit away from a mapped one read: another mapped register or zero. The top's
   // counters are read first and must hold while the block is idle.
@@ -2070,20 +2220,9 @@ module bittern_eap_tb;
     logic [15:0] address;
     bit done [logic [15:0]];
     logic [31:0] top_value [logic [15:0]];
-    logic [31:0] data;
-    longint expected;
     int reads;
-    for (int p = 0; p < partition_count; p++) begin
-      for (int word = 0; word < 7; word++) mapped.push_back(partition_address(p, 12'(word)));
-      mapped.push_back(partition_address(p, MBIST_CTRL));
-      for (int word = 16; word < 21; word++) mapped.push_back(partition_address(p, 12'(word)));
-    end
-    mapped.push_back(MAX_WAIT);
-    for (int word = 16'h10; word < 16'h1E; word++) begin
-      read_register(16'h8000 + 16'(word), data);
-      top_value[16'h8000 + 16'(word)] = data;
-      mapped.push_back(16'h8000 + 16'(word));
-    end
+    mapped_addresses(mapped);
+    read_top_counters(top_value);
     reads = 0;
     foreach (mapped[n]) begin
       for (int b = -1; b < 16; b++) begin
@@ -2092,26 +2231,42 @@ module bittern_eap_tb;
         if (address[15:12] < 8 && b >= 10 && b < 12) continue;
         if (done.exists(address)) continue;
         done[address] = 1'b1;
-        read_register(address, data);
+        sweep_read(address, top_value);
         reads++;
-        if (top_value.exists(address)) begin
-          expected = longint'(top_value[address]);
-        end else begin
-          expected = register_model({address[15:12], 2'b00, address[9:0]});
-          if (address[15:12] == 4'h8 && address[11:10] != 2'b00) expected = -1;
-        end
-        if (expected < 0) begin
-          if (data != 32'h0) fail($sformatf("unmapped address %04x reads %08x, not 0", address, data));
-        end else if (address[15:12] < 8 && address[9:0] > 12'h00F) begin
-          if (int'(data) != ((expected > 65535) ? 65535 : expected)) begin
-            fail($sformatf("counter at %04x reads %0d, model %0d", address, data, expected));
-          end
-        end else if (data != 32'(expected)) begin
-          fail($sformatf("register at %04x reads %08x, model %08x", address, data, 32'(expected)));
-        end
       end
     end
     $display("register map sweep: %0d addresses read", reads);
+  endtask
+
+  // All ones written to each unmapped address one bit away from a mapped one, then
+  // every mapped register read back: none may change, and no counter may clear.
+  // Run with every counter away from zero.
+  task automatic unmapped_write_sweep();
+    logic [15:0] mapped [$];
+    logic [15:0] address;
+    bit done [logic [15:0]];
+    logic [31:0] top_value [logic [15:0]];
+    int writes;
+    mapped_addresses(mapped);
+    read_top_counters(top_value);
+    foreach (mapped[n]) begin
+      done[mapped[n]] = 1'b1;
+    end
+    writes = 0;
+    foreach (mapped[n]) begin
+      for (int b = 0; b < 16; b++) begin
+        address = mapped[n] ^ (16'h1 << b);
+        if (address[15:12] < 8 && b >= 10 && b < 12) continue;
+        if (done.exists(address) || sweep_expected(address, top_value) >= 0) continue;
+        done[address] = 1'b1;
+        write_register(address, 32'hFFFF_FFFF);
+        writes++;
+      end
+    end
+    foreach (mapped[n]) begin
+      sweep_read(mapped[n], top_value);
+    end
+    $display("register write sweep: %0d unmapped addresses written, %0d mapped registers read back", writes, mapped.size());
   endtask
 
   // Core reset at each phase of a read and of a write of MAX_WAIT
@@ -2610,6 +2765,292 @@ module bittern_eap_tb;
     check_counters(1'b1);
   endtask
 
+  // ---------------------------------------------------------------- directed corners
+
+  // A return planned for a context: its port cycle and its wait in the return crossbar.
+  // Requests not yet at the engine take it on arrival, pending returns at once.
+  task automatic apply_plan(int p, int kind, int t, int due, int crossbar_wait);
+    int key;
+    key = plan_key(p, kind, t);
+    plan_due[key] = due;
+    plan_wait[key] = crossbar_wait;
+    foreach (pending[n]) begin
+      if (pending[n].partition == p && (pending[n].engine >= LOOKUP_PORTS) == (kind == 1) && !pending[n].fabricated
+          && context_of_tag(p, pending[n].tag, pending[n].origin) == t) begin
+        pending[n].due = due;
+        pending[n].planned = 1'b1;
+        pending[n].planned_wait = crossbar_wait;
+      end
+    end
+  endtask
+
+  // A write whose acknowledge the model has recorded, without waiting for the handshake's end
+  task automatic write_without_waiting(logic [15:0] address, logic [31:0] data);
+    register_ops.push_back('{write: 1'b1, address: address, data: data});
+    register_ops_issued++;
+    @(posedge reg_ack);
+    @(negedge reg_clk);
+    #(1.0);
+  endtask
+
+  task automatic set_port(int p, int kind, int port);
+    logic [31:0] value;
+    value = planned[config_id(p, kind)];
+    if (kind == 0) begin
+      value[2:1] = 2'(port);
+    end else begin
+      value[1] = port[0];
+    end
+    planned[config_id(p, kind)] = value;
+    write_register(partition_address(p, (kind == 0) ? LOOKUP_CTRL : COUNTER_CTRL), value);
+  endtask
+
+  // Partition p's requests of one kind go to its port A (x) and, after a remap
+  // with them in flight, to port B (y). Pairs of returns from both ports reach the
+  // partition in one cycle; the port served last waits one cycle, and each pair
+  // puts one return at its last on-time cycle. First the old port's results are
+  // at stake: B wins twice (A served last), waits once after a lone B return, and A
+  // wins. Then the same with the roles swapped, the old port's returns already late.
+  task automatic collision_session(int p, int kind, int port_b);
+    int x_offset [7] = '{0, 1, 4, 5, 6, 7, 8};
+    int y_offset [7] = '{0, 1, 2, 3, 4, 5, 8};
+    int x [7];
+    int y [7];
+    int s;
+    int t;
+    logic [1:0] bits;
+    logic [31:0] value;
+    bits = (kind == 0) ? 2'b01 : 2'b10;
+    s = cycle + 2;
+    for (int n = 0; n < 7; n++) begin
+      x[n] = s + x_offset[n];
+      directed[x[n] * PARTITIONS + p] = bits;
+      // held until planned below
+      apply_plan(p, kind, x[n], NEVER, 0);
+    end
+    while (cycle <= x[6]) begin
+      @(posedge clk);
+    end
+    value = planned[config_id(p, kind)];
+    if (kind == 0) begin
+      value[2:1] = 2'(port_b);
+    end else begin
+      value[1] = port_b[0];
+    end
+    planned[config_id(p, kind)] = value;
+    write_without_waiting(partition_address(p, (kind == 0) ? LOOKUP_CTRL : COUNTER_CTRL), value);
+    t = cycle + 2;
+    if (t + y_offset[3] + REQUEST_LATENCY + 1 > s + 101) begin
+      fail($sformatf("collision session of partition %0d: remap acknowledged too late (cycle %0d, contexts from %0d)", p, t, s));
+    end
+    for (int n = 0; n < 7; n++) begin
+      y[n] = t + y_offset[n];
+      directed[y[n] * PARTITIONS + p] = bits;
+    end
+    apply_plan(p, kind, x[0], s + 101, 1);
+    apply_plan(p, kind, y[0], s + 101, 0);
+    apply_plan(p, kind, x[1], s + 103, 1);
+    apply_plan(p, kind, y[1], s + 103, 0);
+    apply_plan(p, kind, y[2], s + 105, 0);
+    apply_plan(p, kind, x[2], s + 106, 0);
+    apply_plan(p, kind, y[3], s + 106, 1);
+    apply_plan(p, kind, x[3], t + 105, 0);
+    apply_plan(p, kind, y[4], t + 105, 1);
+    apply_plan(p, kind, x[4], t + 107, 0);
+    apply_plan(p, kind, y[5], t + 107, 1);
+    apply_plan(p, kind, x[5], t + 109, 0);
+    apply_plan(p, kind, x[6], t + 110, 1);
+    apply_plan(p, kind, y[6], t + 110, 0);
+    // the next session's returns stay clear of these
+    while (cycle < y[6] + 12) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Counter/meter port 0 keeps its request credits: eight requests, one every other
+  // cycle so that none waits, use up the block's, and twelve more expire within a
+  // few cycles, well before any reaches 20, so exactly eight move to the stale queue
+  // and four find it full. The eight then pass 20 cycles there and are dropped.
+  task automatic stale_full_scenario();
+    logic [31:0] stale [2];
+    logic [31:0] drops [2];
+    logic [31:0] full [2];
+    int s;
+    for (int p = 0; p < 4; p++) begin
+      set_port(p, 1, 0);
+    end
+    wait_cycles(20);
+    read_register(COUNTER_STALE, stale[0]);
+    read_register(COUNTER_STALE_DROPS, drops[0]);
+    read_register(COUNTER_FULL_DROPS, full[0]);
+    stall_from[LOOKUP_PORTS] = cycle;
+    stall_to[LOOKUP_PORTS] = NEVER;
+    s = cycle + 2;
+    for (int n = 0; n < CREDITS; n++) begin
+      directed[(s + 2 * n) * PARTITIONS + n % 4] = 2'b10;
+    end
+    wait_cycles(40);
+    if (engine_block_credits[LOOKUP_PORTS] != 0) begin
+      fail($sformatf("counter/meter port 0 still holds %0d request credits", engine_block_credits[LOOKUP_PORTS]));
+    end
+    s = cycle + 2;
+    for (int n = 0; n < 3; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        directed[(s + n) * PARTITIONS + p] = 2'b10;
+      end
+    end
+    wait_cycles(80);
+    stall_to[LOOKUP_PORTS] = cycle;
+    wait_cycles(150);
+    read_register(COUNTER_STALE, stale[1]);
+    read_register(COUNTER_STALE_DROPS, drops[1]);
+    read_register(COUNTER_FULL_DROPS, full[1]);
+    $display("stale queue full: COUNTER_STALE0 +%0d, COUNTER_STALE_DROPS0 +%0d, COUNTER_FULL_DROPS0 +%0d",
+             stale[1][15:0] - stale[0][15:0], drops[1][15:0] - drops[0][15:0], full[1][15:0] - full[0][15:0]);
+    if (stale[1][15:0] - stale[0][15:0] != 16'd8 || drops[1][15:0] - drops[0][15:0] != 16'd12
+        || full[1][15:0] != full[0][15:0]) begin
+      fail($sformatf("stale queue full: COUNTER_STALE0 +%0d, COUNTER_STALE_DROPS0 +%0d, COUNTER_FULL_DROPS0 +%0d; expected +8, +12, +0",
+                     stale[1][15:0] - stale[0][15:0], drops[1][15:0] - drops[0][15:0], full[1][15:0] - full[0][15:0]));
+    end
+  endtask
+
+  // MAX_WAIT 15 and every lookup port holding its request credits: partitions 2i and
+  // 2i+1 use up port i's with four requests each, then send 5 and 6 within six
+  // cycles. Each queue holds four, the rest find it full, and the four age out.
+  task automatic lookup_full_scenario();
+    logic [31:0] age [2][LOOKUP_PORTS];
+    logic [31:0] full [2][LOOKUP_PORTS];
+    int s;
+    write_register(MAX_WAIT, 32'd15);
+    for (int p = 0; p < partition_count; p++) begin
+      set_port(p, 0, p / 2);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < lookup_port_count; i++) begin
+      read_register(LOOKUP_AGE_DROPS + 16'(i), age[0][i]);
+      read_register(LOOKUP_FULL_DROPS + 16'(i), full[0][i]);
+      stall_from[i] = cycle;
+      stall_to[i] = NEVER;
+    end
+    s = cycle + 2;
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < partition_count; p++) begin
+        directed[(s + n) * PARTITIONS + p] = 2'b01;
+      end
+    end
+    wait_cycles(40);
+    s = cycle + 2;
+    for (int p = 0; p < partition_count; p++) begin
+      if (engine_block_credits[p / 2] != 0) begin
+        fail($sformatf("lookup port %0d still holds %0d request credits", p / 2, engine_block_credits[p / 2]));
+      end
+      for (int n = 0; n < 5 + p % 2; n++) begin
+        directed[(s + n) * PARTITIONS + p] = 2'b01;
+      end
+    end
+    wait_cycles(60);
+    for (int i = 0; i < lookup_port_count; i++) begin
+      stall_to[i] = cycle;
+    end
+    wait_cycles(150);
+    for (int i = 0; i < lookup_port_count; i++) begin
+      read_register(LOOKUP_AGE_DROPS + 16'(i), age[1][i]);
+      read_register(LOOKUP_FULL_DROPS + 16'(i), full[1][i]);
+      if (full[1][i][15:0] - full[0][i][15:0] != 16'd3 || age[1][i][15:0] - age[0][i][15:0] != 16'd8) begin
+        fail($sformatf("lookup queues full: LOOKUP_FULL_DROPS%0d +%0d, LOOKUP_AGE_DROPS%0d +%0d; expected +3 and +8", i,
+                       full[1][i][15:0] - full[0][i][15:0], i, age[1][i][15:0] - age[0][i][15:0]));
+      end
+    end
+    write_register(MAX_WAIT, 32'd3);
+  endtask
+
+  // An alignment error in every partition in every cycle until the counters
+  // saturate, with the unmapped writes meanwhile: ALIGN_ERRORS climbs unbroken and
+  // reaches and holds 0xFFFF, the other registers keep their values, and a write clears it.
+  task automatic saturation_and_writes();
+    int from;
+    $display("saturation: alignment errors in every cycle from cycle %0d", cycle);
+    flood_delayed = 1'b1;
+    from = cycle;
+    unmapped_write_sweep();
+    while (cycle < from + 65536 + 10) begin
+      @(posedge clk);
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      expect_register(partition_address(p, ALIGN_ERRORS), 32'hFFFF, 32'hFFFF_FFFF, $sformatf("partition %0d ALIGN_ERRORS saturated", p));
+    end
+    wait_cycles(100);
+    flood_delayed = 1'b0;
+    wait_cycles(10);
+    for (int p = 0; p < partition_count; p++) begin
+      expect_register(partition_address(p, ALIGN_ERRORS), 32'hFFFF, 32'hFFFF_FFFF, $sformatf("partition %0d ALIGN_ERRORS held", p));
+      expect_counter(partition_address(p, ALIGN_ERRORS), expect_align[p], 0, $sformatf("partition %0d ALIGN_ERRORS", p));
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      write_register(partition_address(p, ALIGN_ERRORS), 32'h0000_1234);
+      expect_align[p] = 0;
+      expect_register(partition_address(p, ALIGN_ERRORS), 32'h0, 32'hFFFF_FFFF, $sformatf("partition %0d ALIGN_ERRORS after a write", p));
+    end
+  endtask
+
+  task automatic run_directed();
+    start_up();
+    // Return buffers full before they can free an entry. The interface gives only
+    // the first credit pulse (cycle k+16); the bench takes the first freed entry
+    // as two cycles before it, and the ninth return reaches its buffer in k+12.
+    for (int e = 0; e < engine_count; e++) begin
+      engine_delay[e] = 2;
+    end
+    overfill_after_reset = 1'b1;
+    core_reset(10);
+    wait_cycles(40);
+    overfill_after_reset = 1'b0;
+    configure_ports();
+    traffic = TRAFFIC_SPARSE;
+    sparse_period = 40;
+    exact_latency = 1'b1;
+    wait_cycles(300);
+    traffic = TRAFFIC_DIRECTED;
+    wait_cycles(150);
+    // the eight returns sent with credits are delivered, all late, the ninth lost
+    for (int p = 0; p < partition_count; p++) begin
+      if (expect_late_returns[p] != ((p < ENGINES) ? CREDITS : 0)) begin
+        fail($sformatf("partition %0d: the model counts %0d late returns from the full return buffer, not %0d", p,
+                       expect_late_returns[p], (p < ENGINES) ? CREDITS : 0));
+      end
+      expect_counter(partition_address(p, LATE_RETURNS), expect_late_returns[p], 0, $sformatf("partition %0d LATE_RETURNS after full return buffers", p));
+    end
+
+    // collisions after remaps, each partition and kind
+    allow_collisions = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int p = 0; p < partition_count; p++) begin
+        collision_session(p, kind, (kind == 0) ? (p / 2 + 1 + p % 3) % LOOKUP_PORTS : 1 - p / 4);
+      end
+    end
+    wait_cycles(150);
+    allow_collisions = 1'b0;
+    if (planned_sent != 2 * PARTITIONS * 14) begin
+      fail($sformatf("%0d planned returns sent, not %0d", planned_sent, 2 * PARTITIONS * 14));
+    end
+
+    // duplicates for stray returns
+    traffic = TRAFFIC_SPARSE;
+    duplicate_percent = 30;
+    wait_cycles(200);
+    duplicate_percent = 0;
+    drain(150);
+    traffic = TRAFFIC_DIRECTED;
+    exact_latency = 1'b0;
+    stale_full_scenario();
+    lookup_full_scenario();
+    drain(50);
+    check_counters(1'b1);
+    traffic = TRAFFIC_IDLE;
+    saturation_and_writes();
+    check_counters(1'b1);
+  endtask
+
   function automatic string macro_instance(int macro);
     case (macro)
       0: return "store.lookup_low.macro";
@@ -2675,6 +3116,7 @@ module bittern_eap_tb;
       "bist": begin max_cycles = 50000; run_bist(); end
       "shift": begin max_cycles = 20000; run_shift(); end
       "reset_skew": begin max_cycles = 20000; run_reset_skew(); end
+      "directed": begin max_cycles = 200000; run_directed(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1'b1;
