@@ -44,3 +44,36 @@ model = ["models/fakeregfile_128x64.sv"]
 top = "shift_clock_tb"
 files = ["models/macro_faults_pkg.sv", "tb/eap_tb_pkg.sv", "tb/shift_clock_tb.sv"]
 plusargs = ["+test=shift_clocks"]
+
+# Port budgets for the modes that the specification's limits leave open: the
+# same figures as in the modes it names, so every port delay of every mode
+# file is held to a limit.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["lookup*", "counter*"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["ctx*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# BIST status pins: registered at the pin and read by the tester long after
+# they settle, so the whole cycle is left inside the block.
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+output_ns = [0.0, 0.0]
