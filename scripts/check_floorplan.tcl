@@ -68,15 +68,18 @@ set aspect_target [setting CORE_ASPECT]
 verdict outline [expr {abs($aspect - $aspect_target) <= 0.02 * $aspect_target}] \
   [format "core height over width %.3f (target %s)" $aspect $aspect_target]
 
-# Macros: R0, one column, flush with the core's east edge
+# Macros: R0, one column, at the core's east edge. The placement moves them
+# west by less than one M5 track pitch, to put their pins in reach of a track.
 set faults {}
 set column {}
+set m5_tracks [[$block findTrackGrid [[[$block getDataBase] getTech] findLayer M5]] getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
 foreach macro $macros {
   set box [$macro getBBox]
   if {[$macro getOrient] ne "R0"} {
     lappend faults "[$macro getName] in [$macro getOrient]"
   }
-  if {[$box xMax] != [$core xMax]} {
+  if {[$box xMax] > [$core xMax] || [$core xMax] - [$box xMax] >= $m5_pitch} {
     lappend faults "[$macro getName] ends at x [um [$box xMax]], the core at [um [$core xMax]]"
   }
   lappend column [$box xMin]

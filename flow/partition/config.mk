@@ -50,7 +50,14 @@ export MAX_ROUTING_LAYER := M6
 export PIN_LAYERS := M3 M5
 
 # Power grid
-export PDN_STRAP_PITCH := 10.8
+# A clock leaf buffer draws about 37 uA through the M1 and M2 rails to its
+# nearest M5 strap: the straps stand at most 4.8 um apart, and the first and
+# last sit at the rows' ends.
+export PDN_M5_PITCH := 4.8
+# The supply pins: half the former 10.8 um pitch at the same offset, so every
+# earlier M6 strap stays where it was
+export PDN_M6_PITCH := 5.4
+export PDN_M6_OFFSET := 2.7
 export PDN_MACRO_STRAP_PITCH := 2.7
 
 # Scan

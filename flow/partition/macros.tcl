@@ -58,13 +58,27 @@ proc on_track {block master y row} {
   error "[$master getName] has no M4 signal pin"
 }
 
-# The column is centred in height and flush with the core's east edge. The gap
-# between macros is narrower than their halo, so no rows stay between them.
+# The router reaches those pins by vias from M5 tracks. With the first M5 track
+# 8 nm inside a macro's west edge, it left 778 markers along that edge; at 14 nm
+# inside (the via's M4 clear of the macro's M4 blockage) it routed clean.
+set m5_inset 14
+proc west_edge {block x inset} {
+  set tech [[$block getDataBase] getTech]
+  set grid [$block findTrackGrid [$tech findLayer M5]]
+  set tracks [$grid getGridX]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  expr {$x - (($x + $inset - $first) % $pitch + $pitch) % $pitch}
+}
+
+# The column is centred in height and as near the core's east edge as the
+# tracks allow. The gap between macros is narrower than their halo, so no rows
+# stay between them.
 set y [expr {[$core yMin] + ([$core dy] - $column_height) / 2 / $row * $row}]
 foreach macro $macros {
   set master [$macro getMaster]
   set y [on_track $block $master $y $row]
-  set x [expr {[$core xMax] - [$master getWidth]}]
+  set x [west_edge $block [expr {[$core xMax] - [$master getWidth]}] $m5_inset]
   $macro setOrient R0
   $macro setLocation $x $y
   $macro setPlacementStatus FIRM

@@ -9,14 +9,32 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-set pitch $::env(PDN_STRAP_PITCH)
+# M5 straps: the first and last pair 90 nm inside the rows, which end at the core's
+# west edge and at the macros' halo, and at most PDN_M5_PITCH apart
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set east [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set east [expr {min($east, double([[$inst getBBox] xMin]) / $dbu - $::env(MACRO_HALO))}]
+  }
+}
+set m5_inset 0.09
+set m5_span [expr {$east - $west - 2 * $m5_inset - (2 * 0.12 + 0.072)}]
+set m5_pitch [expr {floor($m5_span / ceil($m5_span / $::env(PDN_M5_PITCH)) * 1000) / 1000}]
+puts [format "M5 straps: pitch %.3f um from %.3f um" $m5_pitch [expr {$west + $m5_inset}]]
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset [expr {$pitch / 4}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset [expr {$pitch / 4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $m5_pitch -offset $m5_inset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
+  -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Two cuts a level in the rails' via stacks: three widened each M3 landing, and
+# global route overflowed on M3 at the 4.8 um pitch.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grid
