@@ -1,0 +1,182 @@
+Runs
+====
+
+Each row is one run of the flow, named by the commit it ran on and the make target or sign-off call. Slack is at the slow corner with 5% OCV and the specification's uncertainties, in ps; hold is at the corner named. Area is cell area without fill and taps, plus macros. The records beside this file give the reports' lines and what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit, run
+     - Level, stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - aa930a5, ``make synth-partition``
+     - partition, synthesis
+     - +7 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 2,981.7
+     - 14,716 (3,341 registers)
+   * - aa930a5, ``make offsets-partition OFFSETS=24``
+     - partition, synthesis
+     - +13 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 2,557.8
+     - 11,403 (3,161 registers)
+   * - b88e4d2, ``make place-partition``
+     - partition, placement
+     - +117.0
+     - 0
+     - +16.2 (SS)
+     - --
+     - --
+     - 3,478.4
+     - 17,648: logic 11,513, scan flops 3,339, flops 2, clock gates 6, buffers 1,182, port buffers 1,673, macros 3; taps 1,112
+   * - b88e4d2, ``make final-partition``
+     - partition, clock tree
+     - +118.2
+     - 0
+     - +10.1 (FF)
+     - --
+     - --
+     - --
+     - --
+   * - b88e4d2, ``make final-partition``
+     - partition, global route
+     - +119.3
+     - 0
+     - +10.4 (FF)
+     - 0
+     - --
+     - --
+     - --
+   * - b88e4d2, ``make final-partition``
+     - partition, ECO and final (extracted)
+     - +138.1
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 router markers
+     - 3,594.1
+     - 18,781: logic 8,146, inverters 3,200, scan flops 3,339, flops 2, clock gates 6, clock buffers 100, hold buffers 1,305, buffers 1,007, port buffers 1,673, macros 3; taps 1,112
+   * - b88e4d2, ``signoff --only slack,clocks,electrical,placement,routing``
+     - partition, sign-off groups
+     - +151.6
+     - 0
+     - +9.4 (FF)
+     - --
+     - 0
+     - --
+     - --
+   * - 3e8a2a2, ``signoff --only drc,lvs`` and ``--only power,ir``
+     - partition, sign-off groups
+     - --
+     - --
+     - --
+     - --
+     - 0 judged (10,145 markers in stock rules)
+     - --
+     - IR 0.738% VDD, 0.773% VSS at 8.48 mW
+   * - 4b85927, ``make synth-partition``
+     - partition, synthesis with the budgets from the top
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,943.7
+     - 14,176
+   * - 4b85927, ``make place-partition``
+     - partition, placement
+     - +184.1
+     - 0
+     - +15.9 (SS)
+     - --
+     - --
+     - 3,439.3
+     - logic 10,948, scan flops 3,339, flops 2, clock gates 6, buffers 1,181, port buffers 1,672, macros 3; taps 1,100
+   * - 4b85927, ``make final-partition``
+     - partition, final (extracted), denser grid
+     - +101.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 router markers
+     - 3,567.1
+     - logic 7,924, inverters 3,024, scan flops 3,339, flops 2, clock gates 6, clock buffers 198, hold buffers 1,327, buffers 1,181, port buffers 1,672, macros 3; taps 1,100
+   * - 4b85927, ``signoff --only routing,slack``
+     - partition, sign-off groups
+     - +105.4
+     - 0
+     - +7.4 (FF)
+     - --
+     - 0
+     - --
+     - IR estimate 0.30% VDD, 0.29% VSS (not sign-off)
+   * - 6d29d62, ``make top-synth``
+     - top, synthesis
+     - -14 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 8,803.6
+     - 47,090 (21,029 registers, 467 clock gates)
+   * - 6d29d62, ``make place-top``
+     - top, placement
+     - +39.3
+     - 0
+     - +18.9 (SS)
+     - --
+     - --
+     - --
+     - 103,628 with taps: logic 25,540, scan flops 20,874, flops 95, latches 60, clock gates 467, strip buffers 9,272, port buffers 1,731, repair buffers 33,008, other 95; taps 12,486
+   * - 6d29d62, ``make place-top``
+     - top, global route
+     - +62.5
+     - 0
+     - +19.1 (SS), +4.7 shift (FF)
+     - 0 (final table)
+     - --
+     - --
+     - as placement
+   * - 4b85927, ``make place-top``
+     - top, placement on the denser partition grid
+     - +56.9
+     - 0
+     - +19.1 (SS), +4.7 shift (FF)
+     - --
+     - --
+     - --
+     - logic 25,540, scan flops 20,874, flops 95, latches 60, clock gates 467, strip buffers 9,272, port buffers 1,731, repair buffers 39,419, other 93; taps 12,465
+   * - 4b85927, ``make place-top``
+     - top, global route
+     - +44.4
+     - 0
+     - +19.1 (SS), +4.7 shift (FF)
+     - 0 (final table)
+     - --
+     - --
+     - as placement
+
+Records
+-------
+
+- Partition synthesis and the choice of OFFSETS (``partition-synthesis.rst``)
+- Partition layout (``partition-layout.rst``)
+- Top synthesis: hold multiplexers against clock gates (``top-synthesis.rst``)
+- Top placement and global route (``top-placement.rst``)
+- Top early sign-off (``top-early-signoff.rst``)
+- Top clock tree, first trial (``top-clock-tree-trial.rst``)
+- Mutation check (``mutants.rst``)
+- Protocol models (``protocol-models.rst``)
