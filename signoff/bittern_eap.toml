@@ -77,3 +77,12 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["mbist_done", "mbist_fail"]
 output_ns = [0.0, 0.0]
+
+# Scan: the RTL declares the scan ports with the top's own chain outputs tied
+# low; the layout swaps the top's flops for scan flops, opens every clock gate
+# with scan_en and stitches 44 chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, clock-gate test enables and the top's chains are put in by the layout; functional mode holds scan_en low"
