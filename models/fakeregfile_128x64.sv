@@ -21,10 +21,17 @@ module fakeregfile_128x64 (
   end
 
   // Stuck-at-1 bit of the instance named in the fault package
+  string matched_stuck_path = "";
+  bit stuck_here = 1'b0;
+
   function automatic logic [63:0] faulty(input logic [63:0] word);
     logic [63:0] result;
     result = word;
-    if (macro_faults::path_ends_with(instance_path, macro_faults::clean_path(macro_faults::stuck_path))) begin
+    if (macro_faults::stuck_path != matched_stuck_path) begin
+      matched_stuck_path = macro_faults::stuck_path;
+      stuck_here = macro_faults::path_ends_with(instance_path, macro_faults::clean_path(matched_stuck_path));
+    end
+    if (stuck_here) begin
       result[macro_faults::stuck_bit] = 1'b1;
     end
     return result;

@@ -18,18 +18,24 @@ package macro_faults;
   int unsigned write_edges [string];
 
   // Netlists name instances with escapes, spaces, slashes or underscores in
-  // place of dots, so names are compared after mapping all of them to dots
+  // place of dots, and give each flattened instance a u_ prefix. Names are
+  // compared as dot-separated words, with the separate word u dropped.
   function automatic string clean_path(string path);
     string result;
+    string word;
     result = "";
-    for (int n = 0; n < path.len(); n++) begin
-      if (path[n] == "\\" || path[n] == " ") begin
+    word = "";
+    for (int n = 0; n <= path.len(); n++) begin
+      if (n < path.len() && (path[n] == "\\" || path[n] == " ")) begin
         continue;
       end
-      if (path[n] == "/" || path[n] == "_") begin
-        result = {result, "."};
+      if (n == path.len() || path[n] == "." || path[n] == "/" || path[n] == "_") begin
+        if (word.len() > 0 && word != "u") begin
+          result = (result.len() == 0) ? word : {result, ".", word};
+        end
+        word = "";
       end else begin
-        result = {result, string'(path[n])};
+        word = {word, string'(path[n])};
       end
     end
     return result;
@@ -72,6 +78,23 @@ package macro_faults;
       end
     end
     return (found == 1) ? count : -1;
+  endfunction
+
+  // Cleaned path of the one instance whose path ends with name; empty when none or several do
+  function automatic string path_of(string name);
+    string cleaned;
+    string found_path;
+    int found;
+    cleaned = clean_path(name);
+    found = 0;
+    found_path = "";
+    foreach (read_edges[path]) begin
+      if (path_ends_with(path, cleaned)) begin
+        found++;
+        found_path = path;
+      end
+    end
+    return (found == 1) ? found_path : "";
   endfunction
 
   // Edges of all instances together

@@ -1690,7 +1690,7 @@ module bittern_eap_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- test helpers
+  // ---------------------------------------------------------------- test utilities
 
   task automatic wait_cycles(int n);
     repeat (n) @(posedge clk);
@@ -1785,8 +1785,30 @@ module bittern_eap_tb;
     return $sformatf("u_partition%0d.%s", partition, macro_instance(macro));
   endfunction
 
+  // Each macro name must find its own instance, in RTL and in netlists alike
+  function automatic void check_macro_names();
+    bit taken [string];
+    string path;
+    if (macro_faults::read_edges.num() != partition_count * 3) begin
+      fail($sformatf("%0d macro model instances, expected %0d", macro_faults::read_edges.num(), partition_count * 3));
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      for (int m = 0; m < 3; m++) begin
+        path = macro_faults::path_of(macro_name(p, m));
+        if (path.len() == 0) begin
+          fail($sformatf("no single instance named %s", macro_name(p, m)));
+        end else if (taken.exists(path)) begin
+          fail($sformatf("instance %s found for two macro names", path));
+        end else begin
+          taken[path] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   // Counts from here on are judged against the model's expectations, which start at zero
   task automatic macro_baseline();
+    check_macro_names();
     for (int p = 0; p < partition_count; p++) begin
       for (int m = 0; m < 3; m++) begin
         macro_base_reads[p][m] = macro_faults::edges_of(macro_name(p, m), 1'b0);
@@ -2638,6 +2660,9 @@ module bittern_eap_tb;
     // a faulty macro; a start pin already high when the core leaves reset counts as a rising edge
     assert_core_reset();
     macro_faults::stuck_path = macro_name(bad_partition, bad_macro);
+    if (macro_faults::path_of(macro_faults::stuck_path).len() == 0) begin
+      fail($sformatf("no single instance named %s for the fault", macro_faults::stuck_path));
+    end
     macro_faults::stuck_bit = 17;
     $display("fault planted in %s", macro_faults::stuck_path);
     wait_cycles(10);
