@@ -122,7 +122,16 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - 0
      - --
-     - IR estimate 0.30% VDD, 0.29% VSS (not sign-off)
+     - --
+   * - 8d8d15b, ``signoff --only power,ir``
+     - partition, power and IR (layout of 4b85927)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8.38 mW; IR 0.234% VDD, 0.242% VSS
    * - 6d29d62, ``make top-synth``
      - top, synthesis
      - -14 (estimate)

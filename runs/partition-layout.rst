@@ -61,7 +61,7 @@ Static IR drop and the denser grid
 
 Commit 3e8a2a2, ``signoff --only power,ir`` on the committed bench: 8.48 mW (clock 1.79, sequential 4.31, macros 1.56, leakage 0.39), and a static drop of 0.738% on VDD (5.17 mV) and 0.773% on VSS (5.41 mV) against the 0.4% limit. Every worst point sat at a clock leaf buffer (about 37 uA each) that drew through the M1 and M2 rails to an M5 strap up to 5.4 um away, or on a dead-end rail beside the macro halo. Denser M5 straps alone gave 0.62%, denser M6 alone 0.55%, and M5 at 4.8 um with M6 unchanged 0.41%.
 
-Commit 4b85927 puts the M5 straps at most 4.8 um apart with the outer pairs at the row ends, halves the M6 pitch to 5.4 um and keeps two cuts per rail via level (three overflowed M3 in global route). The same drop computation on the new layout, with the earlier run's power per instance, gives 0.30% on VDD and 0.29% on VSS. That is an estimate: sign-off's own power and IR run on the final netlist stops while the bench's macro counters look for the macros under their RTL names, and that is listed in ``signoff/pending``. The new layout routes with no marker, at 51.8% utilization, with sign-off slack of +105.4 ps (setup, SS) and +7.4 ps (hold, FF). Re-synthesis with the port budgets from the top moved the macros' pins off the M5 tracks by a few nanometres, and the macros now move 6 nm west to keep them on.
+Commit 4b85927 puts the M5 straps at most 4.8 um apart with the outer pairs at the row ends, halves the M6 pitch to 5.4 um and keeps two cuts per rail via level (three overflowed M3 in global route). The same drop computation on the new layout, with the earlier run's power per instance, gives 0.30% on VDD and 0.29% on VSS. Commit 8d8d15b, whose bench finds the macros under their netlist names too, lets sign-off measure it: ``signoff --only power,ir`` gives 8.38 mW and a static drop of 0.234% on VDD and 0.242% on VSS, within the 0.4% limit. The new layout routes with no marker, at 51.8% utilization, with sign-off slack of +105.4 ps (setup, SS) and +7.4 ps (hold, FF). Re-synthesis with the port budgets from the top moved the macros' pins off the M5 tracks by a few nanometres, and the macros now move 6 nm west to keep them on.
 
 .. image:: pictures/eap_partition.png
    :width: 200

@@ -19,7 +19,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Partition routed setup / hold (sign-off, all modes) | 0 ps | +105.4 ps (SS) / +7.4 ps (FF) | 4b85927, `signoff --only slack` |
 | Partition routed utilization | 52% | 51.8% | 4b85927, `make final-partition` |
 | Partition router violations, DRC, LVS | 0 | 0, 0 judged, clean | b88e4d2, `signoff --only routing,drc,lvs` |
-| Partition static IR drop at measured power | 0.4% | 0.74% VDD, 0.77% VSS at 8.48 mW on the first grid; about 0.30% estimated on the denser grid, not yet measured by sign-off | 3e8a2a2 and 4b85927, `signoff --only power,ir` |
+| Partition static IR drop at measured power | 0.4% | 0.234% VDD, 0.242% VSS at 8.38 mW (0.74% and 0.77% on the first grid) | 8d8d15b, `signoff --only power,ir` |
 | Top static IR drop at measured power | 2.0% | not measured (early estimate 1.1%) | -- |
 | Hold in shift across group boundaries | met | not measured yet | -- |
 | SLVT share of cells | 25% at most | 0% (partition) | 4b85927, `make final-partition` |
@@ -33,7 +33,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 Closed: the specification (`doc/`), the interface contract, the design review with its twenty findings, the protocol models, the whole RTL, the self-checking testbench and its reference model, constraints for all four modes at both levels, synthesis, floorplans, power grids, scan insertion and stitching, placement at both levels, the partition's clock tree, routing, ECO stage and GDS, and CI.
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
-- The partition's static IR drop: 0.74% and 0.77% against 0.4% on the first grid; the denser grid is estimated at 0.30% but sign-off has not measured it, because the netlist runs of the bench stop where the macro model's clock-edge counters miss the instance names that the netlist simulation gives.
+- Gate-level runs of the whole bench (`gatesim`): the workload and BIST runs pass on the partition's final netlist, the rest are unchecked.
 - The top's clock tree, detailed routing, GDS and sign-off; shift hold across group boundaries; the top's IR drop.
 - The top's 39,419 repair buffers after placement, mostly along the spine.
 - The top is timed against the partition's abstract, not against the partition's port budgets, and its share of six port groups has grown past those budgets by up to 163 ps (`runs/top-placement.rst`).
