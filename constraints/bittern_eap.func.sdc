@@ -95,9 +95,10 @@ set_output_delay {*}$register -max 5000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # BIST status
-# mbist_done and mbist_fail are read after BIST has ended, so the whole core
-# cycle is inside.
-set_output_delay {*}$core -max 0 $status_outputs
+# mbist_done and mbist_fail are registered beside their west-edge pins and
+# read by the tester after BIST has ended; 200 ps outside covers the pad and
+# the board.
+set_output_delay {*}$core -max 200 $status_outputs
 set_output_delay {*}$core -min 0 $status_outputs
 
 # Mode pins

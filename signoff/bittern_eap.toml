@@ -72,11 +72,11 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# BIST status pins: registered at the pin and read by the tester long after
-# they settle, so the whole cycle is left inside the block.
+# BIST status pins: registered beside the pin and read by the tester long
+# after they settle, so 200 ps outside covers the pad and the board.
 [[timing.port]]
 name = ["mbist_done", "mbist_fail"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.2]
 
 # Scan: the RTL declares the scan ports with the top's own chain outputs tied
 # low; the layout swaps the top's flops for scan flops, opens every clock gate
