@@ -113,3 +113,13 @@ The plan was reviewed before any design work by working concrete cases through i
      - serious
      - Every register resets synchronously, apart from the synchronizers and the register port's acknowledge and read data registers.
      - the scan-chain count of the floorplan check (3,337 scan flops of 3,339 registers in the partition)
+   * - 21
+     - The top's own flops hang on group 0's clock mux, which stands at the west end of the spine. In the first clock tree trial that one mux drove all 20,882 top flops along 580 um, the top's flops arrived about 300 ps after the partitions' registers, and setup missed by 682 ps.
+     - serious
+     - Open. The top's flops need a clock point of their own at mid-spine, a fifth mux at the clock entry that selects ``scan_clk0`` in shift like group 0, so they still shift with group 0. That is a change to test control and to the Clocks section of the specification.
+     - the top's clock tree stage and its slack
+   * - 22
+     - The partition's port budgets were measured on one top placement. The next placement, timed against the partition's abstract rather than its budgets, let the top's share of six port groups grow past the budgets by up to 163 ps, since the abstract showed room inside the partition that the budgets do not promise.
+     - serious
+     - Open. The top must be timed with the partitions' pins at their budgets, so that each level closes against the budget alone.
+     - the port budget measurement on every top layout
