@@ -30,7 +30,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the interface contract, the design review with its twenty findings, the protocol models, the whole RTL, the self-checking testbench and its reference model, constraints for all four modes at both levels, synthesis, floorplans, power grids, scan insertion and stitching, placement at both levels, the partition's clock tree, routing, ECO stage and GDS, and CI.
+Closed: the specification (`doc/`), the interface contract, the design review (twenty of its twenty-two findings; the two open ones are listed below), the protocol models, the whole RTL, the self-checking testbench and its reference model, constraints for all four modes at both levels, synthesis, floorplans, power grids, scan insertion and stitching, placement at both levels, the partition's clock tree, routing, ECO stage and GDS, and CI.
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - Gate-level runs of the whole bench (`gatesim`): the workload and BIST runs pass on the partition's final netlist, the rest are unchecked.
