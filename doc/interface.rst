@@ -172,14 +172,14 @@ Without contention, a request for a context on ``ctx<p>_in`` in cycle t0 is on i
 Request crossbar
 ----------------
 
-Each partition has one lookup queue and one counter/meter queue of 4 entries in the top. A request that finds its queue full is dropped and counted. Each engine port serves the queue heads that name it, round-robin over the partitions, one request per cycle while it holds a credit. Round-robin means that after each grant the partitions above the one granted come first, in rising order, then those from 0 up to it; the return crossbar serves ports the same way. Several partitions may name one port; their order is round-robin and otherwise free.
+Each partition has one lookup queue and one counter/meter queue of 4 entries in the top. A request that finds its queue full is dropped and counted. Each engine port serves the queue heads that name it, round-robin over the partitions, one request per cycle while it holds a credit. Round-robin means that after each grant the partitions above the one granted come first, in rising order, then those from 0 up to it. The return crossbar serves ports the same way. Several partitions may name one port; their order is round-robin and otherwise free.
 
 A request's wait is counted in the top's own cycles from its entry into the queue. A lookup request whose wait exceeds ``MAX_WAIT`` is dropped at the queue head and counted, because its result can no longer be on time. A counter/meter request is never dropped for age: it moves to its port's stale queue (8 entries), at most one request per port and cycle, and is sent when the port has a credit and no other request to send, so the packet is still counted or metered. Its result comes back late and is dropped in the partition. A counter/meter request that finds the stale queue full, or whose wait since it entered its partition's queue exceeds 20 cycles wherever it is, is dropped and counted apart. The second bound keeps its result from returning so late that its tag aliases a newer context. A request that passes the bound inside the stale queue is dropped when it reaches the queue's head, so it is never sent, though it is counted only then.
 
 Return crossbar
 ---------------
 
-Each engine port has a return buffer of 8 entries. A return that an engine sends without a credit into a full buffer is lost. A return on its port in cycle P enters the buffer in cycle P+2 and can leave it in that cycle. An entry that leaves in cycle F is pulsed on ``*_rsp_credit`` in cycle F+2. After a reset no entry leaves before cycle k+14. Returns are routed by tag bits [12:10]. Each partition takes one lookup and one counter/meter return per cycle. Where several ports hold a return for one partition, they are served round-robin and the others wait; each cycle of waiting delays the write by one cycle. A partition whose lookup port changed while requests were in flight can therefore see returns from two ports.
+Each engine port has a return buffer of 8 entries. A return that an engine sends without a credit into a full buffer is lost. A return on its port in cycle P enters the buffer in cycle P+2 and can leave it in that cycle. An entry that leaves in cycle F is pulsed on ``*_rsp_credit`` in cycle F+2. After a reset no entry leaves before cycle k+14. Returns are routed by tag bits [12:10]. Each partition takes one lookup and one counter/meter return per cycle. Where several ports hold a return for one partition, they are served round-robin and the others wait. Each cycle of waiting delays the write by one cycle. A partition whose lookup port changed while requests were in flight can therefore see returns from two ports.
 
 Late and stray returns
 ----------------------
