@@ -105,7 +105,7 @@ set_input_delay {*}$top_clock -max 5000 $register_inputs
 set_input_delay {*}$top_clock -min 0 $register_inputs
 set_output_delay {*}$top_clock -max 5000 $register_outputs
 set_output_delay {*}$top_clock -min 0 $register_outputs
-set_output_delay {*}$top_clock -max 0 [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$top_clock -max 200 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$top_clock -min 0 [get_ports {mbist_done mbist_fail}]
 
 # Resets and BIST start
