@@ -116,7 +116,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 21
      - The top's own flops hang on group 0's clock mux, which stands at the west end of the spine. In the first clock tree trial that one mux drove all 20,882 top flops along 580 um, the top's flops arrived about 300 ps after the partitions' registers, and setup missed by 682 ps.
      - serious
-     - Open. The top's flops need a clock point of their own at mid-spine, a fifth mux at the clock entry that selects ``scan_clk0`` in shift like group 0, so they still shift with group 0. That is a change to test control and to the Clocks section of the specification.
+     - Test control has a fifth mux for the top's flops, which selects ``scan_clk0`` in shift like group 0's, so they still shift with group 0; the layout holds it at mid-spine under the clock entry. The Clocks and Clocking and scan sections of the specification say so.
      - the top's clock tree stage and its slack
    * - 22
      - The partition's port budgets were measured on one top placement. The next placement, timed against the partition's abstract rather than its budgets, let the top's share of six port groups grow past the budgets by up to 163 ps, since the abstract showed room inside the partition that the budgets do not promise.

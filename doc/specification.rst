@@ -67,7 +67,7 @@ Clocks
      - ``scan_clk3``
      - spine above partitions 6 and 7
 
-Each group mux is a ``clock_mux`` wrapper built from kit gates. It selects the group's shift clock while ``test_mode`` and ``scan_en`` are both high and ``clk`` otherwise. The top's own flops are clocked from group 0's mux, so they shift on ``scan_clk0`` with partitions 0 and 1, and there is no separate mux for them. The register domain has its own mux between ``reg_clk`` and ``scan_clk0``. A partition has one clock port, which carries its group's mux output in every mode.
+Each group mux is a ``clock_mux`` wrapper built from kit gates. It selects the group's shift clock while ``test_mode`` and ``scan_en`` are both high and ``clk`` otherwise. The top's own flops have a fifth mux of their own, ``u_core_clock_mux``, which selects ``scan_clk0`` in shift like group 0's, so they shift on ``scan_clk0`` with partitions 0 and 1. It stands at mid-spine under the clock entry, so that the tree of the top's flops spreads from the middle of the spine rather than from its west end (design review, finding 21). The register domain has its own mux between ``reg_clk`` and ``scan_clk0``. A partition has one clock port, which carries its group's mux output in every mode.
 
 The macro clocks are gated by the read and write enables, and both enables are forced off while ``scan_en`` is high, because in shift they come from flops that are shifting. The macros therefore see no clock edge in shift mode. In ``func`` a lookup macro pair is clocked for a read only for a context whose lookup was issued and whose result was written, and a counter/meter macro likewise, and a macro is clocked for a write only for an accepted return or by BIST.
 
@@ -536,7 +536,7 @@ The top's share spreads from 128 to 641 ps with the partition's distance from th
 Clocking and scan
 =================
 
-``clk`` enters at the middle of the north edge and is balanced to the four group muxes. Group 0's mux drives partitions 0 and 1 and also the tree of the top's own flops, which spreads from it along the spine. The top's flops are balanced against the partitions' insertion delay.
+``clk`` enters at the middle of the north edge and is balanced to the five muxes: the four group muxes, each in the spine above its two partitions, and the top's own mux at mid-spine. Each group mux drives its two partitions and the lockup latches on its clock; the top's mux drives the tree of the top's own flops, which spreads from the middle of the spine both ways. The tree builder balances the top's flops against the partitions' insertion delay, which the partitions' timing views give.
 
 Each partition has 20 scan segments of at most 250 flops, stitched by location in the partition flow. The first placement has 3,337 scan flops in 20 segments of 166 to 167 flops, so a chain through two partitions holds at most 334. The top joins segment c of partition 2g+1 to segment c of partition 2g+2 (g = 0 to 2) through a lockup latch in the spine above that boundary, giving the 144 chains of the Bittern-EAP interface, Test and BIST. The top's own flops form chains 100 to 143 inside group 0, at most 44 x 500 = 22,000 flops.
 

@@ -178,8 +178,6 @@ module bittern_eap
   logic grant_enable;
   logic access_enable;
 
-  assign core_clk = group_clk[0];
-
   reset_sync u_core_reset (
     .clk      (core_clk),
     .rst_n_in (rst_n),
@@ -380,6 +378,7 @@ module bittern_eap
     .scan_en              (scan_en),
     .rst_n                (core_rst_n),
     .group_clk            (group_clk),
+    .core_clk             (core_clk),
     .reg_domain_clk       (reg_domain_clk),
     .scan_in              (scan_in),
     .scan_out             (scan_out),

@@ -1,5 +1,7 @@
 // Test control: group clocks, scan wiring across groups and BIST status.
-// Group g clocks partitions 2g and 2g+1, and the top's own flops join group 0.
+// Group g clocks partitions 2g and 2g+1. The top's own flops have a mux of
+// their own, which the layout puts at mid-spine; it selects scan_clk0 in
+// shift like group 0's, so the top's flops shift with group 0.
 // A chain that crosses from one group to the next passes a lockup latch on the
 // earlier group's clock.
 module test_control
@@ -12,6 +14,7 @@ module test_control
   input  logic                                     scan_en,
   input  logic                                     rst_n,
   output logic [PARTITIONS/2-1:0]                  group_clk,
+  output logic                                     core_clk,
   output logic                                     reg_domain_clk,
 
   // scan chains
@@ -45,6 +48,13 @@ module test_control
     );
   end
 
+  clock_mux u_core_clock_mux (
+    .clk0   (clk),
+    .clk1   (scan_clk[0]),
+    .select (shift_select),
+    .clk_out(core_clk)
+  );
+
   clock_mux u_reg_clock_mux (
     .clk0   (reg_clk),
     .clk1   (scan_clk[0]),
@@ -77,17 +87,17 @@ module test_control
   // The top's own chains are stitched in layout.
   assign scan_out[SCAN_CHAINS-1 -: TOP_SCAN_CHAINS] = '0;
 
-  // BIST start and status on group 0's clock
+  // BIST start and status on the top's clock
   sync_2ff #(
     .WIDTH(1)
   ) u_start_sync (
-    .clk  (group_clk[0]),
+    .clk  (core_clk),
     .rst_n(rst_n),
     .d    (mbist_start),
     .q    (partition_mbist_start)
   );
 
-  always_ff @(posedge group_clk[0]) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
