@@ -12,6 +12,7 @@ export THREADS
 include tools/tools.mk
 include flow/partition/config.mk
 include flow/top/top.mk
+include tests/gatesim/gatesim.mk
 
 .PHONY: all ci ci-partition synth-partition floorplan-partition pdn-partition scan-partition \
   gpl-partition place-partition cts-partition route-partition eco-partition final-partition \
