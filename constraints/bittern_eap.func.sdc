@@ -128,14 +128,24 @@ if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports {test_mode scan_en mbist_mode}]
   # as above, the hold check stays on the launch edge
   set_multicycle_path -hold 9 -from [get_ports {test_mode scan_en mbist_mode}]
+  # The clock muxes' selects come from those static pins. Left free, their
+  # arcs put the mode pins' data arrivals onto the clock nets, and the
+  # registers' mean clock arrival, from which the port budgets count, is
+  # taken from that mix rather than from the tree.
+  set_disable_timing -from A2 -to Y [get_cells *clock_mux.u_mux]
+  # as above, the inverted select
+  set_disable_timing -from B2 -to Y [get_cells *clock_mux.u_mux]
 }
 
 # Resets and BIST start
 # rst_n and reg_rst_n are asynchronous and released through two-flop
 # synchronizers (in test modes rst_n bypasses them); mbist_start is
-# synchronized on the core clock. Each is bounded to one core cycle.
-set_input_delay {*}$core -max 0 [get_ports {rst_n reg_rst_n mbist_start}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n reg_rst_n mbist_start}]
+# synchronized on the core clock. Each is bounded to one core cycle of wire
+# and buffers. Their delay counts from the clock's source edge, not from the
+# registers' mean arrival, so that the bound below, which ignores clock
+# latency at the capturing end, leaves out the tree's latency at both ends.
+set_input_delay -clock clk -max 0 [get_ports {rst_n reg_rst_n mbist_start}]
+set_input_delay -clock clk -min 0 [get_ports {rst_n reg_rst_n mbist_start}]
 # asynchronous inputs, bounded to one core cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n mbist_start}]
 # asynchronous inputs, so no hold check

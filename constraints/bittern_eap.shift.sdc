@@ -111,9 +111,10 @@ set_output_delay {*}$top_clock -min 0 [get_ports {mbist_done mbist_fail}]
 # Resets and BIST start
 # rst_n acts directly in test mode, reg_rst_n and mbist_start pass their
 # synchronizers; all three are asynchronous to the shift clocks. Each is
-# bounded to one core cycle, as in the other modes.
-set_input_delay {*}[lindex $group_clocks 0] -max 0 [get_ports {rst_n reg_rst_n mbist_start}]
-set_input_delay {*}[lindex $group_clocks 0] -min 0 [get_ports {rst_n reg_rst_n mbist_start}]
+# bounded to one core cycle of wire and buffers, as in the other modes, from
+# the clock's source edge rather than the registers' mean arrival.
+set_input_delay -clock scan_clk0 -max 0 [get_ports {rst_n reg_rst_n mbist_start}]
+set_input_delay -clock scan_clk0 -min 0 [get_ports {rst_n reg_rst_n mbist_start}]
 # asynchronous inputs, bounded to one core cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n mbist_start}]
 # asynchronous inputs, so no hold check

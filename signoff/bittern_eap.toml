@@ -6,8 +6,8 @@ partition = "build/partition"
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "build/top/12_final.def"
+gds = "build/top/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ sdc = ["constraints/bittern_eap.bist.sdc"]
 [[macro]]
 name = "eap_partition"
 lef = "$partition/abstract/eap_partition.lef"
-gds = "$partition/6_final.gds"
+gds = "$partition/9_final.gds"
 lib = { slow = "$partition/abstract/eap_partition_SS.lib", typical = "$partition/abstract/eap_partition_TT.lib", fast = "$partition/abstract/eap_partition_FF.lib" }
 
 # Slot store macro inside each partition

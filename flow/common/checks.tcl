@@ -109,3 +109,31 @@ proc check_supplies {} {
   }
   puts "check supplies: $pins supply pins connected"
 }
+
+# Global route by the given command; returns the overflow that its final
+# congestion table gives, and fails where there is no such table
+proc routed_overflow {command} {
+  set text [printed_by $command]
+  puts $text
+  set total ""
+  foreach line [split $text "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total
+  }
+  if {$total eq ""} {
+    error "the global route printed no congestion table"
+  }
+  return $total
+}
+
+# Router markers on the routed design, counted from the checker's report
+proc router_markers {file} {
+  file delete $file
+  check_route_rules $file
+  if {![file exists $file]} {
+    error "the router's check wrote no report at $file"
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}

@@ -229,34 +229,6 @@ proc check_constraints_built {} {
   puts "check constraints: every endpoint constrained; [llength $idle] input ports drive nothing: $idle"
 }
 
-# Global route by the given command; returns the overflow that its final
-# congestion table gives, and fails where there is no such table
-proc routed_overflow {command} {
-  set text [printed_by $command]
-  puts $text
-  set total ""
-  foreach line [split $text "\n"] {
-    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total
-  }
-  if {$total eq ""} {
-    error "the global route printed no congestion table"
-  }
-  return $total
-}
-
-# Router markers on the routed design, counted from the checker's report
-proc router_markers {file} {
-  file delete $file
-  check_route_rules $file
-  if {![file exists $file]} {
-    error "the router's check wrote no report at $file"
-  }
-  set channel [open $file]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
 # Hold repair with the delay cells let back in. The platform bars them with
 # all *xp* cells to ease congestion; hold repair alone may use them, where
 # they take about half the area of buffers for the same delay.

@@ -2,8 +2,23 @@
 
 set_thread_count $::env(TOP_THREADS)
 
-foreach lib $::env(TOP_LIBS) {
-    read_liberty $lib
+# One corner (TOP_LIBS), or from the clock tree on the slow and the fast
+# corner together (TOP_CORNERS=1): setup binds at the slow one, hold at the fast
+if {[info exists ::env(TOP_CORNERS)] && $::env(TOP_CORNERS)} {
+    define_corners slow fast
+    foreach lib $::env(TOP_SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(TOP_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    # The fast view of the simple RVT cells splits some XNOR and XOR arcs by
+    # condition, and the timer warns of each arc that it lacks.
+    suppress_message STA 1122
+} else {
+    foreach lib $::env(TOP_LIBS) {
+        read_liberty $lib
+    }
 }
 
 if {$::env(TOP_INPUT_DB) eq ""} {
@@ -112,4 +127,29 @@ proc report_cells {file} {
     }
     close $channel
     puts [read [open $file]]
+}
+
+# Hold repair with the kit's delay cells let back in. TOP_DONT_USE bars them
+# with every *xp* cell; hold repair alone may use them, where they take about
+# half the area of buffers for the same delay.
+proc repair_top_hold {margin} {
+    set cells [get_lib_cells $::env(HOLD_CELLS)]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    set_dont_use $cells
+}
+
+# Slack at each corner, into a report and the log
+proc report_corner_slack {file stage} {
+    set channel [open $file w]
+    foreach corner {slow fast} {
+        foreach {side word} {max setup min hold} {
+            puts $channel [format "%s %s %s wns %.1f tns %.1f" $stage $corner $word \
+                [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+        }
+    }
+    close $channel
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
 }

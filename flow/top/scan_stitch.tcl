@@ -1,5 +1,5 @@
 # Scan stitching of the top's own flops by location, after a first global
-# placement. Only flops on group 0's clock join: the group 0 mux output,
+# placement. Only flops on the top's clock join: the top's mux output,
 # through the clock gates that synthesis added. The flops are cut into
 # TOP_SCAN_CHAINS strips of equal count from west to east; each chain runs
 # south along the west half of its strip and back north along the east half,
@@ -25,15 +25,15 @@ proc output_net {inst} {
     return NULL
 }
 
-# Group 0's clock net, and the nets behind its buffers and clock gates
+# The top's clock net, and the nets behind its buffers and clock gates
 set root NULL
 foreach inst [$block getInsts] {
-    if {[plain_name $inst] eq "u_test_control.g_group\[0\].u_clock_mux.u_mux"} {
+    if {[plain_name $inst] eq "u_test_control.u_core_clock_mux.u_mux"} {
         set root [output_net $inst]
     }
 }
 if {$root eq "NULL"} {
-    error "group 0's clock mux not found"
+    error "the top's clock mux not found"
 }
 set waiting [list $root]
 set seen {}
@@ -60,9 +60,9 @@ foreach inst [$block getInsts] {
     }
 }
 set count [llength $flops]
-puts "scan stitch: $count of $scan_flops scan flops on group 0's clock"
+puts "scan stitch: $count of $scan_flops scan flops on the top's clock"
 if {$count != $scan_flops} {
-    error "[expr {$scan_flops - $count}] scan flops are not on group 0's clock"
+    error "[expr {$scan_flops - $count}] scan flops are not on the top's clock"
 }
 if {$count > $chains * $chain_max} {
     error "$count scan flops do not fit $chains chains of $chain_max"

@@ -1,14 +1,15 @@
 source $::env(TOP_FLOW)/load.tcl
 
-# Scan swap of the top's own flops on group 0's clock: each flop without an
+# Scan swap of the top's own flops on the top's clock: each flop without an
 # asynchronous control becomes its scan twin (DFFHQNx -> SDFHx, DFFLQNx ->
 # SDFLx), with QN kept, so the data keeps its polarity. Flops with an
 # asynchronous reset (the synchronizers and the register bridge's reset
 # domain) have no twin, and the register bridge's flops on the register clock
-# stay out of the top's chains, which run on group 0's clock alone.
+# stay out of the top's chains, which run on the top's clock alone
+# (scan_clk0 in shift, with group 0).
 set db [ord::get_db]
 
-# Flops behind group 0's clock mux, through buffers and clock gates
+# Flops behind the top's clock mux, through buffers and clock gates
 proc output_net {inst} {
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal]} {
@@ -19,12 +20,12 @@ proc output_net {inst} {
 }
 set root NULL
 foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq "u_test_control.g_group\[0\].u_clock_mux.u_mux"} {
+    if {[string map {\\ {}} [$inst getName]] eq "u_test_control.u_core_clock_mux.u_mux"} {
         set root [output_net $inst]
     }
 }
 if {$root eq "NULL"} {
-    error "group 0's clock mux not found"
+    error "the top's clock mux not found"
 }
 set waiting [list $root]
 set seen {}

@@ -85,7 +85,8 @@ TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2
 TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl $(wildcard constraints/bittern_eap.*.sdc)
 
 .PHONY: top-synth top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
-	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts
+	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts \
+	top-route top-eco final-top
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_NETLIST)
 	mkdir -p $(TOP_BUILD)/reports
@@ -109,29 +110,55 @@ $(TOP_BUILD)/6_gpl.odb: $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl
 $(TOP_BUILD)/7_place.odb: $(TOP_FLOW)/place.tcl $(TOP_BUILD)/6_gpl.odb
 	$(call TOP_STAGE,$(TOP_BUILD)/6_gpl.odb,$@,$<)
 
-$(TOP_BUILD)/8_groute.odb: $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/7_place.odb
-	$(call TOP_STAGE,$(TOP_BUILD)/7_place.odb,$@,$<)
-
-# Clock tree after global route, outside CI: skew and slew aimed at the slow
-# corner, as in the partition; hold repaired with a small margin there.
+# From the clock tree on, both corners are loaded: setup binds at the slow
+# corner and hold at the fast one. Each corner's partition view was written in
+# a session of its own.
 TOP_CTS_MAX_SKEW ?= 20
 TOP_CTS_MAX_SLEW ?= 45
-TOP_HOLD_MARGIN ?= 5
-export TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_HOLD_MARGIN
-$(TOP_BUILD)/9_cts.odb: $(TOP_FLOW)/cts.tcl tools/layout.tcl $(TOP_BUILD)/8_groute.odb
-	$(call TOP_STAGE,$(TOP_BUILD)/8_groute.odb,$@,$<)
+TOP_HOLD_MARGIN ?= 10
+TOP_ROUTED_HOLD_MARGIN ?= 6
+TOP_SETUP_MARGIN ?= 0
+TOP_ROUTE_SETUP_ALLOWANCE ?= 20
+TOP_ROUTE_HOLD_ALLOWANCE ?= 5
+# 1 routes in detail past a missed judgement, for a first look only
+TOP_ROUTE_ANYWAY ?= 0
+TOP_PARTITION_GDS ?= build/partition/9_final.gds
+TOP_SLOW_LIBS = $(call top_corner_libs,SS)
+TOP_FAST_LIBS = $(call top_corner_libs,FF)
+export TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_HOLD_MARGIN TOP_ROUTED_HOLD_MARGIN TOP_SETUP_MARGIN
+export TOP_ROUTE_SETUP_ALLOWANCE TOP_ROUTE_HOLD_ALLOWANCE TOP_ROUTE_ANYWAY TOP_PARTITION_GDS
+export TOP_SLOW_LIBS TOP_FAST_LIBS
+TOP_CORNER_STAGE = TOP_CORNERS=1 $(call TOP_STAGE,$(1),$(2),$(3))
+
+$(TOP_BUILD)/8_cts.odb: $(TOP_FLOW)/cts.tcl tools/layout.tcl $(TOP_BUILD)/7_place.odb
+	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/7_place.odb,$@,$<)
+
+$(TOP_BUILD)/9_groute.odb: $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/8_cts.odb
+	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/8_cts.odb,$@,$<)
+
+$(TOP_BUILD)/10_route.odb: $(TOP_FLOW)/route.tcl $(TOP_BUILD)/9_groute.odb
+	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/9_groute.odb,$@,$<)
+
+$(TOP_BUILD)/11_eco.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/10_route.odb
+	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/10_route.odb,$@,$<)
+
+$(TOP_BUILD)/12_final.odb: $(TOP_FLOW)/final.tcl $(TOP_BUILD)/11_eco.odb $(TOP_PARTITION_GDS)
+	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/11_eco.odb,$@,$<)
 
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb
 top-gpl: $(TOP_BUILD)/6_gpl.odb
 top-place: $(TOP_BUILD)/7_place.odb
-top-groute: $(TOP_BUILD)/8_groute.odb
-top-cts: $(TOP_BUILD)/9_cts.odb
-place-top: top-groute
+top-cts: $(TOP_BUILD)/8_cts.odb
+top-groute: $(TOP_BUILD)/9_groute.odb
+top-route: $(TOP_BUILD)/10_route.odb
+top-eco: $(TOP_BUILD)/11_eco.odb
+final-top: $(TOP_BUILD)/12_final.odb
+place-top: top-place
 
 # Early sign-off of the top: constraints and taps in every mode and corner.
 # CI gives it the synthesized netlist, since it doesn't place the top;
-# TOP_EARLY_INPUT=$(TOP_BUILD)/8_groute.def judges the placed design.
+# TOP_EARLY_INPUT=$(TOP_BUILD)/9_groute.def judges the placed design.
 TOP_EARLY_INPUT ?= $(TOP_BUILD)/1_synth.v
 TOP_EARLY_CORES ?= $(TOP_THREADS)
 early-top: $(TOP_EARLY_INPUT)
@@ -142,7 +169,7 @@ ci-top: top-synth
 	$(MAKE) early-top TOP_EARLY_INPUT=$(TOP_BUILD)/1_synth.v
 
 # Mode timing on the placed design, for the run records:
-# make top-modes TOP_MODE_STAGE=7_place (placement parasitics) or 8_groute
+# make top-modes TOP_MODE_STAGE=7_place (placement parasitics)
 TOP_MODE_STAGE ?= 7_place
 TOP_MODE_RUNS ?= func:SS shift:SS shift:FF
 top_corner_libs = $(foreach vt,$(TOP_VT_TAGS),$(foreach kind,AO OA SIMPLE,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
@@ -151,7 +178,7 @@ top_corner_libs = $(foreach vt,$(TOP_VT_TAGS),$(foreach kind,AO OA SIMPLE,$(PLAT
 top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 	$(foreach run,$(TOP_MODE_RUNS),TOP_MODE=$(word 1,$(subst :, ,$(run))) \
 	TOP_LIBS="$(call top_corner_libs,$(word 2,$(subst :, ,$(run))))" \
-	TOP_MODE_ROUTED=$(if $(filter 8_groute,$(TOP_MODE_STAGE)),1,0) \
+	TOP_MODE_ROUTED=0 \
 	TOP_MODE_REPORT=$(TOP_BUILD)/reports/$(TOP_MODE_STAGE)_$(subst :,_,$(run)) \
 	REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$< TOP_OUTPUT_DB= \
 	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/reports/$(TOP_MODE_STAGE)_$(subst :,_,$(run)).log \
@@ -159,7 +186,7 @@ top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 
 # Partition port budgets from the globally routed top, slow corner, func mode
 TOP_BUDGET_REPORT ?= $(TOP_BUILD)/reports/partition_budgets.txt
-budgets-top: $(TOP_BUILD)/8_groute.odb
+budgets-top: $(TOP_BUILD)/9_groute.odb
 	mkdir -p $(TOP_BUILD)/reports
 	rm -f $(TOP_BUDGET_REPORT)
 	TOP_MODE=func TOP_LIBS="$(call top_corner_libs,SS)" TOP_BUDGET_REPORT=$(TOP_BUDGET_REPORT) \

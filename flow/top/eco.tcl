@@ -1,0 +1,37 @@
+# Scripted ECO on the routed top: extraction, repair of what the real wires
+# break at both corners, routing of the changed nets, extraction again
+source $::env(TOP_FLOW)/load.tcl
+source tools/layout.tcl
+set ::clock_tree_built 1
+read_constraints constraints/bittern_eap.func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M1-M7
+set_dont_use $::env(TOP_DONT_USE)
+
+set report [file rootname $::env(TOP_OUTPUT_DB)]
+set rules $::env(PLATFORM)/rcx_patterns.rules
+extract_for_timing $rules
+report_corner_slack ${report}_before_repair.rpt eco_before_repair
+
+# The delay cells serve hold repair here too (see repair_top_hold).
+set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_on_extraction $rules $::env(TOP_SETUP_MARGIN) $::env(TOP_ROUTED_HOLD_MARGIN) \
+  [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+set_dont_use $hold_cells
+
+set markers [router_markers ${report}_drc.rpt]
+set wiring [wiring_faults]
+check_placement -verbose
+save_stage 1
+extract_for_timing $rules
+report_corner_slack ${report}_slack.rpt eco
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+    > ${report}_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded > ${report}_hold_$corner.rpt
+}
+puts "eco: $markers router markers, $wiring wiring faults"
+if {$markers || $wiring} {
+  error "the routed top has $markers router markers and $wiring wiring faults"
+}
