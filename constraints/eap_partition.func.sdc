@@ -136,7 +136,13 @@ if {$sdc_mode eq "flow"} {
 
 # Core reset
 # rst_n is asynchronous to clk and released through the partition's synchronizer;
-# in test modes it bypasses it. Bound its spread to one core cycle.
+# in test modes it bypasses it and reaches every register directly. Its spread
+# from the block's pin is bounded to one core cycle, of which the top takes up
+# to 500 ps to the partition's pin (specification, Partition port budgets).
+# The delay counts from the clock's source edge, since the bound ignores
+# clock latency at both ends.
+set_input_delay -clock clk -max 500 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # asynchronous input, so no hold check
 set_false_path -hold -from [get_ports rst_n]

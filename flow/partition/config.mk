@@ -66,6 +66,9 @@ export SCAN_SEGMENT_MAX := 250
 
 # Global placement
 export PLACE_DENSITY := 0.62
+# Band along the south pin edge (um, twenty rows) and its highest cell density (%)
+export PIN_EDGE_BAND := 5.4
+export PIN_EDGE_DENSITY := 50
 
 # Placement and repair
 export SETUP_SLACK_MARGIN := 0

@@ -22,7 +22,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
-set overflow [routed_overflow [list global_route -end_incremental -congestion_report_file $congestion -verbose]]
+# The routes that repair touched get as many rounds against overflow as the
+# first route had; by default an incremental update stops after three.
+set overflow [routed_overflow [list global_route -end_incremental -congestion_iterations 50 -congestion_report_file $congestion -verbose]]
 check_placement -verbose
 estimate_parasitics -global_routing
 save_stage 7_groute
