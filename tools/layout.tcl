@@ -49,3 +49,13 @@ proc fanout_end_cells {ports} {
 proc fanin_start_cells {ports} {
   get_fanin -to $ports -startpoints_only -only_cells
 }
+
+# Standing clock trees evened out on the wires as they now are
+proc even_clock_trees {skew} {
+  repair_clock_tree -max_skew $skew
+}
+
+# Nets kept to a range of routing layers by the routers and repairs
+proc keep_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
