@@ -520,6 +520,11 @@ The partition's north ports are registered on both sides, so each budget is the 
      - 589.5
      - 1
      - 590
+   * - ``rst_n``
+     - in
+     - 485.6 (to the synchronizer and, in test modes, through its bypass)
+     - 0
+     - 500 of the one-cycle bound
    * - ``ctx_in_*``, ``ctx_delayed_*``
      - in
      - 450 + 44.0 (strip buffer)
@@ -532,6 +537,8 @@ The partition's north ports are registered on both sides, so each budget is the 
      - 500
 
 The top's share spreads from 128 to 641 ps with the partition's distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 355 ps, less 30 ps of uncertainty, from its pin to its first register. Hold budgets are 0 ns. The figures move with every top layout and are taken again from the routed top.
+
+``rst_n`` is asynchronous, and its whole way from the block's pin to the partition's registers is bounded to one core cycle of wire and buffers (``set_max_delay -ignore_clock_latency``), counted from the clock's source edge rather than from the registers' mean arrival. In test modes it bypasses the synchronizer and reaches every register's reset logic directly, which is the long part inside the partition. The top takes up to 500 ps of the cycle to the farthest partition (485.6 ps measured after the top's global route), and the partition keeps the rest.
 
 Clocking and scan
 =================
@@ -555,7 +562,7 @@ Hold in shift across each group boundary is a fast-corner risk. The latch closes
 Memory BIST
 ===========
 
-Each partition's ``mbist_controller`` runs March C- over all 128 words of its three macros in parallel, with a solid and a checkerboard background. It starts only while ``mbist_mode`` is high, on ``mbist_start`` or a register write, and the SRAM wrappers block functional writes in ``bist`` mode. March C- has six elements over the 128 words. A read-write element reads and writes one word in one cycle, which relies on the macro returning the old word on a read of the word being written, so every element takes one cycle per word and a background takes 6 x 128 = 768 cycles. The last reads are compared two cycles later, from the slot store's read data register, so a full run of both backgrounds takes 2 x 768 + 2 = 1,538 cycles. The top ANDs the partitions' done bits into ``mbist_done`` and ORs their fail bits into ``mbist_fail``. The slot store holds test patterns afterwards, so a core reset is needed before ``func``.
+Each partition's ``mbist_controller`` runs March C- over all 128 words of its three macros in parallel, with a solid and a checkerboard background. It starts only while ``mbist_mode`` is high, on ``mbist_start`` or a register write, and the SRAM wrappers block functional writes in ``bist`` mode. March C- has six elements over the 128 words. A read-write element reads and writes one word in one cycle, which relies on the macro returning the old word on a read of the word being written, so every element takes one cycle per word and a background takes 6 x 128 = 768 cycles. The last reads are compared two cycles later, from the slot store's read data register, so a full run of both backgrounds takes 2 x 768 + 2 = 1,538 cycles. The top ANDs the partitions' done bits into ``mbist_done`` and ORs their fail bits into ``mbist_fail`` in two registered steps: a register per group in the spine above its two partitions, then the output register beside the top's clock mux at mid-spine. With one step, the gates between the eight partitions and one register spread along the whole spine, and the path from partition 7 missed setup by 32 ps after the top's global route. The slot store holds test patterns afterwards, so a core reset is needed before ``func``.
 
 Power
 =====

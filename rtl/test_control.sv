@@ -97,13 +97,25 @@ module test_control
     .q    (partition_mbist_start)
   );
 
+  // BIST status, gathered first per group in the spine above the group's two
+  // partitions and then over the four groups beside the top's mux, so that no
+  // path runs from a partition at one end of the spine to the middle and back
+  logic [GROUPS-1:0] group_mbist_done;
+  logic [GROUPS-1:0] group_mbist_fail;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      group_mbist_done <= '0;
+      group_mbist_fail <= '0;
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
     end else begin
-      mbist_done <= &partition_mbist_done;
-      mbist_fail <= |partition_mbist_fail;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_mbist_done[g] <= partition_mbist_done[2*g] & partition_mbist_done[2*g+1];
+        group_mbist_fail[g] <= partition_mbist_fail[2*g] | partition_mbist_fail[2*g+1];
+      end
+      mbist_done <= &group_mbist_done;
+      mbist_fail <= |group_mbist_fail;
     end
   end
 

@@ -19,6 +19,7 @@ module bittern_eap_tb;
   localparam int TRAFFIC_SPARSE = 3;
   localparam int TRAFFIC_BURST = 4;
   localparam int TRAFFIC_DIRECTED = 5;
+  localparam int TRAFFIC_LOOKUPS = 6;
 
   localparam int NEVER = 32'h7FFF_FFFF;
   localparam int CONFIG_IDS = 57;
@@ -28,13 +29,21 @@ module bittern_eap_tb;
   // start pin synchronizer and done flops on top of the run's own cycles
   localparam int BIST_SLACK = 8;
   // mbist_start first sampled high to mbist_done, by the interface
-  localparam int BIST_PIN_LATENCY = 1543;
+  localparam int BIST_PIN_LATENCY = 1544;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // Both resets assert 100 ps after time zero rather than at it: a reset held
+  // low from power-up clears the asynchronous flops by its level in silicon,
+  // but a simulation from a random start state only acts on its edge.
+  logic rst_n = 1'b1;
   logic reg_clk = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic reg_rst_n = 1'b1;
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
   logic [15:0] reg_addr = '0;
@@ -591,6 +600,10 @@ module bittern_eap_tb;
           lookup = directed[c * PARTITIONS + p][0];
           counter = directed[c * PARTITIONS + p][1];
         end
+      end
+      TRAFFIC_LOOKUPS: begin
+        valid = 1'b1;
+        lookup = 1'b1;
       end
       default: begin
       end
@@ -3018,6 +3031,124 @@ module bittern_eap_tb;
     end
   endtask
 
+  // A return whose age at partition p is about 50, for a cycle in which p had no context
+  task automatic send_stray(int e, int p);
+    return_t entry;
+    int t;
+    t = cycle + RETURN_TO_PARTITION - 50;
+    if (!count_known[p] || h_cycle[p][t % HISTORY] != t || h_valid[p][t % HISTORY]) begin
+      fail($sformatf("no idle cycle of partition %0d to aim a stray return at", p));
+      return;
+    end
+    entry.due = cycle;
+    entry.partition = p;
+    entry.tag = (t - count_offset[p]) & (HISTORY - 1);
+    entry.origin = cycle;
+    entry.data = {4{32'h5354_5259}};
+    if (e >= LOOKUP_PORTS) begin
+      entry.data[127:64] = '0;
+    end
+    entry.fabricated = 1'b1;
+    entry.planned = 1'b0;
+    entry.planned_wait = 0;
+    entry.no_credit = 1'b0;
+    entry.engine = e;
+    pending.push_front(entry);
+    pending_count[e]++;
+  endtask
+
+  // Any write clears one counter of partition 0 and leaves the others as they
+  // were. The runs before leave late returns and late contexts there, and a
+  // stray return of each kind is added.
+  task automatic counter_clear_writes();
+    logic [11:0] counter_word [5] = '{LATE_RETURNS, STRAY_RETURNS, LOOKUP_LATE, COUNTER_LATE, ALIGN_ERRORS};
+    string counter_name [5] = '{"LATE_RETURNS", "STRAY_RETURNS", "LOOKUP_LATE", "COUNTER_LATE", "ALIGN_ERRORS"};
+    logic [31:0] write_data [4] = '{32'hFFFF_FFFF, 32'h0000_0001, 32'h0000_1234, 32'h8000_0000};
+    logic [31:0] initial_value [5];
+    logic [31:0] value;
+    $display("counter clears: partition 0 from cycle %0d", cycle);
+    send_stray(0, 0);
+    send_stray(LOOKUP_PORTS, 0);
+    wait_cycles(20);
+    expect_counter(partition_address(0, STRAY_RETURNS), expect_stray_returns[0], return_tolerance[0],
+                   "partition 0 STRAY_RETURNS after two stray returns");
+    for (int k = 0; k < 5; k++) begin
+      read_register(partition_address(0, counter_word[k]), initial_value[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (initial_value[k][15:0] == 16'h0) begin
+        fail($sformatf("partition 0 %s is 0 before its clear, so the clear shows nothing", counter_name[k]));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      write_register(partition_address(0, counter_word[k]), write_data[k]);
+      for (int n = 0; n < 5; n++) begin
+        read_register(partition_address(0, counter_word[n]), value);
+        if (n <= k && value != 32'h0) begin
+          fail($sformatf("partition 0 %s reads %08x after a write of %08x to %s, expected 0", counter_name[n], value,
+                         write_data[k], counter_name[k]));
+        end
+        if (n > k && value != initial_value[n]) begin
+          fail($sformatf("partition 0 %s reads %08x after a write to %s, expected %08x as before", counter_name[n], value,
+                         counter_name[k], initial_value[n]));
+        end
+      end
+    end
+    expect_late_returns[0] = 0;
+    expect_stray_returns[0] = 0;
+    return_tolerance[0] = 0;
+    seen_lookup_late[0] = 0;
+    seen_counter_late[0] = 0;
+  endtask
+
+  // MAX_WAIT 0 and lookup port 0 holding its request credits: every partition sends
+  // a lookup to port 0 in every cycle. After the block's eight credits are used, each
+  // request is dropped at its queue head once it has waited a cycle, so no queue fills
+  // and LOOKUP_AGE_DROPS0 climbs by eight a cycle until it saturates at 0xFFFF and holds.
+  task automatic top_counter_saturation();
+    logic [1:0] old_port [PARTITIONS];
+    logic [31:0] age [2];
+    logic [31:0] full [2];
+    int lost;
+    for (int p = 0; p < partition_count; p++) begin
+      old_port[p] = planned[config_id(p, 0)][2:1];
+      set_port(p, 0, 0);
+    end
+    write_register(MAX_WAIT, 32'd0);
+    wait_cycles(20);
+    read_register(LOOKUP_AGE_DROPS, age[0]);
+    read_register(LOOKUP_FULL_DROPS, full[0]);
+    $display("age drop saturation: lookups to port 0 from cycle %0d, LOOKUP_AGE_DROPS0 %0d, LOOKUP_FULL_DROPS0 %0d", cycle,
+             age[0][15:0], full[0][15:0]);
+    stall_from[0] = cycle;
+    stall_to[0] = NEVER;
+    traffic = TRAFFIC_LOOKUPS;
+    // 200 cycles of drops past the count that saturates
+    while (issued[0] - accepted[0] - int'(full[0][15:0]) < 65535 + 200 * PARTITIONS) begin
+      @(posedge clk);
+    end
+    traffic = TRAFFIC_DIRECTED;
+    wait_cycles(40);
+    lost = issued[0] - accepted[0];
+    read_register(LOOKUP_AGE_DROPS, age[1]);
+    read_register(LOOKUP_FULL_DROPS, full[1]);
+    $display("age drop saturation: %0d lookups for port 0 lost since reset, LOOKUP_AGE_DROPS0 %0d, LOOKUP_FULL_DROPS0 %0d", lost,
+             age[1][15:0], full[1][15:0]);
+    if (age[1] != 32'h0000_FFFF || full[1] != full[0]) begin
+      fail($sformatf("%0d lookups for port 0 dropped for age, none for a full queue: LOOKUP_AGE_DROPS0 reads %08x, expected 0000ffff, LOOKUP_FULL_DROPS0 %08x, expected %08x",
+                     lost - int'(full[0][15:0]), age[1], full[1], full[0]));
+    end
+    stall_to[0] = cycle;
+    write_register(LOOKUP_AGE_DROPS, 32'h0000_FFFF);
+    expect_register(LOOKUP_AGE_DROPS, 32'h0, 32'hFFFF_FFFF, "LOOKUP_AGE_DROPS0 after a write");
+    expect_register(LOOKUP_FULL_DROPS, full[0], 32'hFFFF_FFFF, "LOOKUP_FULL_DROPS0 after a write to LOOKUP_AGE_DROPS0");
+    issued[0] = accepted[0] + int'(full[0][15:0]);
+    write_register(MAX_WAIT, 32'd3);
+    for (int p = 0; p < partition_count; p++) begin
+      set_port(p, 0, int'(old_port[p]));
+    end
+  endtask
+
   task automatic run_directed();
     start_up();
     // Return buffers full before they can free an entry. The interface gives only
@@ -3069,6 +3200,10 @@ module bittern_eap_tb;
     exact_latency = 1'b0;
     stale_full_scenario();
     lookup_full_scenario();
+    drain(50);
+    check_counters(1'b1);
+    counter_clear_writes();
+    top_counter_saturation();
     drain(50);
     check_counters(1'b1);
     traffic = TRAFFIC_IDLE;

@@ -16,11 +16,13 @@ foreach inst [$block getInsts] {
 }
 create_blockage -soft -region [list 0 0 [microns [[$block getDieArea] xMax]] [microns $spine_bottom]]
 
-# Clock muxes and lockup latches where the clock plan puts them: group g's
-# mux in the spine above partitions 2g and 2g+1, the register clock's mux at
-# the west end, and the lockup latches from partition 2g+1 to 2g+2 above the
-# channel between them. They are legalized and held before the logic is
-# placed around them.
+# Clock muxes, lockup latches and BIST flops where the clock plan puts them:
+# group g's mux in the spine above partitions 2g and 2g+1, the top's own mux
+# at mid-spine under the clock entry, the register clock's mux at the west
+# end, the lockup latches from partition 2g+1 to 2g+2 above the channel
+# between them, each group's BIST status flops above its partitions, and
+# the BIST start and output status flops at mid-spine. They are
+# legalized and held before the logic is placed around them.
 set partitions [lmap entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "eap_partition"} continue
     list [$inst getName] $inst
@@ -74,6 +76,18 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_test_control\.g_group\[(\d)\]\.u_clock_mux\.} $name -> group]} {
         set x [channel_east_of [expr {2 * $group}]]
         set y [expr {$spine_bottom + [units 3.0]}]
+    } elseif {[regexp {^u_test_control\.u_core_clock_mux\.} $name]} {
+        set x [channel_east_of 3]
+        set y [expr {$spine_bottom + [units 50.0]}]
+    } elseif {[regexp {^u_test_control\.group_mbist_(done|fail)\[(\d)\]\$} $name -> kind group]} {
+        # a group's BIST status flops above its two partitions
+        set x [channel_east_of [expr {2 * $group}]]
+        set y [expr {$spine_bottom + [units 6.0]}]
+    } elseif {[regexp {^u_test_control\.(mbist_done|mbist_fail|u_start_sync\.stage[12])\$} $name]} {
+        # BIST start and status flops beside the top's mux: the start fans
+        # out to all eight partitions and the status gathers from all eight
+        set x [expr {[channel_east_of 3] + [units 2.0]}]
+        set y [expr {$spine_bottom + [units 45.0]}]
     } elseif {[regexp {^u_test_control\.u_reg_clock_mux\.} $name]} {
         set x [units 5.0]
         set y [expr {$spine_bottom + [units 50.0]}]
@@ -86,8 +100,8 @@ foreach inst [$block getInsts] {
     hold_at $inst $x $y
     incr held
 }
-if {$held != 4 * 2 + 2 + 60} {
-    error "found $held clock muxes, inverters and lockup latches, expected 70"
+if {$held != 5 * 2 + 2 + 60 + 4 + 8} {
+    error "found $held clock muxes, inverters, lockup latches and BIST flops, expected 84"
 }
 
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) {*}$::env(TOP_GPL_OPTIONS)

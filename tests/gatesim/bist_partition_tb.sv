@@ -9,7 +9,7 @@ module bist_partition_tb;
   // both backgrounds of March C-: 2 x 6 elements x 128 words, and the last compare
   localparam int RUN_CYCLES = 1538;
   // pin first sampled high to mbist_done: start register, run and output register,
-  // that is the interface's 1,543 less the top's start synchronizer and done register
+  // that is the interface's 1,544 less the top's start synchronizer and two status registers
   localparam int DONE_LATENCY = RUN_CYCLES + 2;
   localparam int DONE_SLACK = 8;
   // clock edges of each macro in one run: five of the six elements write and five read

@@ -9,7 +9,7 @@ module bist_top_tb;
   localparam int MACROS = 3;
   localparam int RESET_REG_EDGES = 3;
   // mbist_start first sampled high to mbist_done high (Bittern-EAP interface, Test and BIST)
-  localparam int DONE_LATENCY = 1543;
+  localparam int DONE_LATENCY = 1544;
   localparam int DONE_SLACK = 8;
   // clock edges of each macro in one run: five of the six elements write and five read
   localparam int WRITE_EDGES = 2 * 5 * 128;
