@@ -11,22 +11,68 @@ set_routing_layers -signal M1-M7
 set_dont_use $::env(TOP_DONT_USE)
 
 set report [file rootname $::env(TOP_OUTPUT_DB)]
+
+# Clock trunks on M5 to M7: the nets from the clk port through the
+# root buffers to the five muxes, and from each group mux to its two
+# partitions. The tree was balanced with clock wires estimated on M5; routed
+# freely, these long nets went lower and the partitions' registers arrived
+# 35 to 80 ps after the top's flops.
+set trunk_nets [dict create]
+proc trunk_back {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    dict set ::trunk_nets [$net getName] $net
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {[string match *clock_mux.u_mux [string map {\\ {}} [$inst getName]]]} {
+      set iterm [$inst findITerm A1]
+    } else {
+      set iterm NULL
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+          set iterm $term
+        }
+      }
+      if {$iterm eq "NULL"} return
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eap_partition"} {
+    trunk_back [$inst findITerm clk]
+  }
+}
+set trunk_names [lsort [dict keys $trunk_nets]]
+puts "clock trunk nets on M5 to M7: [llength $trunk_names]"
+keep_nets_on_layers M5-M7 [get_nets $trunk_names]
+
 file delete ${report}_congestion.rpt
 set overflow [routed_overflow [list global_route -allow_congestion -congestion_report_file ${report}_congestion.rpt -verbose]]
 puts "global route: overflow $overflow"
+set ::global_routed 1
 estimate_parasitics -global_routing
 report_corner_slack ${report}_before_repair.rpt groute_before_repair
+tree_report ${report}_tree.rpt groute
 
 # Repair with the routes' parasitics, rerouting what it changes. The tree was
 # balanced on estimated wires; the long wires from the root to the group muxes
 # come out slower once routed, so the tree is evened out again first.
 global_route -start_incremental
-repair_clock_tree -max_skew $::env(TOP_CTS_MAX_SKEW)
+even_clock_trees $::env(TOP_CTS_MAX_SKEW)
 estimate_parasitics -global_routing
 report_corner_slack ${report}_tree_evened.rpt groute_tree_evened
+tree_report ${report}_tree_evened_arrivals.rpt groute_tree_evened
 repair_design
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_top_hold $::env(TOP_HOLD_MARGIN)
+repair_after_hold
 detailed_placement
 # The routes that repair touched get as many rounds against overflow as the
 # first route had; by default an incremental update stops after three.

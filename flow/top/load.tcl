@@ -139,6 +139,24 @@ proc repair_top_hold {margin} {
     set_dont_use $cells
 }
 
+# After hold repair: slew, capacitance and fanout again, since a delay cell
+# may have been put before a long wire, then setup on what that changed
+proc repair_after_hold {} {
+    estimate_parasitics_again
+    repair_design
+    estimate_parasitics_again
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal
+}
+
+# Parasitics by the stage's own means: global routes once they exist
+proc estimate_parasitics_again {} {
+    if {[info exists ::global_routed] && $::global_routed} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
 # Slack at each corner, into a report and the log
 proc report_corner_slack {file stage} {
     set channel [open $file w]
@@ -152,4 +170,46 @@ proc report_corner_slack {file stage} {
     set channel [open $file]
     puts [read $channel]
     close $channel
+}
+
+# Clock arrival (ps) at a pin at one corner, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -digits 3 -scene $corner $pin]
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Insertion at the partitions' clock pins and at the top's own flops, by
+# corner, in functional mode: the mode pins held low, so that no data arrival
+# through a clock mux's select mixes with the tree's
+proc tree_report {file stage} {
+  set channel [open $file w]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set sinks [::clock_arrival::sinks clk]
+  foreach corner {slow fast} {
+    set partition_arrivals {}
+    for {set partition 0} {$partition < 8} {incr partition} {
+      set arrival [clock_arrival [get_pins u_partition$partition/clk] $corner]
+      lappend partition_arrivals $arrival
+      puts $channel [format "%s %s partition %d clk pin %.1f ps" $stage $corner $partition $arrival]
+    }
+    set flops [dict values [dict get $sinks $corner]]
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    puts $channel [format "%s %s top flops on clk %d: insertion min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
+      $stage $corner [llength $flops] [tcl::mathfunc::min {*}$flops] $mean [tcl::mathfunc::max {*}$flops] \
+      [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]]
+    puts $channel [format "%s %s partition clk pins min %.1f max %.1f ps" $stage $corner \
+      [tcl::mathfunc::min {*}$partition_arrivals] [tcl::mathfunc::max {*}$partition_arrivals]]
+    foreach side {max min} {
+      puts $channel [format "%s %s %s wns %.1f tns %.1f" $stage $corner $side \
+        [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    }
+  }
+  close $channel
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set channel [open $file]
+  puts [read $channel]
+  close $channel
 }

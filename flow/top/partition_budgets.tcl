@@ -25,6 +25,7 @@ set north_groups {
   counter_rsp in  {counter_rsp_*}
   cfg_in      in  {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}
   mbist_in    in  {mbist_start}
+  rst_n       in  {rst_n}
 }
 set context_groups {
   ctx_in      in  {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}

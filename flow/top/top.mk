@@ -86,7 +86,7 @@ TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl $(wildcard constraints
 
 .PHONY: top-synth top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
 	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts \
-	top-route top-eco final-top
+	top-route top-eco final-top check-budgets check-budgets-selftest
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_NETLIST)
 	mkdir -p $(TOP_BUILD)/reports
@@ -193,6 +193,27 @@ budgets-top: $(TOP_BUILD)/9_groute.odb
 	REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$< TOP_OUTPUT_DB= \
 	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/reports/partition_budgets.log $(TOP_FLOW)/partition_budgets.tcl >/dev/null
 	cat $(TOP_BUDGET_REPORT)
+
+# The top's share of each partition port group held to the partition's
+# committed budget (its sign-off configuration's port entries, and rst_n's
+# 500 ps share of its one-cycle bound); the self-test tightens one budget and
+# cuts the report short, and each copy must fail.
+TOP_RESET_BUDGET_PS := 500
+TOP_BUDGET_CHECK = python3 scripts/check_budgets.py --reset-budget-ps $(TOP_RESET_BUDGET_PS)
+check-budgets: budgets-top
+	$(TOP_BUDGET_CHECK) --report $(TOP_BUDGET_REPORT) --config signoff/eap_partition.toml
+check-budgets-selftest: budgets-top
+	rm -rf $(TOP_BUILD)/budget_selftest && mkdir -p $(TOP_BUILD)/budget_selftest
+	sed 's/^input_ns = \[0.0, 0.645\]/input_ns = [0.0, 0.1]/' signoff/eap_partition.toml > $(TOP_BUILD)/budget_selftest/tight.toml
+	! cmp -s signoff/eap_partition.toml $(TOP_BUILD)/budget_selftest/tight.toml
+	if $(TOP_BUDGET_CHECK) --report $(TOP_BUDGET_REPORT) --config $(TOP_BUILD)/budget_selftest/tight.toml \
+	  > $(TOP_BUILD)/budget_selftest/tight.log; then echo "the budget check passed a tightened budget"; exit 1; fi
+	grep -q "^check budgets lookup_rsp FAIL" $(TOP_BUILD)/budget_selftest/tight.log
+	head -n 5 $(TOP_BUDGET_REPORT) > $(TOP_BUILD)/budget_selftest/short.txt
+	if $(TOP_BUDGET_CHECK) --report $(TOP_BUILD)/budget_selftest/short.txt --config signoff/eap_partition.toml \
+	  > $(TOP_BUILD)/budget_selftest/short.log; then echo "the budget check passed a report cut short"; exit 1; fi
+	grep -q "FAIL: not in the report" $(TOP_BUILD)/budget_selftest/short.log
+	@echo "budget check self-test passed: both broken inputs fail"
 
 # Bumps against the package pitch: the power grid stage's bump list, the
 # sign-off feed points and the grid's M9 straps
