@@ -4,6 +4,7 @@
 # content of its inputs changes (a hash stamp beside the result), not their dates.
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 THREADS ?= 8
@@ -13,13 +14,18 @@ include tools/tools.mk
 include flow/partition/config.mk
 include flow/top/top.mk
 include tests/gatesim/gatesim.mk
+include tests/scan_shift/scan_shift.mk
+include scripts/shift_ir/shift_ir.mk
 
 .PHONY: all ci ci-partition synth-partition floorplan-partition pdn-partition scan-partition \
   gpl-partition place-partition cts-partition route-partition eco-partition final-partition \
   clocks-partition equivalence-partition early-partition check-floorplan \
   check-floorplan-selftest abstract-partition \
   picture-partition offsets-partition model FORCE
+# Both levels to GDS: the partition, its abstract, then the top
 all: final-partition
+	$(MAKE) abstract-partition
+	$(MAKE) final-top
 
 # Partition sources
 PARTITION_TOP := eap_partition

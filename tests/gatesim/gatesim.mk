@@ -16,10 +16,10 @@ GATESIM_KIT := $(FLOW_HOME)/platforms/asap7
 GATESIM_MODELS := models/macro_faults_pkg.sv models/fakeregfile_128x64.sv
 GATESIM_PARTITION_NETLIST ?= build/partition/9_final.v
 
-# The top's final netlist once it exists (final.v, or the final stage's
-# N_final.v), else one written from its newest stage database, named
-# NUMBER_STAGE.odb, so that no trial or rejected copy is taken
-GATESIM_TOP_FINAL ?= $(firstword $(wildcard build/top/final.v) $(lastword $(sort $(wildcard build/top/*_final.v))))
+# The top's final netlist once it exists (12_final.v), else one written from
+# its newest stage database, named NUMBER_STAGE.odb, so that no trial or
+# rejected copy is taken
+GATESIM_TOP_FINAL ?= $(wildcard build/top/12_final.v)
 GATESIM_TOP_DB ?= $(lastword $(shell ls build/top/*.odb 2>/dev/null | grep -E '/[0-9]+_[a-z]+\.odb$$' | sort -V))
 ifneq ($(GATESIM_TOP_FINAL),)
 GATESIM_TOP_NETLIST ?= $(GATESIM_TOP_FINAL)
