@@ -178,11 +178,49 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - as placement
 
+   * - 37c51b2, ``make final-partition``
+     - partition, placement
+     - +118.7
+     - 0
+     - +15.8 (SS)
+     - --
+     - --
+     - 2,591.0 + 842.7 macros
+     - 18,279 with taps and port buffers
+   * - 37c51b2, ``make final-partition``
+     - partition, global route
+     - +67.1
+     - 0
+     - +28.5 (SS), +12.4 (FF)
+     - 0
+     - --
+     - 2,712.8 + 842.7 macros
+     - --
+   * - 37c51b2, ``make final-partition``
+     - partition, ECO and final (extracted)
+     - +100.0
+     - 0
+     - +25.2 (SS), +9.0 (FF)
+     - --
+     - 0 router markers
+     - 2,712.8 + 842.7 macros; utilization 51.8%
+     - --
+   * - 976596a, ``signoff run signoff/eap_partition.toml``
+     - partition, whole sign-off: SIGNOFF PASS
+     - +97.8 (all modes)
+     - 0
+     - +7.7 (FF)
+     - --
+     - 0 judged
+     - 2,712.8 + 842.7 macros; utilization 52.3%
+     - 13,942 synthesized; 8.41 mW; IR 0.206%
+
 Records
 -------
 
 - Partition synthesis and the choice of OFFSETS (``partition-synthesis.rst``)
 - Partition layout (``partition-layout.rst``)
+- Partition sign-off (``partition-signoff.rst``)
 - Top synthesis: hold multiplexers against clock gates (``top-synthesis.rst``)
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)

@@ -1,0 +1,57 @@
+Partition sign-off
+==================
+
+Commit 976596a, ``make final-partition abstract-partition`` (8 threads), then ``signoff run signoff/eap_partition.toml -j 3 --record`` (43 minutes): **SIGNOFF PASS eap_partition**, 27 checks passed; frozen, antenna, rebuilt, levels, goals and faults do not apply. The figures went to ``runs/signoff.csv``.
+
+What changed since the earlier layout
+-------------------------------------
+
+- rst_n has a budget of its own: the top takes up to 500 ps of its one-cycle bound to the partition's pin (``set_input_delay -clock clk -max 500``), counted from the clock's source edge. Without it the path through the synchronizer's test bypass to every register took about 740 ps inside the partition, the partition's timing view asked the top for 538 ps of setup at the pin, and the top's path to partition 0 missed by 30 ps. The new view asks for 212 ps.
+- The rows along the south pin edge (the context pins, about 19 a micron on M3 and M5) are held at half density in global placement. The rebuilt netlist otherwise left 3 gcells over capacity there after global route (15 before repair).
+
+Stages
+------
+
+Slack in ps, slow corner with 5% OCV and 30/8 ps uncertainty, from the flow's own reports (``build/partition/reports/N.rpt``).
+
+=================== ============= ============= ============= =========== ========
+Stage               SS setup      SS hold       FF hold       Overflow    Util.
+=================== ============= ============= ============= =========== ========
+placement (ideal)   +118.7        +15.8         --            --          50.0%
+clock tree, repair  +72.8         +17.9         +10.0         --          51.6%
+global route        +67.1         +28.5         +12.4         0           51.8%
+ECO, extracted      +100.0        +25.2         +9.0          --          51.8%
+=================== ============= ============= ============= =========== ========
+
+Die 60.75 x 119.34 um, core 58.59 x 117.18 um. Detailed routing, the ECO and the final database have no router marker. The ECO found nothing to repair.
+
+Sign-off figures
+----------------
+
+From the run's report (``build/signoff/eap_partition/report.json``):
+
+- Slack, worst over the four modes: setup +97.8 ps (SS), hold +7.7 ps (FF); func, capture and bist alike, shift setup +124.1 ps.
+- Clocks: mean register arrival 208.3 ps (SS), 113.5 ps (FF); skew 8.4 ps; registers on port paths within 4.6 ps of the mean; clock slew 30.3 ps.
+- Cells: 13,942 at synthesis (13,920 logic), 18,279 placed; cell area 2,712.8 um2 plus 842.7 um2 of macros; utilization 52.3% by sign-off's count and 51.8% by the flow's (cell and macro area over the core); the difference between the two counts was not looked into.
+- Power 8.41 mW on the workload (clock 1.71, sequential 4.32, macros 1.56, leakage 0.39); static IR drop 0.206% (1.44 mV) against 0.4%.
+- Coverage 100% of lines and 100% of branches, with no exclusion; mutants 30/30 and 20/20.
+- Gate-level runs 24 of 24 (synthesized and final netlists, random starts included).
+- DRC: 0 judged; 17,797 markers in 11 rules that stock blocks break too, not judged. LVS: metal and vias traced to the cells' pins (the kit has no LVS deck).
+
+Excerpt
+-------
+
+::
+
+   PASS  slack        81 of 81 items passed, 1161 s
+   PASS  clocks       20 of 20 items passed, 1974 s
+   PASS  ir           2 of 2 items passed, 1116 s
+   PASS  coverage     3 of 3 items passed, 1140 s
+   PASS  gatesim      24 of 24 items passed, 2456 s
+   PASS  mutants      2 of 2 items passed, 2560 s
+   SIGNOFF PASS eap_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The first whole run (the partition of commit da95aec, before the rst_n budget, 37 minutes) ended SIGNOFF FAIL (coverage, mutants and record failed, gatesim open), and each was mended before this run: coverage and record failed only because their pending rows had nothing left to hold; gatesim was open because the gate-level runs from a random start failed, where reg_ack rose at the first reg_clk edge because the bench asserted both resets at time zero and a simulation clears asynchronous flops only on an edge (the bench now asserts them 100 ps later); and the mutation check, whose run without mutants failed the directed test while the bench was being changed under it.
+
+.. image:: pictures/eap_partition.png
+   :width: 200
