@@ -20,6 +20,38 @@ repair_on_extraction $rules $::env(TOP_SETUP_MARGIN) $::env(TOP_ROUTED_HOLD_MARG
   [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
 set_dont_use $hold_cells
 
+# Nets named by the router's markers in its check report
+proc marked_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+
+# Markers that routing left: the wires of the nets they name are destroyed
+# and routed again, in up to two rounds (seen: five shorts and spacings in
+# the pin fields of partitions 2 and 5, left after 64 iterations)
+for {set round 1} {$round <= 2} {incr round} {
+  set markers [router_markers ${report}_drc.rpt]
+  if {!$markers} {
+    break
+  }
+  set names [marked_nets ${report}_drc.rpt]
+  puts "eco: round $round routes again the [llength $names] nets of $markers markers"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc ${report}_drc.rpt -droute_end_iter 64
+}
 set markers [router_markers ${report}_drc.rpt]
 set wiring [wiring_faults]
 check_placement -verbose

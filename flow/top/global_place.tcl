@@ -16,6 +16,14 @@ foreach inst [$block getInsts] {
 }
 create_blockage -soft -region [list 0 0 [microns [[$block getDieArea] xMax]] [microns $spine_bottom]]
 
+# The first rows of the spine lie over the partitions' north pins, and the
+# crossbar's pipeline registers gather there. At the spine's own density
+# detailed routing left shorts on M2 and M4 in the pin fields of partitions 2
+# and 5 that no round of routing could clear, so these rows are held at a
+# lower density in global placement.
+set pin_field [create_blockage -max_density $::env(TOP_PIN_FIELD_DENSITY) -region [list 0 [microns $spine_bottom] \
+    [microns [[$block getDieArea] xMax]] [expr {[microns $spine_bottom] + $::env(TOP_PIN_FIELD_BAND)}]]]
+
 # Clock muxes, lockup latches and BIST flops where the clock plan puts them:
 # group g's mux in the spine above partitions 2g and 2g+1, the top's own mux
 # at mid-spine under the clock entry, the register clock's mux at the west
@@ -110,6 +118,8 @@ source $::env(TOP_FLOW)/scan_stitch.tcl
 
 # Place the stitched design again from where it stands
 global_placement -incremental -timing_driven -density $::env(TOP_PLACE_DENSITY)
+# The band has done its work; the cells held in it would fail the placement check.
+odb::dbBlockage_destroy $pin_field
 detailed_placement
 check_placement -verbose
 

@@ -63,6 +63,10 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # Global placement density: the top's logic fills about a fifth of the spine,
 # and a lower density would spread the crossbars along it.
 TOP_PLACE_DENSITY ?= 0.55
+# Band of the spine over the partitions' north pins (um) and its highest
+# cell density there (%)
+TOP_PIN_FIELD_BAND ?= 10
+TOP_PIN_FIELD_DENSITY ?= 40
 TOP_GPL_OPTIONS ?=
 
 # Scan chains of the top's own flops: scan_in and scan_out 100 to 143
@@ -78,7 +82,7 @@ TOP_MAX_FANOUT ?= 32
 # partition place or an unconnected supply pin, and from the scan stitch on
 # also on an unconstrained endpoint.
 export TOP_FLOW TOP_THREADS TOP_NETLIST TOP_SPINE_HEIGHT
-export TOP_LEFS TOP_LIBS PLATFORM TOP_DONT_USE TOP_PLACE_DENSITY TOP_GPL_OPTIONS
+export TOP_LEFS TOP_LIBS PLATFORM TOP_DONT_USE TOP_PLACE_DENSITY TOP_GPL_OPTIONS TOP_PIN_FIELD_BAND TOP_PIN_FIELD_DENSITY
 export TOP_SCAN_FIRST TOP_SCAN_CHAINS TOP_SCAN_CHAIN_MAX TOP_MAX_FANOUT
 TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2) \
 	$(TOP_LAYOUT_TOOL) -log $(basename $(2)).log $(3) >/dev/null
