@@ -38,7 +38,9 @@ LINE = re.compile(r"^(\w+)\s+(in|out)\s+((?:-?\d+\s+){8})\s*(-?[\d.]+)\s+(-?\d+)
 
 
 def committed(config, direction, port):
-    """Tightest budget (ps) of the entries whose names match the port."""
+    """Budget (ps) that binds the port: entries after the catch-all can only
+    raise the outside delay that the partition must stand, so the largest of
+    the entries whose names match the port binds."""
     key = f"{direction}_ns"
     found = []
     for entry in config.get("timing", {}).get("port", []):
@@ -46,7 +48,7 @@ def committed(config, direction, port):
         names = [names] if isinstance(names, str) else names
         if key in entry and "modes" not in entry and any(fnmatch.fnmatch(port, name) for name in names):
             found.append(round(entry[key][1] * 1000))
-    return min(found) if found else None
+    return max(found) if found else None
 
 
 def main():

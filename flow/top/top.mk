@@ -201,7 +201,8 @@ budgets-top: $(TOP_BUILD)/9_groute.odb
 # The top's share of each partition port group held to the partition's
 # committed budget (its sign-off configuration's port entries, and rst_n's
 # 500 ps share of its one-cycle bound); the self-test tightens one budget and
-# cuts the report short, and each copy must fail.
+# cuts the report short, and each copy must fail, while budgets of 990 ps
+# must pass.
 TOP_RESET_BUDGET_PS := 500
 TOP_BUDGET_CHECK = python3 scripts/check_budgets.py --reset-budget-ps $(TOP_RESET_BUDGET_PS)
 check-budgets: budgets-top
@@ -213,11 +214,15 @@ check-budgets-selftest: budgets-top
 	if $(TOP_BUDGET_CHECK) --report $(TOP_BUDGET_REPORT) --config $(TOP_BUILD)/budget_selftest/tight.toml \
 	  > $(TOP_BUILD)/budget_selftest/tight.log; then echo "the budget check passed a tightened budget"; exit 1; fi
 	grep -q "^check budgets lookup_rsp FAIL" $(TOP_BUILD)/budget_selftest/tight.log
+	sed -E 's/^(input|output)_ns = \[0.0, 0\.[0-9]+\]/\1_ns = [0.0, 0.99]/' signoff/eap_partition.toml > $(TOP_BUILD)/budget_selftest/loose.toml
+	python3 scripts/check_budgets.py --reset-budget-ps 990 --report $(TOP_BUDGET_REPORT) \
+	  --config $(TOP_BUILD)/budget_selftest/loose.toml > $(TOP_BUILD)/budget_selftest/loose.log \
+	  || { cat $(TOP_BUILD)/budget_selftest/loose.log; echo "the budget check failed budgets of 990 ps"; exit 1; }
 	head -n 5 $(TOP_BUDGET_REPORT) > $(TOP_BUILD)/budget_selftest/short.txt
 	if $(TOP_BUDGET_CHECK) --report $(TOP_BUILD)/budget_selftest/short.txt --config signoff/eap_partition.toml \
 	  > $(TOP_BUILD)/budget_selftest/short.log; then echo "the budget check passed a report cut short"; exit 1; fi
 	grep -q "FAIL: not in the report" $(TOP_BUILD)/budget_selftest/short.log
-	@echo "budget check self-test passed: both broken inputs fail"
+	@echo "budget check self-test passed: both broken inputs fail, loose budgets pass"
 
 # Bumps against the package pitch: the power grid stage's bump list, the
 # sign-off feed points and the grid's M9 straps
