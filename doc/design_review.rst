@@ -121,5 +121,5 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 22
      - The partition's port budgets were measured on one top placement. The next placement, timed against the partition's abstract rather than its budgets, let the top's share of six port groups grow past the budgets by up to 163 ps, since the abstract showed room inside the partition that the budgets do not promise.
      - serious
-     - Open. The top must be timed with the partitions' pins at their budgets, so that each level closes against the budget alone.
-     - the port budget measurement on every top layout
+     - Open. The top must be timed with the partitions' pins at their budgets, so that each level closes against the budget alone. ``make check-budgets`` now holds each group's top share to the partition's committed budget; on the final top of commit ba2226d, 10 of 11 groups are over it, by 25 to 260 ps (lookup requests 710 against 610 ps, counter/meter requests 670 against 410, ``rst_n`` 736 against 500), while the top meets timing against the partitions' views.
+     - ``make check-budgets`` (fails at present), and the flat timing across both levels

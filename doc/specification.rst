@@ -683,6 +683,34 @@ The models forced these decisions:
 
 The two counterexamples are covered by the testbench. ``slow_engines`` sends duplicate returns, and every run fails a counter/meter request that reaches its engine more than 7 + 20 cycles after its context, while ``credit_stall`` and ``merge_cycle`` fill the stale queues.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 976596a: the files under ``rtl/`` as that commit has them. Coverage counts from it (100% of lines and of branches at both levels, with no exclusion). A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with it.
+
+The routed outline that the 52% target gives at the freeze, from the final databases of commit ba2226d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Cells and macros
+     - Utilization
+   * - ``eap_partition``
+     - 60.75 x 119.34
+     - 58.59 x 117.18 (6,865.6 um2)
+     - 2,712.8 um2 of cells (without fill and taps), 842.7 um2 of macros
+     - 51.8% (sign-off's own count: 52.3%)
+   * - ``bittern_eap``
+     - 575.86 x 225.99
+     - 129,826.7 um2
+     - 16,494.7 um2 of top cells (without fill and taps), eight partitions of 7,249.9 um2 each at a 72.72 um step, a spine of 102 um
+     - 57.4% with the partitions counted whole
+
+The partition's outline follows from its netlist at the freeze and is smaller than that of the first pass (core 58.914 x 117.990 um, Partition floorplan). The top's core is set by the row of eight partitions and the spine's track budget, not by a utilization target; its own cells fill 23% of the core outside the partitions.
+
 Verification
 ============
 

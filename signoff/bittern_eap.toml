@@ -45,6 +45,14 @@ top = "shift_clock_tb"
 files = ["models/macro_faults_pkg.sv", "tb/eap_tb_pkg.sv", "tb/shift_clock_tb.sv"]
 plusargs = ["+test=shift_clocks"]
 
+# Lockup latches at the scan group crossings (specification, Clocking and
+# scan): each holds a bit from partition 2g+1 across the 2.5 ns stagger to
+# partition 2g+2, transparent while group g's clock is low.
+[[allow]]
+what = "latch"
+names = ["u_test_control.g_chain*.g_crossing*.u_lockup_latch.u_latch"]
+reason = "lockup latches between scan groups, which the requirements ask for at every group crossing"
+
 # Port budgets for the modes that the specification's limits leave open: the
 # same figures as in the modes it names, so every port delay of every mode
 # file is held to a limit.
