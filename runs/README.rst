@@ -215,6 +215,52 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - 2,712.8 + 842.7 macros; utilization 52.3%
      - 13,942 synthesized; 8.41 mW; IR 0.206%
 
+   * - ba2226d, ``make final-top``
+     - top, placement
+     - +54.1
+     - 0
+     - +19.0 (SS)
+     - --
+     - --
+     - --
+     - logic 25,708, scan flops 20,882, flops 95, latches 60, clock gates 467, strip buffers 9,272, port buffers 1,731, repair buffers 33,656; taps 12,458
+   * - ba2226d, ``make final-top``
+     - top, clock tree and repair
+     - +0.8
+     - 0
+     - +15.3 (SS), +0.2 (FF)
+     - --
+     - --
+     - --
+     - repair and clock buffers 45,588
+   * - ba2226d, ``make final-top``
+     - top, global route
+     - +8.7
+     - 0
+     - +32.8 (SS), +10.1 (FF)
+     - 0
+     - --
+     - --
+     - --
+   * - ba2226d, ``make final-top``
+     - top, ECO and final (extracted)
+     - +7.1
+     - 0
+     - +27.6 (SS), +7.7 (FF)
+     - --
+     - 0 router markers
+     - 16,494.7 top cells + 8 partitions
+     - 123,498 without fill and taps: hold buffers 12,705, clock buffers 1,633
+   * - ba2226d, ``make check-budgets``
+     - top, partition port budgets
+     - 10 of 11 groups over budget, by 25 to 260 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
 Records
 -------
 
@@ -225,5 +271,6 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
+- Top layout: clock tree, routing, ECO and GDS (``top-layout.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

@@ -1,0 +1,73 @@
+Top layout: clock tree, routing, ECO and GDS
+============================================
+
+Commit ba2226d, ``make final-top`` (6 threads), on the partition and abstract of commit 37c51b2 (each corner's view written in a session of its own). From floorplan to GDS the top took six minutes: placement 20 s, clock tree 55 s, global route 45 s, detailed route about three minutes, the ECO 20 s and the final database 17 s.
+
+Stages
+------
+
+Slack in ps at the slow (SS) and fast (FF) corners, 5% OCV, 30/8 ps uncertainty; both corners are loaded from the clock tree on, each with its own partition view.
+
+===================== ========== ========== ========== ========== ==========
+Stage                 SS setup   SS hold    FF setup   FF hold    Overflow
+===================== ========== ========== ========== ========== ==========
+placement (ideal)     +54.1      +19.0      --         --         --
+clock tree, repair    +0.8       +15.3      +158.9     +0.2       --
+global route, repair  +8.7       +32.8      +169.4     +10.1      0
+ECO, extracted        +7.1       +27.6      +168.9     +7.7       --
+final, extracted      +7.1       +27.6      +168.9     +7.7       --
+===================== ========== ========== ========== ========== ==========
+
+Detailed routing, the ECO and the final database have no router marker and no wiring fault. The final database has 8 partitions and, without fill and taps, 123,498 cells of 16,494.7 um2: logic 25,708, scan flops 20,882, flops 95, lockup latches 60, clock gates 467, strip buffers 9,272, port buffers 1,731, clock buffers 1,633, hold buffers 12,705 (810.9 um2, 4.9% of the top's cell area) and about 50,800 other buffers, mostly repeaters along the spine; 12,458 taps.
+
+Clock tree
+----------
+
+The tree runs from ``clk`` at the middle of the north edge to the five muxes. Each partition's registers lie about 210 ps (SS) behind its clock pin (its view's insertion delay), and the builder balances the top's flops against them.
+
+============================ =============================== ============================
+Point (SS)                   after the tree                  after global route
+============================ =============================== ============================
+partitions' clock pins       348 to 368 ps                   366 to 372 ps
+top's flops (20,890)         529 to 575 ps, mean 556         542 to 612 ps, mean 580
+============================ =============================== ============================
+
+At FF the pins lie at 183 to 211 ps and the top's flops at 292 to 333 ps (mean 312) after the tree.
+
+What the trials found and what changed
+--------------------------------------
+
+1. The fifth clock mux (review finding 21): the top's flops now hang on a mux of their own at mid-spine. The first tree on it put the partitions' pins at 369 to 381 ps and the top's flops at 579 ps mean, balanced.
+2. The layout's SDC mode leaves ``test_mode`` and ``scan_en`` free, and the clock muxes' select arcs then put those pins' data arrivals onto the clock nets. The registers' mean arrival, from which every port budget counts, was taken from that mix (1.27 ns where the tree gave 0.55 ns), and the tree report read the same. The select arcs are disabled in that mode only.
+3. ``rst_n``'s one-cycle bound: with its delay counted from the registers' mean arrival, the bound took the tree's latency too; it now counts from the clock's source edge. The partition's view asked for 538 ps of setup at its ``rst_n`` pin until the partition got a 500 ps budget for the top's share (212 ps after).
+4. BIST status: one register gathering all eight partitions' done and fail bits put its gates along the whole spine, and partition 7's path missed by 32 ps after global route. The status is now registered per group first (RTL change; ``mbist_done`` one cycle later).
+5. After global route the long clock nets from the root to the group muxes went to lower layers than the tree's estimate, and the partitions' registers arrived 35 to 80 ps after the top's flops: fast-corner hold TNS of -60,000 ps, thousands of hold cells in the context strip and 298 gcells of overflow. Those 23 trunk nets are now kept on M5 to M7, and the tree is evened out on the routed wires.
+6. A weak delay cell before a long wire to a partition pin read 728 ps of slew: slew and capacitance are repaired again after hold repair.
+7. The tree's non-default rule on one short gated-clock net overfilled a gcell with one free track, the last overflow: the tree is built without the rule.
+8. Detailed routing left five shorts and spacings on M2 and M4 in the pin fields of partitions 2 and 5 after 64 iterations, and the ECO's rerouting two. The first ten microns of the spine over the partitions' pins are held at 40% density in global placement; with that, routing ends clean in three minutes. The ECO now also routes again any net that a remaining marker names.
+
+Port budgets
+------------
+
+``make check-budgets`` on the global-routed top (ideal clocks, as the budgets are defined): the top's share of each partition port group against the partition's committed budget, in ps.
+
+============= ========== ==========
+Group         Top share  Budget
+============= ========== ==========
+lookup_req    710        610
+counter_req   670        410
+cfg_out       685        530
+mbist_out     355        590
+lookup_rsp    765        645
+counter_rsp   555        470
+cfg_in        740        640
+mbist_in      715        635
+rst_n         736        500
+ctx_in        590        495
+ctx_out       525        500
+============= ========== ==========
+
+Ten of eleven groups are over their budget: the top is timed against the partitions' views, which show room inside the partition that the budgets do not promise (review finding 22, open).
+
+.. image:: pictures/bittern_eap.png
+   :width: 600
