@@ -53,6 +53,51 @@ what = "latch"
 names = ["u_test_control.g_chain*.g_crossing*.u_lockup_latch.u_latch"]
 reason = "lockup latches between scan groups, which the requirements ask for at every group crossing"
 
+# Crossings (specification, Resets and Register bridge)
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_test_control.u_start_sync.stage1"]
+reason = "BIST start pin, asynchronous, through a two-flop synchronizer on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.done", "u_register_bridge.request_level"]
+reason = "the register handshake: the request level into clk and the done level back into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.read_hold"]
+to = ["u_register_bridge.read_level"]
+reason = "read data held in clk from before done rises until the request falls, sampled in reg_clk only while the synchronized done is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.captured_write", "u_register_bridge.captured_addr", "u_register_bridge.captured_wdata"]
+reason = "access captured in reg_clk as reg_req rises and held until the acknowledge; taken into clk only when the synchronized request level first shows it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_test_control.u_start_sync.stage1", "u_test_control.u_start_sync.stage2"]
+reason = "the core reset clears the top's two-flop synchronizers asynchronously; each partition has its own, signed off with the partition"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "in test modes test_mode bypasses the synchronizer and the tester drives every register's reset directly, static while shifting and capturing; in func and bist the synthesized output mux of the synchronizer keeps a redundant term with rst_n (mux and consensus), through which no change passes while test_mode is 0"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_register_bridge.done", "u_register_bridge.issued", "u_register_bridge.pending", "u_register_bridge.request_level"]
+reason = "the handshake state is reset by reg_rst_n through its own two-flop synchronizers (u_handshake_reset on clk, u_reg_reset on reg_clk); the structural way from the pin is the synchronizers' output mux, bypassed only in test modes"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "the register port's reset, asserted asynchronously and released through two-flop synchronizers on reg_clk and on clk"
+
 # Port budgets for the modes that the specification's limits leave open: the
 # same figures as in the modes it names, so every port delay of every mode
 # file is held to a limit.
