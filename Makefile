@@ -16,6 +16,7 @@ include flow/top/top.mk
 include tests/gatesim/gatesim.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/shift_ir/shift_ir.mk
+include scripts/sta/sta.mk
 
 .PHONY: all ci ci-partition synth-partition floorplan-partition pdn-partition scan-partition \
   gpl-partition place-partition cts-partition route-partition eco-partition final-partition \
@@ -193,6 +194,19 @@ ci-partition:
 	$(MAKE) early-partition EARLY_DEF=$(P)/4_gpl.def
 ci:
 	bash scripts/ci.sh
+
+# Sign-off: both levels rebuilt to GDS, the sign-off command on the partition
+# and then on the top, and the project's own checks with their self-tests
+# (scripts/signoff.sh). Outside CI; its failures are the next work.
+SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top scan-shift-selftest \
+  reset-sim-partition reset-sim-top reset-sim-selftest \
+  bist-gates-partition bist-gates-top bist-gates-selftest \
+  shift-ir-partition shift-ir-top shift-ir-selftest \
+  check-budgets check-budgets-selftest check-bumps check-bumps-selftest \
+  flat-timing shift-hold shares sta-selftest
+.PHONY: signoff
+signoff:
+	SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash scripts/signoff.sh
 
 # Protocol models
 -include model/model.mk
