@@ -39,10 +39,14 @@ module bittern_eap_tb;
   logic rst_n = 1'b1;
   logic reg_clk = 1'b0;
   logic reg_rst_n = 1'b1;
+  // The outputs mean nothing before the resets first assert: from a random
+  // start state reg_ack may be high at time zero.
+  bit resets_applied = 1'b0;
   initial begin
     #0.1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    resets_applied = 1'b1;
   end
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
@@ -1534,7 +1538,10 @@ module bittern_eap_tb;
   always @(posedge reg_ack) begin
     int edge_number;
     ack_rise_cycle = cycle;
-    if (!reg_req) begin
+    if (!resets_applied || test_mode) begin
+      // power-up state before any reset, or test modes, where reg_ack follows
+      // the chains (interface, Test and BIST)
+    end else if (!reg_req) begin
       fail("reg_ack rose without reg_req");
     end
     edge_number = access_edge();
@@ -2759,8 +2766,10 @@ module bittern_eap_tb;
       fail($sformatf("%0d macro clock edges in shift mode", macro_faults::all_edges() - edges));
     end
 
-    // back to func: reset first, then the mode pins
+    // back to func: both resets first (shifting leaves the register port's
+    // handshake arbitrary too), then the mode pins
     rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     #(5.0);
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -2772,6 +2781,9 @@ module bittern_eap_tb;
     @(posedge clk);
     model_core_reset();
     finished = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #(2.0);
+    reg_rst_n = 1'b1;
     wait_cycles(10);
     release_core_reset();
     wait_cycles(20);
