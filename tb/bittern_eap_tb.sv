@@ -1540,12 +1540,12 @@ module bittern_eap_tb;
     ack_rise_cycle = cycle;
     if (!resets_applied || test_mode) begin
       // power-up state before any reset, or test modes, where reg_ack follows
-      // the chains (interface, Test and BIST)
+      // the chains (interface, Test and BIST): nothing is judged
     end else if (!reg_req) begin
       fail("reg_ack rose without reg_req");
     end
     edge_number = access_edge();
-    if (req_timed && last_assert < req_rise_cycle) begin
+    if (resets_applied && !test_mode && req_timed && last_assert < req_rise_cycle) begin
       access_count++;
       if (edge_number < access_first_seen) access_first_seen = edge_number;
       if (edge_number > access_last_seen) access_last_seen = edge_number;
