@@ -261,6 +261,16 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
 
+   * - ba2226d, ``signoff run signoff/bittern_eap.toml``
+     - top, first whole sign-off: SIGNOFF FAIL
+     - +3.9 (func, capture, bist)
+     - --
+     - +3.9 (FF); shift -855.9 (SS), -442.2 (FF)
+     - --
+     - not ended
+     - --
+     - IR 0.32% VDD, 0.39% VSS; fails: slack (shift hold), gatesim, crossings, structure
+
 Records
 -------
 
@@ -272,5 +282,6 @@ Records
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
 - Top layout: clock tree, routing, ECO and GDS (``top-layout.rst``)
+- Top sign-off, first whole run (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)
