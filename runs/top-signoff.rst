@@ -19,8 +19,8 @@ lvs                  pass      metal and vias traced to the cells' pins
 gatesim              FAIL      0 of 24: from a random start reg_ack was high at time zero, before
                                the resets first assert; with the bench judging from the first reset
                                on, 23 of 24 pass, the shift run on the final netlist still failing
-                               on reg_ack following the shifting state; the bench's answer to that
-                               (commit f7c5476) is not yet seen to pass at gate level; ``--only bench`` passes 20 of 20
+                               on reg_ack following the shifting state; with the bench of commit
+                               f7c5476, ``--only gatesim`` passes 24 of 24 and ``--only bench`` 20 of 20
 placement, grid      pass
 crossings            FAIL      no ``[[crossing]]`` entries at the top; with them (commit b62b1f9)
                                ``--only crossings`` passes 14 of 14
