@@ -1,7 +1,7 @@
 Top sign-off, first whole run
 =============================
 
-Commit ba2226d's layout (``make final-top``), with the partition's abstract of commit 37c51b2 and its passing sign-off run in ``build/signoff/eap_partition``: ``signoff run signoff/bittern_eap.toml -j 3 --record``, started at 14:10 on that commit's files. When this record was written, after two and a half hours, the constraint audits (sdc, constrained, exceptions), clocks, DRC, levels and the record had not yet ended; the verdict is already SIGNOFF FAIL by the checks below.
+Commit ba2226d's layout (``make final-top``), with the partition's abstract of commit 37c51b2 and its passing sign-off run in ``build/signoff/eap_partition``: ``signoff run signoff/bittern_eap.toml -j 3 --record``, started at 14:10 on that commit's files. When this record was written, after two and a half hours, the constraint audits (sdc, constrained, exceptions), clocks, levels and the record had not yet ended (DRC ended at 3 hours); the verdict is already SIGNOFF FAIL by the checks below.
 
 Checks
 ------
@@ -33,9 +33,13 @@ parasitics,          pass
 electrical, corners
 slack                FAIL      90 of 96: shift-mode hold at every corner (below); func, capture
                                and bist meet setup (+3.9 ps at SS) and hold (+3.9 ps at FF)
+drc                  FAIL      2 markers of V0.M1.AUX.3 (V0 not as wide as M1 across it) at
+                               (280.56, 191.83) and (158.62, 178.33) on 267 of 1,334 windows;
+                               708,069 markers in 19 rules that stock blocks break too, not
+                               judged. The top routes signals on M1; the partition starts at M2
 sdc, constrained,    --        not ended when this record was written
 exceptions, clocks,
-drc, levels, record
+levels, record
 ==================== ========= ====================================================================
 
 Shift-mode hold

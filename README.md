@@ -17,7 +17,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Partition routed setup / hold (sign-off, all modes) | 0 ps | +97.8 ps (SS) / +7.7 ps (FF) | 976596a, same run |
 | Partition routed utilization | 52% | 51.8% (sign-off's count 52.3%) | 37c51b2, `make final-partition` |
 | Partition static IR drop at measured power | 0.4% | 0.206% at 8.41 mW | 976596a, partition sign-off run |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (shift hold), gatesim, crossings, structure; the last three mended and passing alone (gatesim 24 of 24 with the bench of f7c5476); the run's audits and DRC had not ended at the landing | ba2226d, `signoff run signoff/bittern_eap.toml` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (shift hold), drc (2 markers of V0.M1.AUX.3), gatesim, crossings, structure; the last three mended and passing alone (gatesim 24 of 24 with the bench of f7c5476); the run's constraint audits had not ended at the landing | ba2226d, `signoff run signoff/bittern_eap.toml` |
 | Top setup / hold (sign-off, func, capture, bist) | 0 ps | +3.9 ps (SS) / +3.9 ps (FF) | ba2226d, top sign-off run |
 | Top hold in shift (sign-off) | 0 ps | -855.9 ps (SS), -442.2 ps (FF) | ba2226d, top sign-off run |
 | Top routed setup / hold (layout, extracted) | 0 ps | +7.1 ps (SS) / +7.7 ps (FF) | ba2226d, `make final-top` |
@@ -42,6 +42,7 @@ Closed: the specification (`doc/`), the interface contract, the design review (t
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - The top's hold in shift mode: the scan clocks have no tree balanced to the core clock's, so partition 7's context inputs miss hold by up to 856 ps and the register port's outputs by 464 ps (`signoff/pending`, `runs/top-signoff.rst`). Flat timing shows the same, and also the register domain's crossings into the core in shift.
+- The top's DRC: 2 markers of V0.M1.AUX.3 where the router used M1 for signals (`signoff/pending`).
 - Flat timing: setup -25.5 ps in shift and capture from `rst_n` through the partitions' synchronizer bypass, and -2.5 ps on one top port path in func and bist (`signoff/pending`).
 - The top is timed against the partitions' timing views, not their port budgets: its share exceeds the budget in 10 of 11 port groups, by up to 260 ps (review finding 22; `make check-budgets` fails; `runs/top-layout.rst`).
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
