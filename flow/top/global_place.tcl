@@ -2,7 +2,9 @@ source $::env(TOP_FLOW)/load.tcl
 
 set_wire_rc -clock -layer M5
 set_dont_use $::env(TOP_DONT_USE)
-set_routing_layers -signal M1-M7
+# Signals from M2, as in the partition: M1 holds the cells' pins and rails, and
+# wires on it left V0 narrower than M1 across two vias (V0.M1.AUX.3)
+set_routing_layers -signal M2-M7
 
 # Below the spine the rows keep only the context buffers: the placer would
 # otherwise spill crossbar logic down the channels, far from its wires. The

@@ -3,7 +3,9 @@
 source $::env(TOP_FLOW)/load.tcl
 
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M1-M7
+# Signals from M2, as in the partition: M1 holds the cells' pins and rails, and
+# wires on it left V0 narrower than M1 across two vias (V0.M1.AUX.3)
+set_routing_layers -signal M2-M7
 if {$::env(TOP_MODE_ROUTED)} {
     global_route -allow_congestion
     estimate_parasitics -global_routing

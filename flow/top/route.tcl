@@ -4,7 +4,9 @@ source tools/layout.tcl
 set ::clock_tree_built 1
 read_constraints constraints/bittern_eap.func.sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M1-M7
+# Signals from M2, as in the partition: M1 holds the cells' pins and rails, and
+# wires on it left V0 narrower than M1 across two vias (V0.M1.AUX.3)
+set_routing_layers -signal M2-M7
 
 set report [file rootname $::env(TOP_OUTPUT_DB)]
 detailed_route -output_drc ${report}_drc.rpt -droute_end_iter 64
