@@ -78,19 +78,21 @@ foreach {first last in_group out_group} {
   set_output_delay {*}[lindex $group_clocks $out_group] -min 0 $outputs
 }
 
-# Functional ports keep their functional budgets, against the shift clock of
-# the logic that they meet: partition p's context ports on its group's clock,
-# the engine and register ports and BIST status on the top's.
-for {set partition 0} {$partition < 8} {incr partition} {
-  set clock [lindex $group_clocks [expr {$partition / 2}]]
-  set inputs [get_ports "ctx${partition}_in_valid ctx${partition}_in_data[*] ctx${partition}_delayed_valid ctx${partition}_delayed_data[*]"]
-  set outputs [get_ports "ctx${partition}_out_valid ctx${partition}_out_data[*] ctx${partition}_out_status[*]"]
-  set_input_delay {*}$clock -max 450 $inputs
-  set_input_delay {*}$clock -min 0 $inputs
-  set_output_delay {*}$clock -max 450 $outputs
-  set_output_delay {*}$clock -min 0 $outputs
-}
+# Functional ports keep their functional budgets, all against scan_clk0 at
+# the top's mean arrival: the tester drives and strobes every functional pin
+# on one timing set, that of the first shift clock, and the other groups'
+# clocks rise a quarter, a half and three quarters of the period later.
+# Against its own group's clock, a context port of groups 1 to 3 would count
+# from a lockup latch, or on scan_clk3, which reaches no register of the top,
+# from the clock port's edge, while the partitions behind it are clocked 0.7
+# to 1 ns later; hold then missed by up to 856 ps at the slow corner.
 set top_clock [lindex $group_clocks 0]
+set context_inputs [get_ports {ctx*_in_valid ctx*_in_data[*] ctx*_delayed_valid ctx*_delayed_data[*]}]
+set context_outputs [get_ports {ctx*_out_valid ctx*_out_data[*] ctx*_out_status[*]}]
+set_input_delay {*}$top_clock -max 450 $context_inputs
+set_input_delay {*}$top_clock -min 0 $context_inputs
+set_output_delay {*}$top_clock -max 450 $context_outputs
+set_output_delay {*}$top_clock -min 0 $context_outputs
 set engine_inputs [get_ports {lookup*_req_credit lookup*_rsp_valid lookup*_rsp_tag[*] lookup*_rsp_data[*]
                               counter*_req_credit counter*_rsp_valid counter*_rsp_tag[*] counter*_rsp_data[*]}]
 set engine_outputs [get_ports {lookup*_req_valid lookup*_req_tag[*] lookup*_req_key[*] lookup*_rsp_credit
