@@ -19,6 +19,49 @@ estimate_parasitics -placement
 # short net from one clock gate to its first buffer overfilled a gcell of one
 # free track, the only overflow left after global route.
 build_clock_tree $::env(TOP_CTS_MAX_SKEW) $::env(TOP_CTS_MAX_SLEW) -apply_ndr none
+
+# Shift-mode balance of scan_clk0. While shifting, scan_clk0 reaches the
+# group 0 mux at the west end and the register mux beside it over short
+# wires, and the core mux at mid-spine over 350 um; in func, clk reaches all
+# five muxes from the north middle. On the routed top, at the slow corner, the
+# group 0 mux's output came 245 ps before the core mux's (115 ps after it in
+# func), so partitions 0 and 1 launched into the top's flops and ports
+# 360 ps early, and the register bridge's registers were clocked 640 ps
+# before scan_clk0's mean, which broke hold from the bridge into the core
+# domain and at reg_rdata, and the clocks check's 500 ps at the ports. Delay
+# cells on the scan_clk0 inputs of those two muxes alone (the clk and reg_clk
+# paths are untouched) take up most of that; the ECO stage's shift round
+# repairs the rest.
+set balance_master [[ord::get_db] findMaster $::env(TOP_SHIFT_BALANCE_MASTER)]
+if {$balance_master eq "NULL"} {
+  error "shift balance: no master $::env(TOP_SHIFT_BALANCE_MASTER)"
+}
+set chain 0
+foreach {mux_name balance_cells} $::env(TOP_SHIFT_BALANCE) {
+  # the database keeps the brackets of generated names escaped
+  set mux [$block findInst [string map {[ \\[ ] \\]} $mux_name]]
+  if {$mux eq "NULL"} {
+    error "shift balance: no instance $mux_name"
+  }
+  set mux_input [$mux findITerm B1]
+  set chain_net [$mux_input getNet]
+  lassign [$mux getLocation] mux_x mux_y
+  set prefix shift_balance_$chain
+  incr chain
+  for {set index 0} {$index < $balance_cells} {incr index} {
+    set cell [odb::dbInst_create $block $balance_master ${prefix}_$index]
+    set next_net [odb::dbNet_create $block ${prefix}_net_$index]
+    $mux_input disconnect
+    [$cell findITerm A] connect $chain_net
+    [$cell findITerm Y] connect $next_net
+    $mux_input connect $next_net
+    $cell setLocation $mux_x $mux_y
+    $cell setPlacementStatus PLACED
+    set chain_net $next_net
+  }
+  puts "shift balance: $balance_cells [$balance_master getName] cells before the scan_clk0 input of $mux_name"
+}
+global_connect
 detailed_placement
 
 # Port budgets count from the tree's mean register arrival from here on

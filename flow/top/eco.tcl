@@ -1,9 +1,23 @@
 # Scripted ECO on the routed top: extraction, repair of what the real wires
-# break at both corners, routing of the changed nets, extraction again
+# break at both corners, routing of the changed nets, extraction again. It
+# runs twice: on the functional constraints, then with TOP_MODE=shift on the
+# shift constraints, since the other stages hold the shift clocks low. While
+# shifting, the register bridge's two domains share scan_clk0, so its
+# crossings into the core domain and its reg_ack and reg_rdata outputs get
+# hold checks that no other mode has; their functional bounds (one core cycle
+# across the crossings, 5 ns at the register port) leave room for delay cells.
 source $::env(TOP_FLOW)/load.tcl
 source tools/layout.tcl
 set ::clock_tree_built 1
-read_constraints constraints/bittern_eap.func.sdc
+if {$mode eq "shift"} {
+  # The mode's case analysis ties the partitions' test_mode, scan_en and
+  # mbist_mode pins, which their timing views leave without arcs; the timer
+  # notes that a model's gates might switch as one there.
+  suppress_message STA 3793
+  read_constraints constraints/bittern_eap.shift.sdc
+} else {
+  read_constraints constraints/bittern_eap.func.sdc
+}
 set_propagated_clock [all_clocks]
 # Signals from M2, as in the partition: M1 holds the cells' pins and rails, and
 # wires on it left V0 narrower than M1 across two vias (V0.M1.AUX.3)
@@ -13,7 +27,7 @@ set_dont_use $::env(TOP_DONT_USE)
 set report [file rootname $::env(TOP_OUTPUT_DB)]
 set rules $::env(PLATFORM)/rcx_patterns.rules
 extract_for_timing $rules
-report_corner_slack ${report}_before_repair.rpt eco_before_repair
+report_corner_slack ${report}_before_repair.rpt ${mode}_before_repair
 
 # The delay cells serve hold repair here too (see repair_top_hold).
 set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
@@ -59,7 +73,7 @@ set wiring [wiring_faults]
 check_placement -verbose
 save_stage 1
 extract_for_timing $rules
-report_corner_slack ${report}_slack.rpt eco
+report_corner_slack ${report}_slack.rpt $mode
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
     > ${report}_setup_$corner.rpt

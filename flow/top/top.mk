@@ -89,7 +89,7 @@ TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2
 TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl $(wildcard constraints/bittern_eap.*.sdc)
 
 .PHONY: top-synth top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
-	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts \
+	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts top-shift \
 	top-route top-eco final-top check-budgets check-budgets-selftest
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_NETLIST)
@@ -134,6 +134,15 @@ export TOP_ROUTE_SETUP_ALLOWANCE TOP_ROUTE_HOLD_ALLOWANCE TOP_ROUTE_ANYWAY TOP_P
 export TOP_SLOW_LIBS TOP_FAST_LIBS
 TOP_CORNER_STAGE = TOP_CORNERS=1 $(call TOP_STAGE,$(1),$(2),$(3))
 
+# Delay cells before the scan_clk0 inputs of two clock muxes, which bring
+# partitions 0 and 1 and the register bridge near the rest of scan_clk0's
+# tree while shifting (cts.tcl): cells of about 75 ps (SS) and 38 ps (FF),
+# five against the group 0 mux's 360 ps (SS) and seven against the register
+# bridge's 640 ps (SS)
+TOP_SHIFT_BALANCE ?= u_test_control.g_group[0].u_clock_mux.u_mux 5 u_test_control.u_reg_clock_mux.u_mux 7
+TOP_SHIFT_BALANCE_MASTER ?= HB4xp67_ASAP7_75t_R
+export TOP_SHIFT_BALANCE TOP_SHIFT_BALANCE_MASTER
+
 $(TOP_BUILD)/8_cts.odb: $(TOP_FLOW)/cts.tcl tools/layout.tcl $(TOP_BUILD)/7_place.odb
 	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/7_place.odb,$@,$<)
 
@@ -146,14 +155,20 @@ $(TOP_BUILD)/10_route.odb: $(TOP_FLOW)/route.tcl $(TOP_BUILD)/9_groute.odb
 $(TOP_BUILD)/11_eco.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/10_route.odb
 	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/10_route.odb,$@,$<)
 
-$(TOP_BUILD)/12_final.odb: $(TOP_FLOW)/final.tcl $(TOP_BUILD)/11_eco.odb $(TOP_PARTITION_GDS)
-	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/11_eco.odb,$@,$<)
+# The same ECO in shift mode, on the shift constraints: the other stages time
+# the flow's variant of the functional file, which holds the shift clocks low
+$(TOP_BUILD)/11_shift.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/11_eco.odb
+	TOP_MODE=shift $(call TOP_CORNER_STAGE,$(TOP_BUILD)/11_eco.odb,$@,$<)
+
+$(TOP_BUILD)/12_final.odb: $(TOP_FLOW)/final.tcl $(TOP_BUILD)/11_shift.odb $(TOP_PARTITION_GDS)
+	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/11_shift.odb,$@,$<)
 
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb
 top-gpl: $(TOP_BUILD)/6_gpl.odb
 top-place: $(TOP_BUILD)/7_place.odb
 top-cts: $(TOP_BUILD)/8_cts.odb
+top-shift: $(TOP_BUILD)/11_shift.odb
 top-groute: $(TOP_BUILD)/9_groute.odb
 top-route: $(TOP_BUILD)/10_route.odb
 top-eco: $(TOP_BUILD)/11_eco.odb
