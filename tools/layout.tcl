@@ -59,3 +59,9 @@ proc even_clock_trees {skew} {
 proc keep_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# The timer's note that a mode's case analysis ties pins of a hardened
+# block's timing view, whose gates it cannot see, left unprinted
+proc quiet_tied_view_pins {} {
+  suppress_message STA 3793
+}
