@@ -11,9 +11,9 @@ source tools/layout.tcl
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
   # The mode's case analysis ties the partitions' test_mode, scan_en and
-  # mbist_mode pins, which their timing views leave without arcs; the timer
-  # notes that a model's gates might switch as one there.
-  suppress_message STA 3793
+  # mbist_mode pins, which their timing views leave without arcs; the timer's
+  # note that a view's gates might switch as one there is left unprinted.
+  quiet_tied_view_pins
   read_constraints constraints/bittern_eap.shift.sdc
 } else {
   read_constraints constraints/bittern_eap.func.sdc
