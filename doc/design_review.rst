@@ -121,5 +121,5 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 22
      - The partition's port budgets were measured on one top placement. The next placement, timed against the partition's abstract rather than its budgets, let the top's share of six port groups grow past the budgets by up to 163 ps, since the abstract showed room inside the partition that the budgets do not promise.
      - serious
-     - Open. The top must be timed with the partitions' pins at their budgets, so that each level closes against the budget alone. ``make check-budgets`` now holds each group's top share to the partition's committed budget; on the final top of commit ba2226d, 10 of 11 groups are over it, by 25 to 260 ps (lookup requests 710 against 610 ps, counter/meter requests 670 against 410, ``rst_n`` 736 against 500), while the top meets timing against the partitions' views.
+     - Open. The top must be timed with the partitions' pins at their budgets, so that each level closes against the budget alone. ``make check-budgets`` now holds each group's top share to the partition's committed budget; on the final top of commit ba2226d, 10 of 11 groups are over it, by 25 to 260 ps (lookup requests 710 against 610 ps, counter/meter requests 670 against 410, ``rst_n`` 736 against 500), while the top meets timing against the partitions' views. On the rebuilt top of commit 2ec7c2f, 9 of 11 groups are over, by 65 to 245 ps. A scratch timing session on the partition's signed-off layout (slow corner, its own constraints) measured the room inside: with each budget moved to the top's present share, only counter/meter requests miss inside the partition (-8.5 ps at 655 ps); budgets of lookup requests 720, counter/meter requests 645, lookup responses 735 and the others at the top's share plus 25 ps leave the partition at +1.5 ps or better, and ask the top for 10 ps on counter/meter requests alone. ``rst_n`` does not fit so: through the synchronizer bypass in capture mode the partition needs 376 ps inside (+124 ps at its 500 ps budget), and the top takes 686 ps to partition 7, 62 ps over the one-cycle bound together; the top's reset distribution has to get faster. The plan: commit those budgets, close the partition against them, and time the top's layout with the partitions' pins held to them.
      - ``make check-budgets`` (fails at present), and the flat timing across both levels

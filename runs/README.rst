@@ -271,6 +271,52 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - IR 0.32% VDD, 0.39% VSS; fails: slack (shift hold), gatesim, crossings, structure
 
+   * - 2ec7c2f, ``make final-top``
+     - top, global route (signals from M2, scan_clk0 delay cells)
+     - +8.4
+     - 0
+     - +30.9 (SS), +7.6 (FF)
+     - --
+     - --
+     - --
+     - --
+   * - 2ec7c2f, ``make final-top``
+     - top, ECO in func, then in shift, and final (extracted)
+     - +9.3 (func); shift +113.8
+     - 0
+     - +27.7 (SS), +6.2 (FF); shift +6.7 (SS), +6.1 (FF)
+     - --
+     - 0 router markers
+     - hold buffers 1,057.5 um2 (6.35%)
+     - shift round: 1,915 endpoints, 1,923 delay cells
+   * - 2ec7c2f, ``make check-budgets``
+     - top, partition port budgets
+     - 9 of 11 groups over budget, by 65 to 245 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 2ec7c2f, ``signoff run signoff/bittern_eap.toml -j 6 --record``
+     - top, second whole sign-off: stopped after 2 h 16 min, audits not ended
+     - -7.7 (func, capture, bist)
+     - -136.7 (40 endpoints)
+     - shift -7.6 (SS), +3.4 (TT), +1.4 (FF); func +8.8 (FF)
+     - --
+     - no judged marker
+     - --
+     - IR 0.32% VDD, 0.35% VSS; 20 checks pass; slack fails; drc fails on a stale pending row
+   * - 2ec7c2f's routed top, slow-corner ECO trial, ``signoff run ... --only slack`` (partial)
+     - top, ECO rounds at the slow corner alone (not adopted)
+     - +2.4 (func)
+     - 0
+     - func +5.9 (FF); shift -12.0 (FF), -2.1 (TT)
+     - --
+     - 0 router markers
+     - --
+     - engine-response inputs caught between func setup (SS) and shift hold (FF)
+
 Records
 -------
 
@@ -281,7 +327,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS (``top-layout.rst``)
-- Top sign-off, first whole run (``top-signoff.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial (``top-layout.rst``)
+- Top sign-off runs: the first whole run, and the second, stopped before its constraint audits ended (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

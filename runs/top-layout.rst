@@ -71,3 +71,56 @@ Ten of eleven groups are over their budget: the top is timed against the partiti
 
 .. image:: pictures/bittern_eap.png
    :width: 600
+
+Rebuild: signals from M2, and scan_clk0 balanced while shifting
+----------------------------------------------------------------
+
+Commits 6d0a122 and 2ec7c2f, ``make final-top`` (6 threads), on the same partition and abstract. The first whole sign-off run had found two V0.M1.AUX.3 markers where top signals ran on M1, and shift-mode hold misses (``top-signoff.rst``). A look at the first rebuild in shift mode, on extracted wires, showed why the misses go beyond the context ports: while shifting, ``scan_clk0`` reaches the group 0 mux at the west end and the register mux beside it over short wires, and the core mux at mid-spine over 350 um, whereas ``clk`` reaches all five muxes from the north middle.
+
+=============================== ================== ====================== ======================
+Mux output, SS, extracted       func (``clk``)     shift, first rebuild   shift, final
+=============================== ================== ====================== ======================
+core mux (top's flops)          140 ps             450 ps                 488 ps
+group 0 mux (partitions 0, 1)   263 ps             205 ps, no cells       687 ps, 5 cells
+register mux (bridge)           78 ps, ``reg_clk`` 729 ps, 7 cells        721 ps, 7 cells
+=============================== ================== ====================== ======================
+
+Measured by a scratch timing session on the first rebuild's ECO database (func and shift) and on the final database (shift), with the sign-off extraction rules; arrivals from each clock's source edge.
+
+In func the group muxes' outputs lie about 115 ps after the core mux's, so that the partitions' registers, 210 ps behind their pins, meet the top's flops. In shift the group 0 mux came 245 ps before the core mux: partitions 0 and 1 launched 360 ps early into the top's flops and ports. The register bridge's registers lay 640 ps (SS) before scan_clk0's mean before any cell was added. With the cells, the group 0 mux lies 199 ps after the core mux (84 ps past the func figure) and the register mux 233 ps after it; the shift ECO round repairs what remains.
+
+What changed:
+
+1. All top stages route signals on M2 to M7, as the partition does.
+2. The clock tree stage puts five delay cells (HB4xp67, about 75 ps at SS and 38 ps at FF each) before the group 0 mux's ``scan_clk0`` input and seven before the register mux's. The ``clk`` and ``reg_clk`` paths are untouched.
+3. The ECO stage runs a second time (``11_shift``) on the shift constraints, since every other stage reads the flow's variant of the functional file, which holds the shift clocks low.
+
+===================== ========== ========== ========== ==========
+Stage                 SS setup   SS hold    FF setup   FF hold
+===================== ========== ========== ========== ==========
+global route, repair  +8.4       +30.9      +171.8     +7.6
+ECO (func), extracted +32.9      +27.7      +173.5     +6.2
+ECO (shift), before   +114.9     -318.2     +546.3     -141.9
+ECO (shift), after    +113.8     +6.7       +545.7     +6.1
+final (func)          +9.3       +27.7      +173.5     +6.2
+===================== ========== ========== ========== ==========
+
+The shift round found 1,915 endpoints under hold at the slow corner and put in 1,923 delay cells in three rounds. Its delay cells cost func setup 23.6 ps, which stays positive. Routing, both ECO rounds and the final database have no router marker and no wiring fault. ``make shares`` on this layout: hold buffers 6.35% of the top's cell area (16,154 cells, 1,057.5 um2), 5.77% over the chip (limit 8%); no SLVT cell.
+
+Port budgets on this layout (``make check-budgets``): 2 of 11 groups within budget (mbist_out 295 ps against 590, ctx_out 500 against 500); the others are over by 65 to 245 ps, as before (review finding 22, open).
+
+Trial: ECO rounds at the slow corner alone (not adopted)
+--------------------------------------------------------
+
+On commit 2ec7c2f's routed top (before the final stage), two more ECO rounds, each with only the slow corner loaded and one sign-off mode's constraints, so that the port budgets count from the register that sign-off's slow sessions take: func for setup, then shift for hold, margins of 3 ps. The trial's stage script is not kept in the flow. Then ``signoff run signoff/bittern_eap.toml --only slack`` on that layout (partial, the sessions below had ended when this was written).
+
+================================ ================ ================ ================
+Round or session (ps)            SS setup         SS hold          FF hold
+================================ ================ ================ ================
+func round, before / after       -15.1 / +3.4     +27.7 / +26.5    --
+shift round, before / after      --               -17.7 / +3.6     --
+sign-off, func                   +2.4             +28.1            +5.9
+sign-off, shift                  --               --               -12.0 (TT -2.1)
+================================ ================ ================ ================
+
+The func round mended setup at the slow corner by resizing 178 cells, 170 of them down, among them the delay cells that the shift round had put on the engine-response inputs; sign-off's fast and typical shift sessions then missed hold on those same inputs (``lookup3_rsp_data[74]`` -12.0 ps at FF). The engine-response inputs are caught between func setup at the slow corner and shift hold at the fast one: in shift, ``scan_clk0`` reaches the core mux over about 430 ps of buffered wire (SS) from the west edge, and a port's reference register and its capturing register see that path with early and late derates and no common-path credit, so shift hold asks for delay that func setup cannot give. Not adopted; the next layout shortens ``scan_clk0``'s way to the core mux (a trunk on the upper layers, as ``clk`` has) before any such round.

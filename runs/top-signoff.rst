@@ -1,10 +1,62 @@
-Top sign-off, first whole run
-=============================
+Top sign-off runs
+=================
+
+Second whole run: all but the constraint audits, on commit 2ec7c2f
+------------------------------------------------------------------
+
+Commit 2ec7c2f's layout (``make final-top``: signals from M2, scan_clk0's delay cells, the ECO's shift round; ``top-layout.rst``), with the partition and abstract of commit 37c51b2 and its passing sign-off run: ``signoff run signoff/bittern_eap.toml -j 6 --record``, started at 18:20 on commit 2ec7c2f's files. After two hours every check but five had ended. The constraint audits then ran one mode at a time (the command admits one audit session at once in the machine's memory), the first, func, at about two ports a second over the top's 11,053 ports, so the four would have needed about six hours more, past the end of the working session that stops every run. The run was stopped at 20:36, before sdc, constrained, exceptions, clocks, levels and the record could end; ``--record`` wrote nothing. This stands in ``signoff/pending`` as a 'tool:' row.
+
+==================== ========= ====================================================================
+Check                Verdict   Figure or cause
+==================== ========= ====================================================================
+lock, size, design   pass
+structure            pass      7 of 7; the 60 listed lockup latches
+bench, coverage      pass      20 of 20 runs; 100% of lines and branches
+equiv, rtl           pass      with ``scan_en`` held at 0
+placement, grid      pass
+gatesim              pass      24 of 24
+mutants              pass      29 of 30 (96.7%) over all modules, 20 of 20 in control logic
+power                pass      each partition with the 8.405 mW of its own run
+lvs                  pass      metal and vias traced to the cells' pins
+drc                  FAIL      no marker in a judged rule (267 of 1,334 windows; 707,114 markers in
+                               17 rules that stock blocks break too, not judged); it failed only on
+                               the stale pending row of the M1 markers, removed since
+macros               pass
+ir                   pass      static drop 0.32% on VDD, 0.35% on VSS (limit 2.0%)
+crossings            pass      14 of 14
+parasitics,          pass
+electrical, corners
+slack                FAIL      92 of 96 (below): setup at SS in func, capture and bist, and hold
+                               at SS in shift; every other mode and corner meets both
+sdc, constrained,    --        not ended: stopped with the run (the audits had done 925 of func's
+exceptions, clocks,            ports in 8 minutes); signoff's own early run on the final layout
+levels, record                 stands in for the first three (below)
+==================== ========= ====================================================================
+
+Slack::
+
+   fail setup/func/SS: -0.007706 ns (at least 0), lookup2_rsp_tag[0] to u_return_crossbar.u_lookup_switch.input_tag[26]$_DFF_P_/D; 40 of 50722 endpoints miss, by 0.1367 ns in all
+   fail hold/shift/SS: -0.007613 ns (at least 0), ctx0_in_data[178] to u_partition0/ctx_in_data[178]; 28 of 50710 endpoints miss, by 0.06631 ns in all
+   fail setup/capture/SS: -0.007706 ns (at least 0), lookup2_rsp_tag[0] to u_return_crossbar.u_lookup_switch.input_tag[26]$_DFF_P_/D; 40 of 50719 endpoints miss
+   fail setup/bist/SS: -0.007706 ns (at least 0), lookup2_rsp_tag[0] to u_return_crossbar.u_lookup_switch.input_tag[26]$_DFF_P_/D; 40 of 50722 endpoints miss
+
+Worst slack by session (ns; setup, then hold): func SS -0.0077 / +0.0281, func FF +0.1681 / +0.0088; shift SS +0.1318 / -0.0076, TT +0.4053 / +0.0034, FF +0.5533 / +0.0014; capture SS -0.0077 / +0.0281, TT +0.1097 / +0.0190, FF +0.1681 / +0.0088; bist TT +0.1097 / +0.0190.
+
+The shift-mode misses of the first run (856 ps at partition 7's context ports, 464 ps at ``reg_rdata``, the register bridge's crossings) are gone. What is left are 7.7 ps of setup on 40 engine-response inputs and 7.6 ps of hold on 28 context inputs of partitions 0 and 1, both at the slow corner only, where the layout's own ECO had read +9.3 ps and +6.7 ps. On ``lookup2_rsp_tag[0]`` the two differ in the register that the port budget counts from: the ECO, with both corners loaded, took one whose late arrival is 540 ps; sign-off, one corner a session, one at 563 ps. The shift round's delay cells on that input (HB3 and HB4 after the input buffer), which its shift-mode hold asked for, used up the rest.
+
+What was decided
+~~~~~~~~~~~~~~~~
+
+- Both last misses are small and at the slow corner only. ECO rounds timed at the slow corner alone mended them but broke shift-mode hold at the fast and typical corners on the same inputs (``top-layout.rst``, trial not adopted): the engine-response inputs sit between func setup at SS and shift hold at FF because of ``scan_clk0``'s long way to the core mux. The next layout shortens that way first.
+- A whole top run does not end within one working session on this machine: pending row, 'tool:'.
+
+First whole run: commit ba2226d
+-------------------------------
 
 Commit ba2226d's layout (``make final-top``), with the partition's abstract of commit 37c51b2 and its passing sign-off run in ``build/signoff/eap_partition``: ``signoff run signoff/bittern_eap.toml -j 3 --record``, started at 14:10 on that commit's files. When this record was written, after two and a half hours, the constraint audits (sdc, constrained, exceptions), clocks, levels and the record had not yet ended (DRC ended at 3 hours); the verdict is already SIGNOFF FAIL by the checks below.
 
 Checks
-------
+~~~~~~
 
 ==================== ========= ====================================================================
 Check                Verdict   Figure or cause
@@ -43,7 +95,7 @@ levels, record
 ==================== ========= ====================================================================
 
 Shift-mode hold
----------------
+~~~~~~~~~~~~~~~
 
 ::
 
@@ -55,7 +107,7 @@ Shift-mode hold
 The clock tree was built for ``clk`` and ``reg_clk``. In shift each group mux passes its ``scan_clk<g>``, which enters on the west edge and reaches the muxes along wires that no tree balances: partition 7's clock arrives far later than the reference of its context ports, and the register domain's flops (through their own mux) about 390 ps before the top's flops (flat timing). The ports' hold in shift, and the register port's crossings into the core, which carry no data while shifting, are what fail; the chains themselves hold at every group boundary (``make shift-hold``: +48.8 to +50.7 ps into the lockup latches at FF). The next layout needs the scan clocks balanced to the muxes as ``clk`` is, or constraints with written reasons for the paths that carry nothing in shift.
 
 What was decided
-----------------
+~~~~~~~~~~~~~~~~
 
 - The structure, crossings and bench faults were mended in the configuration and the bench, each seen to pass with ``--only``; a second whole run waits for the shift clocks' balance.
 - The shift-mode hold stands in ``signoff/pending`` with its figures.

@@ -4,7 +4,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 
 ![Placement density of the final top: the eight partitions in the south row, the crossbars gathered at mid-spine, the pin fields over the partitions kept sparser](runs/pictures/bittern_eap.png)
 
-**Status: not signed off.** The partition passes the whole sign-off run (SIGNOFF PASS, commit 976596a). The top is routed to GDS with functional timing met at both corners on extracted wires (commit ba2226d); its first whole sign-off run (commit ba2226d's layout) fails on shift-mode hold, the crossings' configuration, the lockup latches' listing and the bench's gate-level runs; the last three are mended since (`runs/top-signoff.rst`). The RTL is frozen at commit 976596a. Figures below come from the commits and runs named in the last column; `runs/` has the records.
+**Status: not signed off.** The partition passes the whole sign-off run (SIGNOFF PASS, commit 976596a). The top is routed to GDS with signals from M2, `scan_clk0` balanced to its muxes and an ECO round in shift mode (commit 2ec7c2f). Its second whole sign-off run passed every check that ended except slack, which misses by 7.7 ps of setup (func, capture, bist) and 7.6 ps of hold (shift), both at the slow corner only, and DRC, which found no marker in its judged rules and failed only on a stale pending row (removed since). The constraint audits (sdc, constrained, exceptions) and the checks that wait on them (clocks, levels, record) did not end: they run one mode at a time, about 95 minutes each on the top, so a whole top run takes longer than a working session, which stops every run (a 'tool:' row in `signoff/pending`; the command's own early run on the final layout stands in). The RTL is frozen at commit 976596a. Figures below come from the commits and runs named in the last column; `runs/` has the records.
 
 ## Targets against results
 
@@ -17,36 +17,36 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Partition routed setup / hold (sign-off, all modes) | 0 ps | +97.8 ps (SS) / +7.7 ps (FF) | 976596a, same run |
 | Partition routed utilization | 52% | 51.8% (sign-off's count 52.3%) | 37c51b2, `make final-partition` |
 | Partition static IR drop at measured power | 0.4% | 0.206% at 8.41 mW | 976596a, partition sign-off run |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (shift hold), drc (2 markers of V0.M1.AUX.3), gatesim, crossings, structure; the last three mended and passing alone (gatesim 24 of 24 with the bench of f7c5476); the run's constraint audits had not ended at the landing | ba2226d, `signoff run signoff/bittern_eap.toml` |
-| Top setup / hold (sign-off, func, capture, bist) | 0 ps | +3.9 ps (SS) / +3.9 ps (FF) | ba2226d, top sign-off run |
-| Top hold in shift (sign-off) | 0 ps | -855.9 ps (SS), -442.2 ps (FF) | ba2226d, top sign-off run |
-| Top routed setup / hold (layout, extracted) | 0 ps | +7.1 ps (SS) / +7.7 ps (FF) | ba2226d, `make final-top` |
-| Top router markers | 0 | 0 | ba2226d, `make final-top` |
-| Top static IR drop at measured power | 2.0% | 0.32% VDD, 0.39% VSS | ba2226d, top sign-off run |
-| Static IR drop in shift at 1.25x (random fill, 0.1 mW a macro) | 0.5% partition, 2.5% top, 3% in all | 0.039% / 0.120% / 0.158% (VDD) | ba2226d, `make shift-ir-partition shift-ir-top` |
-| Hold in shift across group boundaries (FF, flat) | met | +48.8, +50.6, +50.7 ps into the latches; over 2,400 ps out of them | ba2226d, `make shift-hold` |
-| Flat timing across both levels | met | fails: setup -2.5 ps (func), -25.5 ps (shift, capture: rst_n); hold -319.7 ps (shift) | ba2226d, `make flat-timing` |
-| SLVT share of cells | 25% at most | 0% at both levels | ba2226d, `make shares` |
-| Hold buffers, share of cell area | under 8% | 5.32% partition, 4.94% top, 5.16% chip | ba2226d, `make shares` |
-| Scan chains, simulated with the staggered clocks | 500 flops at most, every chain shifts | partition 20 segments of 166-167; top 144 chains of 166-475, all pass | ba2226d, `make scan-shift-partition scan-shift-top` |
-| No control output unknown after reset (four-state) | none | none at either level (52 top outputs judged) | ba2226d, `make reset-sim-partition reset-sim-top` |
-| BIST on the final netlists | every macro passes, a faulty one fails | 24 of 24 pass; each planted fault flags its own macro | ba2226d, `make bist-gates-top` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels, no exclusion | 976596a, sign-off runs |
-| Mutants caught, all / control | 85% / 70% | top 97% / 100%, partition 100% / 100% | 976596a, sign-off runs |
+| Top whole sign-off | SIGNOFF PASS | not ended (tool): 20 checks pass; slack fails (below); drc fails on a stale pending row alone, no judged marker; sdc, constrained, exceptions, clocks, levels and record did not end within the session | 2ec7c2f, `signoff run signoff/bittern_eap.toml -j 6 --record` |
+| Top setup / hold (sign-off, func, capture, bist) | 0 ps | -7.7 ps (SS, 40 engine-response inputs) / +8.8 ps (FF) | 2ec7c2f, top sign-off run |
+| Top hold in shift (sign-off) | 0 ps | -7.6 ps (SS, 28 context inputs of partitions 0 and 1), +3.4 ps (TT), +1.4 ps (FF) | 2ec7c2f, top sign-off run |
+| Top routed setup / hold (layout, extracted) | 0 ps | func +9.3 ps (SS) / +6.2 ps (FF); shift +113.8 / +6.1 ps | 2ec7c2f, `make final-top` |
+| Top router markers | 0 | 0 | 2ec7c2f, `make final-top` |
+| Top static IR drop at measured power | 2.0% | 0.32% VDD, 0.35% VSS | 2ec7c2f, top sign-off run |
+| Static IR drop in shift at 1.25x (random fill, 0.1 mW a macro) | 0.5% partition, 2.5% top, 3% in all | 0.039% / 0.108% / 0.147% (VDD) | 2ec7c2f, `make shift-ir-top` |
+| Hold in shift across group boundaries (FF, flat) | met | +57.6, +59.8, +57.1 ps into the latches; over 2,390 ps out of them | 2ec7c2f, `make shift-hold` |
+| Flat timing across both levels | met | fails: setup -9.5 ps (func, bist), -35.0 ps (shift, capture: rst_n); hold met in every mode (+8.8 ps and more) | 2ec7c2f, `make flat-timing` |
+| SLVT share of cells | 25% at most | 0% at both levels | 2ec7c2f, `make shares` |
+| Hold buffers, share of cell area | under 8% | 5.32% partition, 6.35% top, 5.77% chip | 2ec7c2f, `make shares` |
+| Scan chains, simulated with the staggered clocks | 500 flops at most, every chain shifts | partition 20 segments of 166-167; top 144 chains of 166-475, all pass | 2ec7c2f `make scan-shift-top`; partition alone at ba2226d |
+| No control output unknown after reset (four-state) | none | none at either level (52 top outputs judged) | 2ec7c2f `make reset-sim-top`; partition at ba2226d |
+| BIST on the final netlists | every macro passes, a faulty one fails | 24 of 24 pass; each planted fault flags its own macro | 2ec7c2f, `make bist-gates-top` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% at both levels, no exclusion | 2ec7c2f and 976596a, sign-off runs |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 100%, partition 100% / 100% | 2ec7c2f and 976596a, sign-off runs |
 | Synthesized cells, partition / top | 72,000 / 54,000 | 13,942 / 47,117 | 976596a, sign-off runs |
-| Partition port budgets held by the top | every group | 1 of 11 groups (10 over by 25 to 260 ps) | ba2226d, `make check-budgets` |
+| Partition port budgets held by the top | every group | 2 of 11 groups (9 over by 65 to 245 ps) | 2ec7c2f, `make check-budgets` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the interface contract, the design review (twenty-one of its twenty-two findings), the protocol models, the RTL (frozen), the self-checking testbench with 100% line and branch coverage, constraints for all four modes at both levels, both layouts to GDS with functional timing met at both corners, the partition's whole sign-off (SIGNOFF PASS), the project's own checks marked met in the table, and CI.
+Closed: the specification (`doc/`), the interface contract, the design review (twenty-one of its twenty-two findings), the protocol models, the RTL (frozen), the self-checking testbench with 100% line and branch coverage, constraints for all four modes at both levels, both layouts to GDS (the top's slack 7.7 ps short in sign-off, at the slow corner only), the partition's whole sign-off (SIGNOFF PASS), the project's own checks marked met in the table, and CI.
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
-- The top's hold in shift mode: the scan clocks have no tree balanced to the core clock's, so partition 7's context inputs miss hold by up to 856 ps and the register port's outputs by 464 ps (`signoff/pending`, `runs/top-signoff.rst`). Flat timing shows the same, and also the register domain's crossings into the core in shift.
-- The top's DRC: 2 markers of V0.M1.AUX.3 where the router used M1 for signals (`signoff/pending`).
-- Flat timing: setup -25.5 ps in shift and capture from `rst_n` through the partitions' synchronizer bypass, and -2.5 ps on one top port path in func and bist (`signoff/pending`).
-- The top is timed against the partitions' timing views, not their port budgets: its share exceeds the budget in 10 of 11 port groups, by up to 260 ps (review finding 22; `make check-budgets` fails; `runs/top-layout.rst`).
+- The top's slack in sign-off: setup -7.7 ps at the slow corner on 40 engine-response inputs (func, capture, bist) and hold -7.6 ps at the slow corner on 28 context inputs of partitions 0 and 1 (shift). The layout's ECO, with both corners loaded, counts port budgets from a register 22 ps earlier than sign-off's one-corner sessions. ECO rounds at the slow corner alone mended both and broke shift hold at FF on the same inputs (-12.0 ps): in shift, `scan_clk0` reaches the core mux over about 430 ps of buffered wire from the west edge, and the derates on that path set func setup against shift hold on the engine-response inputs. Next: a trunk for `scan_clk0` on the upper layers as `clk` has (`runs/top-layout.rst`, `runs/top-signoff.rst`).
+- A whole top sign-off run does not end within a working session: the constraint audits run one mode at a time, about 95 minutes a mode over the top's 11,053 ports, after two hours of other checks, and every session's end stops all runs. sdc, constrained, exceptions, clocks, levels and record stand in `signoff/pending` as 'tool:' rows; the command's own early run on the final layout stands in for the first three, the layout's tree report for clk's clocks, and nothing yet for the shift clocks' port skew.
+- Flat timing: setup -9.5 ps in func and bist on the same engine-response inputs, and -35.0 ps in shift and capture from `rst_n` through the partitions' synchronizer bypass (`signoff/pending`).
+- The top is timed against the partitions' timing views, not their port budgets: its share exceeds the budget in 9 of 11 port groups, by 65 to 245 ps (review finding 22; `make check-budgets` fails). A timing session on the signed-off partition measured the room for new budgets; `rst_n` needs 62 ps more than the one-cycle bound gives both levels together (`doc/design_review.rst`).
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
-- The top's stages are redone by file dates, not content stamps as the partition's are.
+- The top's stages are redone by file dates, not content stamps as the partition's are: a fresh checkout or a touched script rebuilds the top from synthesis.
 
 ## Test command
 
@@ -54,7 +54,7 @@ Open (each stands in `signoff/pending` or in `runs/` with its figure):
 
 This is what `.ci/run` calls. It runs the bench and the mutation check at both levels, the reset-skew test, the partition through global placement with its equivalence check and early sign-off, the floorplan and scan rules with their self-test, and the top's synthesis and early sign-off. It ends with a line `N passed, N failed`.
 
-`make` builds both levels to GDS. `make signoff` rebuilds them from a clean checkout, runs the sign-off command on the partition and then on the top, and the project's own checks with their self-tests; it ends with `N passed, N failed` (outside CI). It has not yet run as a whole: its steps were run one by one (the partition's sign-off at 976596a, the top's sign-off and the own checks on the layout of ba2226d), and the two sign-off runs alone took 43 minutes and about two and a half hours. Other targets: `make final-partition`, `make abstract-partition`, `make final-top`, the own checks by name (`scan-shift-top`, `reset-sim-top`, `bist-gates-top`, `shift-ir-top`, `check-budgets`, each with a `-selftest`), `make model` (protocol models, outside CI; needs the `rumur` package), `make picture-partition`, `make top-pictures TOP_PICTURE_STAGE=12_final`.
+`make` builds both levels to GDS. `make signoff` rebuilds them from a clean checkout, runs the sign-off command on the partition and then on the top, and the project's own checks with their self-tests; it ends with `N passed, N failed` (outside CI). It has not yet run as a whole: its steps were run one by one (the partition's sign-off at 976596a, the top's sign-off and the own checks on the layout of 2ec7c2f). The partition's sign-off run takes 43 minutes; the top's needs about two hours for all but the constraint audits and about six more for those, longer than a working session. Other targets: `make final-partition`, `make abstract-partition`, `make final-top`, the own checks by name (`scan-shift-top`, `reset-sim-top`, `bist-gates-top`, `shift-ir-top`, `check-budgets`, each with a `-selftest`), `make model` (protocol models, outside CI; needs the `rumur` package), `make picture-partition`, `make top-pictures TOP_PICTURE_STAGE=12_final`.
 
 ## Tools
 
