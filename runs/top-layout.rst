@@ -124,3 +124,5 @@ sign-off, shift                  --               --               -12.0 (TT -2.
 ================================ ================ ================ ================
 
 The func round mended setup at the slow corner by resizing 178 cells, 170 of them down, among them the delay cells that the shift round had put on the engine-response inputs; sign-off's fast and typical shift sessions then missed hold on those same inputs (``lookup3_rsp_data[74]`` -12.0 ps at FF). The engine-response inputs are caught between func setup at the slow corner and shift hold at the fast one: in shift, ``scan_clk0`` reaches the core mux over about 430 ps of buffered wire (SS) from the west edge, and a port's reference register and its capturing register see that path with early and late derates and no common-path credit, so shift hold asks for delay that func setup cannot give. Not adopted; the next layout shortens ``scan_clk0``'s way to the core mux (a trunk on the upper layers, as ``clk`` has) before any such round.
+
+A first trial of a ``scan_clk0`` trunk (4 BUFx12f from the port to the core mux, kept on M5 to M7 from global route on), with the group 0 and register mux delay cells cut to 1 and 5 by estimate rather than measured again (build ``build/top_m6``, scripts not kept): the shift round then started from -450.3 ps (SS) and -203.4 ps (FF) of hold, ended at -54.9 and -64.8 with 33 endpoints it could not mend, and its 4,200 delay cells left func setup at -301.9 ps (SS). Not adopted; the next trial measures the muxes' arrivals with the trunk in place before it sizes the delay cells.

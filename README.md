@@ -4,7 +4,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 
 ![Placement density of the final top: the eight partitions in the south row, the crossbars gathered at mid-spine, the pin fields over the partitions kept sparser](runs/pictures/bittern_eap.png)
 
-**Status: not signed off.** The partition passes the whole sign-off run (SIGNOFF PASS, commit 976596a). The top is routed to GDS with signals from M2, `scan_clk0` balanced to its muxes and an ECO round in shift mode (commit 2ec7c2f). Its second whole sign-off run passed every check that ended except slack, which misses by 7.7 ps of setup (func, capture, bist) and 7.6 ps of hold (shift), both at the slow corner only, and DRC, which found no marker in its judged rules and failed only on a stale pending row (removed since). The constraint audits (sdc, constrained, exceptions) and the checks that wait on them (clocks, levels, record) did not end: they run one mode at a time, about 95 minutes each on the top, so a whole top run takes longer than a working session, which stops every run (a 'tool:' row in `signoff/pending`; the command's own early run on the final layout stands in). The RTL is frozen at commit 976596a. Figures below come from the commits and runs named in the last column; `runs/` has the records.
+**Status: not signed off.** The partition passes the whole sign-off run (SIGNOFF PASS, commit 976596a). The top is routed to GDS with signals from M2, `scan_clk0` balanced to its muxes and an ECO round in shift mode (commit 2ec7c2f). Its second whole sign-off run passed every check that ended except slack, which misses by 7.7 ps of setup (func, capture, bist) and 7.6 ps of hold (shift), both at the slow corner only, and DRC, which found no marker in its judged rules and failed only on a stale pending row (removed since). The constraint audits (sdc, constrained, exceptions) and the checks that wait on them (clocks, levels, record) did not end: they run one mode at a time, about 95 minutes each on the top, so a whole top run takes longer than a working session, which stops every run (a 'tool:' row in `signoff/pending`; the command's own early run on the final layout stands in, and passed). The RTL is frozen at commit 976596a. Figures below come from the commits and runs named in the last column; `runs/` has the records.
 
 ## Targets against results
 
@@ -42,9 +42,10 @@ Closed: the specification (`doc/`), the interface contract, the design review (t
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - The top's slack in sign-off: setup -7.7 ps at the slow corner on 40 engine-response inputs (func, capture, bist) and hold -7.6 ps at the slow corner on 28 context inputs of partitions 0 and 1 (shift). The layout's ECO, with both corners loaded, counts port budgets from a register 22 ps earlier than sign-off's one-corner sessions. ECO rounds at the slow corner alone mended both and broke shift hold at FF on the same inputs (-12.0 ps): in shift, `scan_clk0` reaches the core mux over about 430 ps of buffered wire from the west edge, and the derates on that path set func setup against shift hold on the engine-response inputs. Next: a trunk for `scan_clk0` on the upper layers as `clk` has (`runs/top-layout.rst`, `runs/top-signoff.rst`).
-- A whole top sign-off run does not end within a working session: the constraint audits run one mode at a time, about 95 minutes a mode over the top's 11,053 ports, after two hours of other checks, and every session's end stops all runs. sdc, constrained, exceptions, clocks, levels and record stand in `signoff/pending` as 'tool:' rows; the command's own early run on the final layout stands in for the first three, the layout's tree report for clk's clocks, and nothing yet for the shift clocks' port skew.
+- A whole top sign-off run does not end within a working session: the constraint audits run one mode at a time, about 95 minutes a mode over the top's 11,053 ports, after two hours of other checks, and every session's end stops all runs. sdc, constrained, exceptions, clocks, levels and record stand in `signoff/pending` as 'tool:' rows; the command's own early run on the final layout stands in for the first three and passed them (sdc 43 of 43, constrained 33 of 33, exceptions 3 of 3), the layout's tree report for clk's clocks, and nothing yet for the shift clocks' port skew.
 - Flat timing: setup -9.5 ps in func and bist on the same engine-response inputs, and -35.0 ps in shift and capture from `rst_n` through the partitions' synchronizer bypass (`signoff/pending`).
 - The top is timed against the partitions' timing views, not their port budgets: its share exceeds the budget in 9 of 11 port groups, by 65 to 245 ps (review finding 22; `make check-budgets` fails). A timing session on the signed-off partition measured the room for new budgets; `rst_n` needs 62 ps more than the one-cycle bound gives both levels together (`doc/design_review.rst`).
+- The top's multicycle paths from the scan inputs and to the scan outputs in func, capture and bist (ten core cycles, lines 118 to 124 of `constraints/bittern_eap.func.sdc`) have no proof or testbench assertion yet; the early run notes them. The scan shift simulation traces each chain from its port, but does not yet fail where a scan input also reaches logic other than the chain.
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
 - The top's stages are redone by file dates, not content stamps as the partition's are: a fresh checkout or a touched script rebuilds the top from synthesis.
 
