@@ -113,8 +113,10 @@ set_input_delay {*}$core -max 4000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 4000 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
-# Scan inputs reach only the scan flops' SI pins and the lockup latches,
-# which capture only while shifting at 100 MHz, so they get ten core cycles.
+# Each scan input reaches nothing but the SI pin of its chain's first scan
+# flop, through buffers (the chain trace of make scan-shift-partition and
+# scan-shift-top checks it on the final netlists), and SI loads only while
+# shifting at 100 MHz, so the scan inputs get ten core cycles.
 set_multicycle_path -setup 10 -from $scan_inputs
 # as above, the hold check stays on the launch edge
 set_multicycle_path -hold 9 -from $scan_inputs

@@ -84,6 +84,15 @@ def prepare_netlist(arguments):
             edits[flop.span] = statement(kit_cells.regular_name(flop.master), flop.name, pins)
         notes.append(f"SI nets of {first.name} and {second.name} (chain flops {arguments.swap_si}) swapped")
 
+    # A gate on a scan input beside its chain: the scan input then meets
+    # logic other than a scan input, which the tracer must refuse.
+    if arguments.tap_scan_input is not None:
+        first = next(iter(top.instances.values()))
+        port = f"scan_in[{arguments.tap_scan_input}]"
+        gate = statement("AND2x2_ASAP7_75t_R", "selftest_scan_tap", [("A", [port]), ("B", [port]), ("Y", [])])
+        edits[first.span] = edits.get(first.span, text[first.span[0]:first.span[1]]) + "\n  " + gate
+        notes.append(f"an AND gate on {port} beside its chain")
+
     pieces = []
     position = 0
     for (start, end), replacement in sorted(edits.items()):
@@ -162,6 +171,7 @@ def main():
     command.add_argument("--bypass-latch", type=int, metavar="CHAIN")
     command.add_argument("--open-si", metavar="CHAIN:POSITION")
     command.add_argument("--swap-si", metavar="CHAIN:POSITION,CHAIN:POSITION")
+    command.add_argument("--tap-scan-input", type=int, metavar="CHAIN")
 
     command = commands.add_parser("models")
     command.add_argument("--kit", required=True, help="the kit's sequential cell models")

@@ -126,9 +126,10 @@ SCAN_SHIFT_OPEN_SI := $(SCAN_SHIFT_OPEN_CHAIN):84
 SCAN_SHIFT_SWAP_CHAINS := 3,12
 SCAN_SHIFT_SWAP_SI := 3:50,12:120
 SCAN_SHIFT_BYPASS_CHAIN := 45
+SCAN_SHIFT_TAP_CHAIN := 7
 SS := $(SCAN_SHIFT)/selftest
 scan-shift-selftest: $(SP)/chains.json $(ST)/chains.json $(ST)/netlist.v $(SP)/netlist.v $(SCAN_SHIFT)/sequential.v $(SCAN_SHIFT_SIMULATION)
-	rm -rf $(SS) && mkdir -p $(SS)/open $(SS)/swap $(SS)/bypass
+	rm -rf $(SS) && mkdir -p $(SS)/open $(SS)/swap $(SS)/bypass $(SS)/tap
 	$(SCAN_SHIFT_PREPARE) netlist --netlist $(SCAN_SHIFT_PARTITION_NETLIST) --top eap_partition --trace $(SP)/chains.json \
 	  --open-si $(SCAN_SHIFT_OPEN_SI) --out $(SS)/open/netlist.v
 	if $(SCAN_SHIFT_TRACE) --netlist $(SS)/open/netlist.v --top eap_partition --chains 20 --max-flops $(SCAN_SHIFT_SEGMENT_MAX) \
@@ -143,6 +144,14 @@ scan-shift-selftest: $(SP)/chains.json $(ST)/chains.json $(ST)/netlist.v $(SP)/n
 	test "$$(grep -c '^scan trace problem: chain [0-9]*: [0-9]* flops, more than 100$$' $(SS)/limit.log)" = 20 \
 	  || { echo "scan shift self-test: the tracer did not fail every segment on the limit"; exit 1; }
 	echo "scan shift self-test: the tracer fails all 20 segments against a limit of 100 flops"
+	$(SCAN_SHIFT_PREPARE) netlist --netlist $(SCAN_SHIFT_PARTITION_NETLIST) --top eap_partition \
+	  --tap-scan-input $(SCAN_SHIFT_TAP_CHAIN) --out $(SS)/tap/netlist.v
+	if $(SCAN_SHIFT_TRACE) --netlist $(SS)/tap/netlist.v --top eap_partition --chains 20 --max-flops $(SCAN_SHIFT_SEGMENT_MAX) \
+	  --json $(SS)/tap/chains.json --expect $(SS)/tap/expect.mem > $(SS)/tap/trace.log; then \
+	  echo "scan shift self-test: the tracer passed a scan input that meets a gate"; exit 1; fi
+	grep -q "^scan trace problem: chain $(SCAN_SHIFT_TAP_CHAIN): its scan input also reaches" $(SS)/tap/trace.log \
+	  || { grep "problem" $(SS)/tap/trace.log; echo "scan shift self-test: the tracer failed, but not on the tapped scan input"; exit 1; }
+	grep "^scan trace problem: chain $(SCAN_SHIFT_TAP_CHAIN):" $(SS)/tap/trace.log
 	cp $(SCAN_SHIFT)/sequential.v $(SP)/harness.svh $(SS)/open/
 	$(call scan_shift_run,$(SS)/open,$(SP)/expect.mem,20,1,$(SS)/open/netlist.v,)
 	$(SCAN_SHIFT_JUDGE) --log $(SS)/open/run.log --chains 20 --name "open SI" \

@@ -65,9 +65,11 @@ class Tracer:
             module = self.design.modules[module.instances[name].master]
         return module
 
-    def explore(self, path, net, inverted, seen):
+    def explore(self, path, net, inverted, seen, strays=None):
         """Chain elements that net reaches through buffers, inverters and
-        hierarchy: a list of (kind, path, instance or port, pin, inverted)."""
+        hierarchy: a list of (kind, path, instance or port, pin, inverted).
+        With a strays list, every other pin that the net reaches is added to
+        it as text."""
         key = (path, net)
         if key in seen:
             raise TraceError(f"loop at net {hierarchy_name(path, net)}")
@@ -82,29 +84,39 @@ class Tracer:
                 instance = parent.instances[path[-1]]
                 outer = self.design.instance_pins(parent, instance).get(net)
                 if outer is not None and not outer.startswith("1'b"):
-                    found += self.explore(parent_path, outer, inverted, seen)
+                    found += self.explore(parent_path, outer, inverted, seen, strays)
             elif net.split("[")[0] == "scan_out":
                 found.append(("output", path, net, None, inverted))
+            elif strays is not None:
+                strays.append(f"port {net}")
         for other in assigned.get(net, []):
-            found += self.explore(path, other, inverted, seen)
+            found += self.explore(path, other, inverted, seen, strays)
         for instance, pin in loads.get(net, []):
             definition = self.design.modules.get(instance.master)
             if definition is not None:
-                found += self.explore(path + (instance.name,), pin, inverted, seen)
+                found += self.explore(path + (instance.name,), pin, inverted, seen, strays)
                 continue
             cell = self.design.cell(instance.master)
+            if cell is None and strays is not None:
+                strays.append(f"{pin} of {hierarchy_name(path, instance.name)} ({instance.master}, no kit model)")
+                continue
             if cell.kind in ("buffer", "inverter"):
                 output = cell.outputs[0]
                 net_out = self.design.instance_pins(module, instance).get(output)
                 if net_out is not None:
-                    found += self.explore(path, net_out, inverted ^ cell.through[pin][output], seen)
+                    found += self.explore(path, net_out, inverted ^ cell.through[pin][output], seen, strays)
             elif cell.kind in ("scan_flop", "latch") and pin in cell.through:
                 found.append((cell.kind, path, instance, pin, inverted))
+            elif strays is not None:
+                strays.append(f"{pin} of {hierarchy_name(path, instance.name)} ({instance.master})")
         return found
 
     # From scan_in to the SI of a flop, from its output to the next SI, through
     # latches from D to Q and through the netlist's own modules, to scan_out.
-    # The polarity is the parity of the inversions on the way.
+    # The polarity is the parity of the inversions on the way. The scan input
+    # must reach nothing but its chain's first element, through buffers: the
+    # constraints give the scan inputs ten core cycles in the modes that do not
+    # shift, and that holds only where they meet no logic but a scan input.
     def trace(self, chain, scan_in, scan_out, max_flops):
         module = self.module_at(())
         if scan_in not in module.port_bits("input"):
@@ -112,8 +124,13 @@ class Tracer:
         path, net, inverted = (), scan_in, False
         flops, latches, route = [], [], []
         visited = set()
+        strays = []
         while True:
-            found = self.explore(path, net, inverted, set())
+            first = not flops and not latches
+            found = self.explore(path, net, inverted, set(), strays if first else None)
+            if first and strays:
+                more = f" and {len(strays) - 3} more" if len(strays) > 3 else ""
+                raise TraceError(f"chain {chain}: its scan input also reaches {', '.join(strays[:3])}{more}")
             if not found:
                 where = flops[-1] if flops else scan_in
                 raise TraceError(f"chain {chain}: dies out after {len(flops)} flops, at {where}")
