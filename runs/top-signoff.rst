@@ -44,7 +44,7 @@ Worst slack by session (ns; setup, then hold): func SS -0.0077 / +0.0281, func F
 
 The shift-mode misses of the first run (856 ps at partition 7's context ports, 464 ps at ``reg_rdata``, the register bridge's crossings) are gone. What is left are 7.7 ps of setup on 40 engine-response inputs and 7.6 ps of hold on 28 context inputs of partitions 0 and 1, both at the slow corner only, where the layout's own ECO had read +9.3 ps and +6.7 ps. On ``lookup2_rsp_tag[0]`` the two differ in the register that the port budget counts from: the ECO, with both corners loaded, took one whose late arrival is 540 ps; sign-off, one corner a session, one at 563 ps. The shift round's delay cells on that input (HB3 and HB4 after the input buffer), which its shift-mode hold asked for, used up the rest.
 
-Stand-in for the audits: ``signoff run signoff/bittern_eap.toml --early build/top/12_final.def -j 3`` on the same layout (ideal clocks, no parasitics, bus bits that the SDC names alike traced together), 35 minutes: SIGNOFF PARTIAL with lock, placement (taps of all 126,111 cells), exceptions 3 of 3, constrained 33 of 33 and sdc 43 of 43 passed. It notes that the multicycle paths at lines 118 to 124 of the functional constraints (from the scan inputs and to the scan outputs, ten core cycles) need the project's proof or assertion; none exists yet.
+Stand-in for the audits: ``signoff run signoff/bittern_eap.toml --early build/top/12_final.def -j 3`` on the same layout (ideal clocks, no parasitics, bus bits that the SDC names alike traced together), 35 minutes: SIGNOFF PARTIAL with lock, placement (taps of all 126,111 cells), exceptions 3 of 3, constrained 33 of 33 and sdc 43 of 43 passed. It notes that the multicycle paths of the functional constraints from the scan inputs and to the scan outputs (ten core cycles) need the project's proof or assertion. For the scan inputs the chain trace of the scan shift test now checks that each meets nothing but its chain's first SI pin (both final netlists pass; a copy with a gate on one scan input fails); the scan outputs' have none yet.
 
 What was decided
 ~~~~~~~~~~~~~~~~
