@@ -55,9 +55,12 @@ $(TOP_BUILD)/1_synth.v: export SYNTH_STAGES = $(TOP_BUILD)/synth_stages
 $(TOP_BUILD)/1_synth.v: export SYNTH_REPORTS = $(TOP_BUILD)/reports
 $(TOP_BUILD)/1_synth.v: export SYNTH_OUT = $(TOP_BUILD)/1_synth.v
 $(TOP_BUILD)/1_synth.v: export THREADS = $(TOP_THREADS)
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) constraints/bittern_eap.func.sdc
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/bittern_eap.func.sdc tools/synth.tcl
+$(TOP_BUILD)/1_synth.stamp: $(TOP_SYNTH_INPUTS) FORCE
+	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(TOP_CELL_LIBS) $(TOP_DONT_USE) $(TOP_THREADS))
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	rm -rf $(SYNTH_STAGES) && mkdir -p $(SYNTH_STAGES) $(SYNTH_REPORTS)
-	$(call synthesize,$(TOP_BUILD)/1_synth.log)
+	$(call synthesize,$(TOP_BUILD)/1_synth.log) || { rm -f $<; exit 1; }
 top-synth: $(TOP_BUILD)/1_synth.v
 
 # Global placement density: the top's logic fills about a fifth of the spine,
@@ -88,31 +91,49 @@ TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2
 	$(TOP_LAYOUT_TOOL) -log $(basename $(2)).log $(3) >/dev/null
 TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl $(wildcard constraints/bittern_eap.*.sdc)
 
+# Content stamps, as the partition's stages have: a stage runs again when the
+# hash of its scripts, its input database and the flow's settings changes,
+# not when their dates do. $(call top_stamp,FILES,SETTINGS) rewrites $@ only
+# when the hash changes.
+define top_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+# Every setting that a layout stage reads, and the thread count, since runs
+# repeat exactly only at a fixed one
+TOP_SETTINGS = $(TOP_THREADS) $(TOP_SPINE_HEIGHT) $(TOP_PLACE_DENSITY) $(TOP_GPL_OPTIONS) $(TOP_PIN_FIELD_BAND) \
+  $(TOP_PIN_FIELD_DENSITY) $(TOP_SCAN_FIRST) $(TOP_SCAN_CHAINS) $(TOP_SCAN_CHAIN_MAX) $(TOP_MAX_FANOUT) $(TOP_DONT_USE) \
+  $(TOP_CTS_MAX_SKEW) $(TOP_CTS_MAX_SLEW) $(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_SETUP_MARGIN) \
+  $(TOP_ROUTE_SETUP_ALLOWANCE) $(TOP_ROUTE_HOLD_ALLOWANCE) $(TOP_ROUTE_ANYWAY) $(TOP_SHIFT_BALANCE) $(TOP_SHIFT_BALANCE_MASTER) \
+  $(TOP_SOURCES) $(notdir $(TOP_LIBS)) $(HOLD_CELLS) $(HOLD_BUFFER_PERCENT)
+# A layout stage: $(call top_layout_stage,OUTPUT,INPUT_DB,SCRIPTS,OTHER_INPUTS,CORNERS,PREFIX)
+# runs the first script on the input database when the stamp changes
+define top_layout_stage
+$(TOP_BUILD)/$(1).stamp: $(3) $(4) $(if $(2),$(TOP_BUILD)/$(2).odb) FORCE
+	$$(call top_stamp,$(3) $(4) $(if $(2),$(TOP_BUILD)/$(2).odb),$$(TOP_SETTINGS) $(6))
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
+	mkdir -p $(TOP_BUILD)/reports
+	$(6) $$(call $(if $(5),TOP_CORNER_STAGE,TOP_STAGE),$(if $(2),$(TOP_BUILD)/$(2).odb),$$@,$(firstword $(3))) || { rm -f $$<; exit 1; }
+endef
+
 .PHONY: top-synth top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
 	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts top-shift \
 	top-route top-eco final-top check-budgets check-budgets-selftest
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_NETLIST)
-	mkdir -p $(TOP_BUILD)/reports
-	$(call TOP_STAGE,,$@,$<)
+$(eval $(call top_layout_stage,1_floorplan,,$(TOP_FLOW)/floorplan.tcl $(TOP_COMMON),$(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_NETLIST),,))
 
-$(TOP_BUILD)/2_pins.odb: $(TOP_FLOW)/pins.tcl $(TOP_BUILD)/1_floorplan.odb
-	$(call TOP_STAGE,$(TOP_BUILD)/1_floorplan.odb,$@,$<)
+$(eval $(call top_layout_stage,2_pins,1_floorplan,$(TOP_FLOW)/pins.tcl $(TOP_COMMON),,,))
 
-$(TOP_BUILD)/3_strip.odb: $(TOP_FLOW)/buffer_strip.tcl $(TOP_BUILD)/2_pins.odb
-	$(call TOP_STAGE,$(TOP_BUILD)/2_pins.odb,$@,$<)
+$(eval $(call top_layout_stage,3_strip,2_pins,$(TOP_FLOW)/buffer_strip.tcl $(TOP_COMMON),,,))
 
-$(TOP_BUILD)/4_grid.odb: $(TOP_FLOW)/power_grid.tcl $(TOP_FLOW)/bumps.tcl $(TOP_BUILD)/3_strip.odb
-	TOP_SOURCES=$(TOP_SOURCES) $(call TOP_STAGE,$(TOP_BUILD)/3_strip.odb,$@,$<)
+$(eval $(call top_layout_stage,4_grid,3_strip,$(TOP_FLOW)/power_grid.tcl $(TOP_FLOW)/bumps.tcl $(TOP_COMMON),,,TOP_SOURCES=$(TOP_SOURCES)))
 
-$(TOP_BUILD)/5_scan.odb: $(TOP_FLOW)/scan_swap.tcl $(TOP_BUILD)/4_grid.odb
-	$(call TOP_STAGE,$(TOP_BUILD)/4_grid.odb,$@,$<)
+$(eval $(call top_layout_stage,5_scan,4_grid,$(TOP_FLOW)/scan_swap.tcl $(TOP_COMMON),,,))
 
-$(TOP_BUILD)/6_gpl.odb: $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_BUILD)/5_scan.odb
-	$(call TOP_STAGE,$(TOP_BUILD)/5_scan.odb,$@,$<)
+$(eval $(call top_layout_stage,6_gpl,5_scan,$(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON),,,))
 
-$(TOP_BUILD)/7_place.odb: $(TOP_FLOW)/place.tcl $(TOP_BUILD)/6_gpl.odb
-	$(call TOP_STAGE,$(TOP_BUILD)/6_gpl.odb,$@,$<)
+$(eval $(call top_layout_stage,7_place,6_gpl,$(TOP_FLOW)/place.tcl $(TOP_COMMON),,,))
 
 # From the clock tree on, both corners are loaded: setup binds at the slow
 # corner and hold at the fast one. Each corner's partition view was written in
@@ -143,25 +164,19 @@ TOP_SHIFT_BALANCE ?= u_test_control.g_group[0].u_clock_mux.u_mux 5 u_test_contro
 TOP_SHIFT_BALANCE_MASTER ?= HB4xp67_ASAP7_75t_R
 export TOP_SHIFT_BALANCE TOP_SHIFT_BALANCE_MASTER
 
-$(TOP_BUILD)/8_cts.odb: $(TOP_FLOW)/cts.tcl tools/layout.tcl $(TOP_BUILD)/7_place.odb
-	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/7_place.odb,$@,$<)
+$(eval $(call top_layout_stage,8_cts,7_place,$(TOP_FLOW)/cts.tcl tools/layout.tcl $(TOP_COMMON),,1,))
 
-$(TOP_BUILD)/9_groute.odb: $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/8_cts.odb
-	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/8_cts.odb,$@,$<)
+$(eval $(call top_layout_stage,9_groute,8_cts,$(TOP_FLOW)/global_route.tcl tools/layout.tcl $(TOP_COMMON),,1,))
 
-$(TOP_BUILD)/10_route.odb: $(TOP_FLOW)/route.tcl $(TOP_BUILD)/9_groute.odb
-	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/9_groute.odb,$@,$<)
+$(eval $(call top_layout_stage,10_route,9_groute,$(TOP_FLOW)/route.tcl tools/layout.tcl $(TOP_COMMON),,1,))
 
-$(TOP_BUILD)/11_eco.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/10_route.odb
-	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/10_route.odb,$@,$<)
+$(eval $(call top_layout_stage,11_eco,10_route,$(TOP_FLOW)/eco.tcl tools/layout.tcl $(TOP_COMMON),,1,))
 
 # The same ECO in shift mode, on the shift constraints: the other stages time
 # the flow's variant of the functional file, which holds the shift clocks low
-$(TOP_BUILD)/11_shift.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/11_eco.odb
-	TOP_MODE=shift $(call TOP_CORNER_STAGE,$(TOP_BUILD)/11_eco.odb,$@,$<)
+$(eval $(call top_layout_stage,11_shift,11_eco,$(TOP_FLOW)/eco.tcl tools/layout.tcl $(TOP_COMMON),,1,TOP_MODE=shift))
 
-$(TOP_BUILD)/12_final.odb: $(TOP_FLOW)/final.tcl $(TOP_BUILD)/11_shift.odb $(TOP_PARTITION_GDS)
-	$(call TOP_CORNER_STAGE,$(TOP_BUILD)/11_shift.odb,$@,$<)
+$(eval $(call top_layout_stage,12_final,11_shift,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
 
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb
