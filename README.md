@@ -47,7 +47,6 @@ Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - The top is timed against the partitions' timing views, not their port budgets: its share exceeds the budget in 9 of 11 port groups, by 65 to 245 ps (review finding 22; `make check-budgets` fails). A timing session on the signed-off partition measured the room for new budgets; `rst_n` needs 62 ps more than the one-cycle bound gives both levels together (`doc/design_review.rst`).
 - The top's multicycle paths to the scan outputs in func, capture and bist (ten core cycles, `constraints/bittern_eap.func.sdc`) rest on the tester strobing the scan outputs only while shifting; they have no proof or testbench assertion yet (the early run notes them). Those from the scan inputs are shown by the chain trace of `make scan-shift-partition scan-shift-top`, which now fails where a scan input meets anything but its chain's first SI pin (its self-test puts a gate on one).
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
-- The top's stages are redone by file dates, not content stamps as the partition's are: a fresh checkout or a touched script rebuilds the top from synthesis.
 
 ## Test command
 
