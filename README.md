@@ -45,7 +45,7 @@ Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - A whole top sign-off run does not end within a working session: the constraint audits run one mode at a time, about 95 minutes a mode over the top's 11,053 ports, after two hours of other checks, and every session's end stops all runs. sdc, constrained, exceptions, clocks, levels and record stand in `signoff/pending` as 'tool:' rows; the command's own early run on the final layout stands in for the first three and passed them (sdc 43 of 43, constrained 33 of 33, exceptions 3 of 3), the layout's tree report for clk's clocks, and nothing yet for the shift clocks' port skew.
 - Flat timing: setup -9.5 ps in func and bist on the same engine-response inputs, and -35.0 ps in shift and capture from `rst_n` through the partitions' synchronizer bypass (`signoff/pending`).
 - The top is timed against the partitions' timing views, not their port budgets: its share exceeds the budget in 9 of 11 port groups, by 65 to 245 ps (review finding 22; `make check-budgets` fails). A timing session on the signed-off partition measured the room for new budgets; `rst_n` needs 62 ps more than the one-cycle bound gives both levels together (`doc/design_review.rst`).
-- The top's multicycle paths to the scan outputs in func, capture and bist (ten core cycles, `constraints/bittern_eap.func.sdc`) rest on the tester strobing the scan outputs only while shifting; they have no proof or testbench assertion yet (the early run notes them). Those from the scan inputs are shown by the chain trace of `make scan-shift-partition scan-shift-top`, which now fails where a scan input meets anything but its chain's first SI pin (its self-test puts a gate on one).
+- The top's multicycle paths to the scan outputs in func, capture and bist (ten core cycles, `constraints/bittern_eap.func.sdc`) rest on the tester strobing the scan outputs only while shifting, as the interface (Test and BIST) now states; they have no proof or testbench assertion yet (the early run notes them). Those from the scan inputs are shown by the chain trace of `make scan-shift-partition scan-shift-top`, which now fails where a scan input meets anything but its chain's first SI pin (its self-test puts a gate on one).
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
 
 ## Test command
