@@ -125,4 +125,13 @@ sign-off, shift                  --               --               -12.0 (TT -2.
 
 The func round mended setup at the slow corner by resizing 178 cells, 170 of them down, among them the delay cells that the shift round had put on the engine-response inputs; sign-off's fast and typical shift sessions then missed hold on those same inputs (``lookup3_rsp_data[74]`` -12.0 ps at FF). The engine-response inputs are caught between func setup at the slow corner and shift hold at the fast one: in shift, ``scan_clk0`` reaches the core mux over about 430 ps of buffered wire (SS) from the west edge, and a port's reference register and its capturing register see that path with early and late derates and no common-path credit, so shift hold asks for delay that func setup cannot give. Not adopted; the next layout shortens ``scan_clk0``'s way to the core mux (a trunk on the upper layers, as ``clk`` has) before any such round.
 
-A first trial of a ``scan_clk0`` trunk (4 BUFx12f from the port to the core mux, kept on M5 to M7 from global route on), with the group 0 and register mux delay cells cut to 1 and 5 by estimate rather than measured again (build ``build/top_m6``, scripts not kept): the shift round then started from -450.3 ps (SS) and -203.4 ps (FF) of hold, ended at -54.9 and -64.8 with 33 endpoints it could not mend, and its 4,200 delay cells left func setup at -301.9 ps (SS). Not adopted; the next trial measures the muxes' arrivals with the trunk in place before it sizes the delay cells.
+Trials: a ``scan_clk0`` trunk (not adopted)
+-------------------------------------------
+
+Four BUFx12f spaced evenly on the straight line from the ``scan_clk0`` port to the core mux, placed in the clock tree stage, their nets added to the clock trunks that global route keeps on M5 to M7. Builds on commit 7f1772b's flow with those changes only (scripts not kept in the flow), 6 threads each.
+
+- Without delay cells before the group 0 and register muxes: in shift the core mux's output came at 306 ps (SS), 144 ps sooner than with the repaired data net; the group 0 mux's at 180 ps and the register bridge's registers at 180 ps, against the core's flops at 712 to 715 ps. In func the group 0 mux lies 130 ps after the core mux. Sized from these arrivals: three delay cells before the group 0 mux (+256 ps wanted) and six before the register mux (+533 ps wanted).
+- With those cells: the shift round started from -457.9 ps (SS) and -206.9 ps (FF) on 421 endpoints at SS (1,915 before), put in 725 delay cells (1,923 before) and ended at +13.6 and +6.2 ps of hold; func setup after the func round was +0.1 ps and after the shift round -10.1 ps at SS in the layout's own view (2 endpoints), against +9.3 ps on commit 2ec7c2f. With a func setup margin of 25 ps the func round still ended at +0.1 ps: the worst func paths, engine-response inputs such as ``lookup0_rsp_data[122]``, already carry delay cells from the func hold repair at the fast corner, and their window (650 ps of the cycle outside, hold at 0 ps) is what limits both.
+- A first trunk build with the cells cut by estimate (1 and 5) left the shift round at -54.9 ps (SS) with 33 endpoints it could not mend and func setup at -301.9 ps; without any cells, -135.3 ps and -390.9 ps.
+
+The trunk shortens ``scan_clk0``'s way as intended, and with cells sized from measured arrivals the shift round closes, but the func side ends worse than on commit 2ec7c2f. The engine-response inputs' window is the next thing to study: their hold cells, the reference register of the port budgets (which differs between the layout's two-corner sessions and sign-off's one-corner ones), and the input buffer's place.
