@@ -41,7 +41,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 Closed: the specification (`doc/`), the interface contract, the design review (twenty-one of its twenty-two findings), the protocol models, the RTL (frozen), the self-checking testbench with 100% line and branch coverage, constraints for all four modes at both levels, both layouts to GDS (the top's slack 7.7 ps short in sign-off, at the slow corner only), the partition's whole sign-off (SIGNOFF PASS), the project's own checks marked met in the table, and CI.
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
-- The top's slack in sign-off: setup -7.7 ps at the slow corner on 40 engine-response inputs (func, capture, bist) and hold -7.6 ps at the slow corner on 28 context inputs of partitions 0 and 1 (shift). The layout's ECO, with both corners loaded, counts port budgets from a register 22 ps earlier than sign-off's one-corner sessions. ECO rounds at the slow corner alone mended both and broke shift hold at FF on the same inputs (-12.0 ps): in shift, `scan_clk0` reaches the core mux over about 430 ps of buffered wire from the west edge, and the derates on that path set func setup against shift hold on the engine-response inputs. Next: a trunk for `scan_clk0` on the upper layers as `clk` has, with the muxes' delay cells sized from arrivals measured on it (tried at the landing: with four strong buffers and cells sized from measured arrivals the shift round mended 421 endpoints with 725 delay cells, against 1,923, but func setup ended at -10.1 ps in the layout's own view, the engine-response inputs' window limiting it; not adopted, `runs/top-layout.rst`, `runs/top-signoff.rst`).
+- The top's slack in sign-off: setup -7.7 ps at the slow corner on 40 engine-response inputs (func, capture, bist) and hold -7.6 ps at the slow corner on 28 context inputs of partitions 0 and 1 (shift). The layout's ECO, with both corners loaded, counts port budgets from a register 22 ps earlier than sign-off's one-corner sessions. ECO rounds at the slow corner alone mended both and broke shift hold at FF on the same inputs (-12.0 ps): in shift, `scan_clk0` reaches the core mux over about 430 ps of buffered wire from the west edge, and the derates on that path set func setup against shift hold on the engine-response inputs. A trunk for `scan_clk0` on the upper layers, with the muxes' delay cells sized from measured arrivals, made the shift round close with 725 delay cells instead of 1,923, but func setup then ended at -10.1 ps in the layout's own view (not adopted). Next: the engine-response inputs' window (650 ps of the cycle outside; hold cells from the func hold repair at FF; the port budgets' reference register, which differs between the layout's two-corner sessions and sign-off's), then the trunk again (`runs/top-layout.rst`, `runs/top-signoff.rst`).
 - A whole top sign-off run does not end within a working session: the constraint audits run one mode at a time, about 95 minutes a mode over the top's 11,053 ports, after two hours of other checks, and every session's end stops all runs. sdc, constrained, exceptions, clocks, levels and record stand in `signoff/pending` as 'tool:' rows; the command's own early run on the final layout stands in for the first three and passed them (sdc 43 of 43, constrained 33 of 33, exceptions 3 of 3), the layout's tree report for clk's clocks, and nothing yet for the shift clocks' port skew.
 - Flat timing: setup -9.5 ps in func and bist on the same engine-response inputs, and -35.0 ps in shift and capture from `rst_n` through the partitions' synchronizer bypass (`signoff/pending`).
 - The top is timed against the partitions' timing views, not their port budgets: its share exceeds the budget in 9 of 11 port groups, by 65 to 245 ps (review finding 22; `make check-budgets` fails). A timing session on the signed-off partition measured the room for new budgets; `rst_n` needs 62 ps more than the one-cycle bound gives both levels together (`doc/design_review.rst`).
