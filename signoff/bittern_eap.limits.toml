@@ -77,3 +77,8 @@ min = 6000
 [[goal]]
 figure = "bench_late_results"
 max = 0
+
+# Outline at RTL freeze: the row of eight partitions at 52% and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 130140

@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["func", "capture", "bist"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the die that 52% routed utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 7250
