@@ -17,6 +17,7 @@ include tests/gatesim/gatesim.mk
 include tests/scan_shift/scan_shift.mk
 include scripts/shift_ir/shift_ir.mk
 include scripts/sta/sta.mk
+include flow/views/views.mk
 
 .PHONY: all ci ci-partition synth-partition floorplan-partition pdn-partition scan-partition \
   gpl-partition place-partition cts-partition route-partition eco-partition final-partition \

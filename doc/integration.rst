@@ -161,3 +161,134 @@ Memory BIST
 -----------
 
 BIST runs with ``mbist_mode`` at 1, ``test_mode`` and ``scan_en`` at 0, ``clk`` running and the core out of reset. A rising edge on ``mbist_start``, or a write of 1 to ``MBIST_CTRL`` bit 0 of a partition, starts it. A full run of March C- with both backgrounds takes 1,538 cycles. ``mbist_done`` rises when every partition has finished, and ``mbist_fail`` is valid from then. ``MBIST_CTRL`` shows which macro failed. The slot store then holds test patterns, so ``mbist_mode`` returns to 0 with a core reset before functional traffic.
+
+Hand-off views
+==============
+
+``make views`` writes the views of both levels from their final layouts into ``build/views/bittern_eap`` and ``build/views/eap_partition``, reads every view back, and compares each Liberty view with a timing run of the routed level. Each view is written in a session that loads one corner's libraries only. ``make -j2 views`` runs two sessions side by side (about 2 GB each at the top) and took under a minute and a half. The partition's LEF and Liberty views are copies of the abstract that the top was built with.
+
+Files
+-----
+
+The files of each level are named after it (``bittern_eap`` or ``eap_partition``, written LEVEL below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/views/LEVEL``
+     - Contents
+     - Use
+   * - ``LEVEL.gds``
+     - The final GDS. The top's holds the partitions' layouts. The register file's cell is empty, because the kit has no layout of it.
+     - Layout merge, DRC and LVS at the chip level
+   * - ``LEVEL.lef``
+     - Outline, signal pins, ``VDD`` and ``VSS`` pins, and obstructions over every layer in use
+     - Placement and routing at the next level, read after the kit's technology LEF
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing view of one corner (library ``LEVEL_SS`` and so on, cell ``LEVEL``)
+     - Timing at the next level
+   * - ``LEVEL.v``
+     - Gate netlist without fill, decap and tap cells
+     - Timing, simulation and equivalence at the chip level
+   * - ``LEVEL.lvs.v``
+     - Netlist of every placed cell, with the supply connections
+     - LVS against ``LEVEL.gds``
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Extracted wires of ``LEVEL.v``, with coupling capacitances
+     - Timing of ``LEVEL.v`` at that corner
+   * - ``constraints/LEVEL.func.sdc``, ``.shift.sdc``, ``.capture.sdc``, ``.bist.sdc``
+     - The sign-off constraints of each mode, as in the repository
+     - Timing of ``LEVEL.v`` in that mode
+
+SS is the kit's slow corner (0.63 V, 100 C), TT its typical one (0.70 V, 25 C) and FF its fast one (0.77 V, 0 C). Setup is signed off at SS and hold at FF. The SPEF files come from the platform's extraction rules. ASAP7 has one set of RC rules, so the three files hold the same extraction, and they differ only in the last digit of a few resistances.
+
+Loading the views
+-----------------
+
+To time the top with its own wires, read the kit's cell libraries of one corner (RVT and LVT, and the RVT flops), ``eap_partition_<corner>.lib`` and ``bittern_eap.v``, link ``bittern_eap``, and read ``bittern_eap_<corner>.spef``. For flat timing, read ``eap_partition.v`` and the kit's register file view in place of ``eap_partition_<corner>.lib``, and read ``eap_partition_<corner>.spef`` once for each of ``u_partition0`` to ``u_partition7`` with ``read_spef -path``. The mode files are read from ``build/views/LEVEL``, because the capture and bist files (and the partition's shift file) source the functional one as ``constraints/LEVEL.func.sdc``. The functional file sources the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which count the port budgets from the registers' mean clock arrival. Set ``clock_tree_built`` to 1 before reading it, or the budgets count from the clock port, and propagate the clocks.
+
+A chip that places the top uses ``bittern_eap.lef``, ``bittern_eap_<corner>.lib`` and ``bittern_eap.gds``. The chip's constraints must add what a timing view cannot hold. The views were written from the flow's variant of the functional constraints, in which ``test_mode``, ``scan_en`` and ``mbist_mode`` are free and the shift clocks are held low, and without the driving cells. Their arcs are setup and hold margins against one clock edge and clock-to-output delays, so the chip sets the multicycle paths of the scan ports and mode pins itself, and the one-cycle bounds on the resets and ``mbist_start`` and on the crossings between ``reg_clk`` and ``clk``. A view has no hold arc where the block's constraints have none, as on ``rst_n``. Recovery and removal checks on the reset pins are held in the setup and hold arcs. The clock-to-output delays come without the 5% OCV derate, which the chip's timer adds, while the setup and hold arcs already hold it. The top's arcs through the partitions rest on the partitions' timing views and on the register file's typical-only view, so they are estimates in the same way as the top's own timing.
+
+Read-back
+---------
+
+Every view is read back by the tools, and any fault stops ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Must
+   * - GDS
+     - KLayout
+     - have ``LEVEL`` as its only top cell, keep its shapes inside the LEF outline, leave no cell empty but the register file, and hold the partition (at the top)
+   * - LVS netlist and LEF
+     - the place-and-route tool
+     - link against the LEF of the kit's cells and of the register file or the partitions, with the LEF view's pins equal to the netlist's ports
+   * - Liberty, three corners
+     - the timer
+     - read without a warning, with the LEF view's signal pins
+   * - Integration netlist and SPEF, each corner
+     - the timer
+     - link from Liberty alone (a fill or tap cell has no timing view and stops the link), and take the SPEF with no unknown net and every driver annotated but those of nets without loads (33 unused carry outputs of full adders at the top)
+   * - Constraints, four modes
+     - the timer
+     - read on the integration netlist without a warning
+
+Liberty comparison
+------------------
+
+For each level and corner a timing session reads the integration netlist, that corner's libraries and its SPEF, with the constraints that the views were written from, less the maximum delays and the exceptions that name an end, which a view cannot hold. Every input gets a 40 ps transition, every output a 4 fF load, and clock reconvergence pessimism removal is off so that each port's worst path is its longest one (its shortest one for hold). For every port, edge and clock the session reports the worst late and early path. From these paths the comparison takes the setup and hold margins of each input (the data delay from the port to the register, less the capture clock's latency, plus the register's setup or hold time) and the clock-to-output delay of each output, counted from the clock port's edge. Recovery and removal count as setup and hold. It interpolates each view's tables at 40 ps and at the pin's own capacitance plus 4 fF, and multiplies its clock-to-output delays by 1.05 (late) and 0.95 (early) as the next level's timer would. Every arc of the view must meet its path, and every path its arc.
+
+The tolerance is 5 ps. The largest differences are about half of that, so a view from another corner fails at once (the SS view against the FF run is off by up to 1.1 ns) while table interpolation passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Arcs
+     - Setup
+     - Hold
+     - Late delay
+     - Early delay
+   * - Top, SS
+     - 44,188
+     - +0.95 ps
+     - +0.03 ps
+     - -0.85 ps
+     - +2.43 ps
+   * - Top, TT
+     - 44,188
+     - +0.95 ps
+     - +0.02 ps
+     - -0.97 ps
+     - +1.02 ps
+   * - Top, FF
+     - 44,188
+     - +0.96 ps
+     - +0.01 ps
+     - -0.90 ps
+     - +0.86 ps
+   * - Partition, SS
+     - 6,694
+     - +2.46 ps
+     - -0.06 ps
+     - -0.74 ps
+     - +0.35 ps
+   * - Partition, TT
+     - 6,694
+     - +2.50 ps
+     - -0.05 ps
+     - -0.38 ps
+     - +0.23 ps
+   * - Partition, FF
+     - 6,694
+     - +2.56 ps
+     - -0.04 ps
+     - -0.42 ps
+     - +0.17 ps
+
+Each figure is the largest difference of its kind (the timing run less the view). The top's largest are the early delays of the scan outputs, whose paths are about 1.8 ns long. The partition's largest is the setup arc of ``scan_en``, which reaches several thousand registers.
+
+``make views-selftest`` shows that the checks fail. The comparison must fail on the top's SS view with the setup arc of ``lookup0_rsp_valid`` moved by 10 ps, and on no other arc, and it must fail on a partition view with a line that is not Liberty and on a timing run cut short. The read-back must fail on a SPEF without one net, on an integration netlist with a fill cell, on a LEF view without one pin, and on a GDS checked against an outline of half its height.
