@@ -120,7 +120,10 @@ set_output_delay {*}$core -min 0 $scan_outputs
 set_multicycle_path -setup 10 -from $scan_inputs
 # as above, the hold check stays on the launch edge
 set_multicycle_path -hold 9 -from $scan_inputs
-# Scan outputs are strobed only while shifting, at 100 MHz as well.
+# Each scan output is driven by nothing but its chain's last scan flop,
+# through buffers and inverters (the chain trace of make scan-shift-partition
+# and scan-shift-top checks it on the final netlists), and is strobed only
+# while shifting at 100 MHz, so the scan outputs get ten core cycles as well.
 set_multicycle_path -setup 10 -to $scan_outputs
 # as above, the hold check stays on the launch edge
 set_multicycle_path -hold 9 -to $scan_outputs

@@ -93,6 +93,29 @@ def prepare_netlist(arguments):
         edits[first.span] = edits.get(first.span, text[first.span[0]:first.span[1]]) + "\n  " + gate
         notes.append(f"an AND gate on {port} beside its chain")
 
+    # An XOR gate between a scan output and its driver, with another flop's
+    # output on its second input: the scan output then depends on more than
+    # its chain's last flop, which the tracer must refuse.
+    if arguments.gate_scan_output is not None:
+        port = f"scan_out[{arguments.gate_scan_output}]"
+        users = [(instance, pin) for instance in top.instances.values() for pin, bits in instance.pins if port in bits]
+        if len(users) != 1:
+            sys.exit(f"prepare: {port} meets {len(users)} pins, not its driver alone")
+        driver, driver_pin = users[0]
+        other = find_instance(top, chain_flop(trace, arguments.gate_flop))
+        other_output = dict(other.pins).get("QN") or dict(other.pins).get("Q")
+        if not other_output:
+            sys.exit(f"prepare: flop {other.name} has no connected output")
+        source = "selftest_scan_out_source"
+        pins = [(pin, [source if bit == port else bit for bit in bits] if pin == driver_pin else bits)
+                for pin, bits in driver.pins]
+        gate = statement("XOR2xp5_ASAP7_75t_R", "selftest_scan_out_gate",
+                         [("A", [source]), ("B", other_output), ("Y", [port])])
+        edits[driver.span] = (f"wire {source};\n  "
+                              + statement(kit_cells.regular_name(driver.master), driver.name, pins) + "\n  " + gate)
+        other_name = other.name.lstrip("\\")
+        notes.append(f"an XOR gate before {port}, with the output of {other_name} (chain flop {arguments.gate_flop})")
+
     pieces = []
     position = 0
     for (start, end), replacement in sorted(edits.items()):
@@ -172,6 +195,8 @@ def main():
     command.add_argument("--open-si", metavar="CHAIN:POSITION")
     command.add_argument("--swap-si", metavar="CHAIN:POSITION,CHAIN:POSITION")
     command.add_argument("--tap-scan-input", type=int, metavar="CHAIN")
+    command.add_argument("--gate-scan-output", type=int, metavar="CHAIN")
+    command.add_argument("--gate-flop", metavar="CHAIN:POSITION", help="flop whose output the gate also takes")
 
     command = commands.add_parser("models")
     command.add_argument("--kit", required=True, help="the kit's sequential cell models")
@@ -186,8 +211,11 @@ def main():
 
     arguments = parser.parse_args()
     if arguments.command == "netlist":
-        if (arguments.bypass_latch is not None or arguments.open_si or arguments.swap_si) and not arguments.trace:
+        if (arguments.bypass_latch is not None or arguments.open_si or arguments.swap_si
+                or arguments.gate_scan_output is not None) and not arguments.trace:
             sys.exit("prepare: a broken copy needs --trace")
+        if (arguments.gate_scan_output is None) != (arguments.gate_flop is None):
+            sys.exit("prepare: --gate-scan-output and --gate-flop go together")
         prepare_netlist(arguments)
     elif arguments.command == "models":
         prepare_models(arguments)

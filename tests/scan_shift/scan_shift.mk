@@ -119,6 +119,8 @@ scan-shift-top: $(ST)/chains.json $(ST)/netlist.v $(SP)/netlist.v $(SCAN_SHIFT)/
 #  - partition, one SI open: the tracer loses the chain, the simulation sees X
 #  - partition, the SI nets of two flops in different segments swapped
 #  - partition traced against a limit below its segments' length
+#  - partition, a gate on one scan input beside its segment
+#  - partition, an XOR gate with another segment's flop before one scan output
 #  - top, one lockup latch replaced by a buffer: the next group captures the
 #    bit launched in the same cycle, so the chain is a flop short
 SCAN_SHIFT_OPEN_CHAIN := 7
@@ -127,9 +129,11 @@ SCAN_SHIFT_SWAP_CHAINS := 3,12
 SCAN_SHIFT_SWAP_SI := 3:50,12:120
 SCAN_SHIFT_BYPASS_CHAIN := 45
 SCAN_SHIFT_TAP_CHAIN := 7
+SCAN_SHIFT_GATE_CHAIN := 11
+SCAN_SHIFT_GATE_FLOP := 3:50
 SS := $(SCAN_SHIFT)/selftest
 scan-shift-selftest: $(SP)/chains.json $(ST)/chains.json $(ST)/netlist.v $(SP)/netlist.v $(SCAN_SHIFT)/sequential.v $(SCAN_SHIFT_SIMULATION)
-	rm -rf $(SS) && mkdir -p $(SS)/open $(SS)/swap $(SS)/bypass $(SS)/tap
+	rm -rf $(SS) && mkdir -p $(SS)/open $(SS)/swap $(SS)/bypass $(SS)/tap $(SS)/gate
 	$(SCAN_SHIFT_PREPARE) netlist --netlist $(SCAN_SHIFT_PARTITION_NETLIST) --top eap_partition --trace $(SP)/chains.json \
 	  --open-si $(SCAN_SHIFT_OPEN_SI) --out $(SS)/open/netlist.v
 	if $(SCAN_SHIFT_TRACE) --netlist $(SS)/open/netlist.v --top eap_partition --chains 20 --max-flops $(SCAN_SHIFT_SEGMENT_MAX) \
@@ -152,6 +156,20 @@ scan-shift-selftest: $(SP)/chains.json $(ST)/chains.json $(ST)/netlist.v $(SP)/n
 	grep -q "^scan trace problem: chain $(SCAN_SHIFT_TAP_CHAIN): its scan input also reaches" $(SS)/tap/trace.log \
 	  || { grep "problem" $(SS)/tap/trace.log; echo "scan shift self-test: the tracer failed, but not on the tapped scan input"; exit 1; }
 	grep "^scan trace problem: chain $(SCAN_SHIFT_TAP_CHAIN):" $(SS)/tap/trace.log
+	$(SCAN_SHIFT_PREPARE) netlist --netlist $(SCAN_SHIFT_PARTITION_NETLIST) --top eap_partition --trace $(SP)/chains.json \
+	  --gate-scan-output $(SCAN_SHIFT_GATE_CHAIN) --gate-flop $(SCAN_SHIFT_GATE_FLOP) --out $(SS)/gate/netlist.v \
+	  > $(SS)/gate/prepare.log || { cat $(SS)/gate/prepare.log; exit 1; }
+	cat $(SS)/gate/prepare.log
+	if $(SCAN_SHIFT_TRACE) --netlist $(SS)/gate/netlist.v --top eap_partition --chains 20 --max-flops $(SCAN_SHIFT_SEGMENT_MAX) \
+	  --json $(SS)/gate/chains.json --expect $(SS)/gate/expect.mem > $(SS)/gate/trace.log; then \
+	  echo "scan shift self-test: the tracer passed a scan output behind a gate"; exit 1; fi
+	flop="$$(sed -n 's/^prepare: an XOR gate before .*, with the output of \(.*\) (chain flop .*)$$/\1/p' $(SS)/gate/prepare.log)"; \
+	grep -qxF "scan trace problem: chain $(SCAN_SHIFT_GATE_CHAIN): its scan output also depends on gate selftest_scan_out_gate (XOR2xp5_ASAP7_75t_R), flop $$flop" \
+	  $(SS)/gate/trace.log \
+	  || { grep "problem" $(SS)/gate/trace.log; echo "scan shift self-test: the tracer failed, but not on the gated scan output"; exit 1; }
+	test "$$(grep -c '^scan trace problem' $(SS)/gate/trace.log)" = 1 \
+	  || { grep "problem" $(SS)/gate/trace.log; echo "scan shift self-test: the tracer failed on more than the gated scan output"; exit 1; }
+	grep "^scan trace problem" $(SS)/gate/trace.log
 	cp $(SCAN_SHIFT)/sequential.v $(SP)/harness.svh $(SS)/open/
 	$(call scan_shift_run,$(SS)/open,$(SP)/expect.mem,20,1,$(SS)/open/netlist.v,)
 	$(SCAN_SHIFT_JUDGE) --log $(SS)/open/run.log --chains 20 --name "open SI" \

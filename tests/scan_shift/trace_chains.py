@@ -10,7 +10,9 @@ import netlist
 
 
 class TraceError(Exception):
-    pass
+    def __init__(self, message, result=None):
+        super().__init__(message)
+        self.result = result
 
 
 class Design:
@@ -19,6 +21,7 @@ class Design:
         self.cells = cells
         self.loads = {}
         self.assigned = {}
+        self.drivers = {}
         self.pins = {}
 
     def cell(self, master):
@@ -48,6 +51,28 @@ class Design:
             self.loads[module.name] = loads
             self.assigned[module.name] = assigned
         return self.loads[module.name], self.assigned[module.name]
+
+    # Pins of cells without a kit model (macros) are kept apart, since their
+    # direction is unknown: they only name the driver of a net that has no other.
+    def module_drivers(self, module):
+        if module.name not in self.drivers:
+            drivers = defaultdict(list)
+            opaque = defaultdict(list)
+            for instance in module.instances.values():
+                definition = self.modules.get(instance.master)
+                cell = self.cell(instance.master)
+                for pin, net in self.instance_pins(module, instance).items():
+                    if definition is not None:
+                        if definition.directions.get(pin.split("[")[0]) == "output":
+                            drivers[net].append((instance, pin))
+                    elif cell is None:
+                        opaque[net].append((instance, pin))
+                    elif pin in cell.outputs:
+                        drivers[net].append((instance, pin))
+            for left, right in module.assigns:
+                drivers[left].append((None, right))
+            self.drivers[module.name] = (drivers, opaque)
+        return self.drivers[module.name]
 
 
 def hierarchy_name(path, name):
@@ -111,6 +136,92 @@ class Tracer:
                 strays.append(f"{pin} of {hierarchy_name(path, instance.name)} ({instance.master})")
         return found
 
+    def output_cone(self, port):
+        """Everything that drives a top-level output, back through buffers,
+        inverters, gates and hierarchy to flops, latches and input ports.
+        Returns the sequential sources as (kind, name, output pin) and a text
+        for every other element of the cone."""
+        sources, others = [], []
+        visited = set()
+        stack = [((), port)]
+        while stack:
+            path, net = stack.pop()
+            if (path, net) in visited:
+                continue
+            visited.add((path, net))
+            if len(visited) > 100000:
+                others.append("more than 100000 nets, given up")
+                break
+            name = hierarchy_name(path, net)
+            if net.startswith("1'b"):
+                others.append(f"constant {net}")
+                continue
+            module = self.module_at(path)
+            if module.directions.get(net.split("[")[0]) == "input":
+                if not path:
+                    others.append(f"port {net}")
+                    continue
+                parent = self.module_at(path[:-1])
+                outer = self.design.instance_pins(parent, parent.instances[path[-1]]).get(net)
+                if outer is None:
+                    others.append(f"open input {name}")
+                else:
+                    stack.append((path[:-1], outer))
+                continue
+            drivers, opaque = self.design.module_drivers(module)
+            found = drivers.get(net, [])
+            if not found:
+                if opaque.get(net):
+                    instance, pin = opaque[net][0]
+                    others.append(f"{pin} of {hierarchy_name(path, instance.name)} ({instance.master}, no kit model)")
+                else:
+                    others.append(f"undriven net {name}")
+                continue
+            if len(found) > 1:
+                others.append(f"{len(found)} drivers on net {name}")
+            for instance, pin in reversed(found):
+                if instance is None:
+                    stack.append((path, pin))
+                    continue
+                if instance.master in self.design.modules:
+                    stack.append((path + (instance.name,), pin))
+                    continue
+                cell = self.design.cell(instance.master)
+                element = hierarchy_name(path, instance.name)
+                if cell.kind in ("scan_flop", "latch"):
+                    sources.append((cell.kind, element, pin))
+                    continue
+                # Any other clocked cell ends the cone as well.
+                if "CLK" in cell.inputs:
+                    others.append(f"flop {element} ({instance.master})")
+                    continue
+                if cell.kind not in ("buffer", "inverter"):
+                    others.append(f"gate {element} ({instance.master})")
+                pins = self.design.instance_pins(module, instance)
+                for input_pin in reversed(cell.inputs):
+                    if pins.get(input_pin) is None:
+                        others.append(f"open pin {input_pin} of {element}")
+                    else:
+                        stack.append((path, pins[input_pin]))
+        return sources, others
+
+    # The scan output must depend on the chain's last flop alone, through
+    # buffers and inverters. The constraints give the scan outputs ten core
+    # cycles in the modes that do not shift, and that holds only where no
+    # other register, gate or port reaches them.
+    def output_problem(self, chain, scan_out, last):
+        sources, others = self.output_cone(scan_out)
+        names = {"scan_flop": "flop", "latch": "latch"}
+        if last in sources:
+            extra = others + [f"{names[kind]} {name}" for kind, name, pin in sources if (kind, name, pin) != last]
+            if not extra:
+                return None
+            more = f" and {len(extra) - 3} more" if len(extra) > 3 else ""
+            return f"chain {chain}: its scan output also depends on {', '.join(extra[:3])}{more}"
+        drivers = others + [f"{names[kind]} {name}" for kind, name, _ in sources]
+        more = f" and {len(drivers) - 3} more" if len(drivers) > 3 else ""
+        return f"chain {chain}: its scan output is driven by {', '.join(drivers[:3])}{more}, not by its last flop {last[1]}"
+
     # From scan_in to the SI of a flop, from its output to the next SI, through
     # latches from D to Q and through the netlist's own modules, to scan_out.
     # The polarity is the parity of the inversions on the way. The scan input
@@ -125,6 +236,7 @@ class Tracer:
         flops, latches, route = [], [], []
         visited = set()
         strays = []
+        last = None
         while True:
             first = not flops and not latches
             found = self.explore(path, net, inverted, set(), strays if first else None)
@@ -132,6 +244,12 @@ class Tracer:
                 more = f" and {len(strays) - 3} more" if len(strays) > 3 else ""
                 raise TraceError(f"chain {chain}: its scan input also reaches {', '.join(strays[:3])}{more}")
             if not found:
+                # A chain that stops inside its scan output's cone has reached
+                # its end, and the output check says what else is there.
+                if last is not None and last in self.output_cone(scan_out)[0]:
+                    problem = self.output_problem(chain, scan_out, last)
+                    if problem:
+                        raise TraceError(problem, chain_result(chain, flops, latches, route, inverted))
                 where = flops[-1] if flops else scan_in
                 raise TraceError(f"chain {chain}: dies out after {len(flops)} flops, at {where}")
             if len(found) > 1:
@@ -141,7 +259,15 @@ class Tracer:
             if kind == "output":
                 if element != scan_out:
                     raise TraceError(f"chain {chain}: ends at {element}, not {scan_out}")
-                break
+                result = chain_result(chain, flops, latches, route, inverted)
+                if last is None:
+                    raise TraceError(f"chain {chain}: its scan input reaches {scan_out} with no flop between", result)
+                if last[0] != "scan_flop":
+                    raise TraceError(f"chain {chain}: ends at latch {last[1]}, not at a flop", result)
+                problem = self.output_problem(chain, scan_out, last)
+                if problem:
+                    raise TraceError(problem, result)
+                return result
             name = hierarchy_name(path, element.name)
             if name in visited:
                 raise TraceError(f"chain {chain}: passes {name} twice")
@@ -155,6 +281,7 @@ class Tracer:
             output = connected[0]
             inverted ^= outputs[output]
             net = pins[output]
+            last = (kind, name, output)
             place = ".".join(path) if path else self.top
             if kind == "scan_flop":
                 flops.append(name)
@@ -167,14 +294,17 @@ class Tracer:
             else:
                 latches.append({"name": name, "clock": pins.get("CLK")})
                 route.append([f"latch {name}", 0])
-        return {
-            "chain": chain,
-            "length": len(flops),
-            "inverted": int(inverted),
-            "latches": latches,
-            "route": route,
-            "flops": flops,
-        }
+
+
+def chain_result(chain, flops, latches, route, inverted):
+    return {
+        "chain": chain,
+        "length": len(flops),
+        "inverted": int(inverted),
+        "latches": latches,
+        "route": route,
+        "flops": flops,
+    }
 
 
 def describe(item):
@@ -219,12 +349,17 @@ def main():
 
     problems = []
     chains = []
+    # chains whose scan ports meet nothing but the chain's own ends
+    clean_ports = 0
     for chain in range(arguments.chains):
         try:
             result = tracer.trace(chain, f"scan_in[{chain}]", f"scan_out[{chain}]", arguments.max_flops)
+            clean_ports += 1
         except TraceError as error:
             problems.append(str(error))
-            continue
+            if error.result is None:
+                continue
+            result = error.result
         if result["length"] == 0:
             problems.append(f"chain {chain}: no scan flop")
         if result["length"] > arguments.max_flops:
@@ -260,6 +395,7 @@ def main():
         "min_length": min(lengths) if lengths else 0,
         "max_length": max(lengths) if lengths else 0,
         "latches": sum(len(result["latches"]) for result in chains),
+        "clean_ports": clean_ports,
         "max_flops": arguments.max_flops,
         "problems": problems,
     }
@@ -272,7 +408,8 @@ def main():
             handle.write(f"@{result['chain']:x} {result['length'] * 2 + result['inverted']:08x}\n")
 
     print(f"scan trace: {summary['chains']} chains, lengths {summary['min_length']} to {summary['max_length']}, "
-          f"{summary['chained_flops']} of {summary['scan_flops']} scan flops chained, {summary['latches']} latches")
+          f"{summary['chained_flops']} of {summary['scan_flops']} scan flops chained, {summary['latches']} latches, "
+          f"{clean_ports} chains with nothing else on their scan ports")
     for problem in problems:
         print(f"scan trace problem: {problem}")
     print("scan trace " + ("FAIL" if problems else "PASS"))
