@@ -83,22 +83,25 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Port budgets, outside the partition, from the top's placement
-# (specification, Partition port budgets): the worst top-side delay over the
-# eight partitions, from the top register to the partition pin or from the pin
-# through the spine to the top register's setup, rounded up to 5 ps.
+# Port budgets, outside the partition (specification, Partition port
+# budgets): the worst top-side delay over the eight partitions, from the top
+# register to the partition pin or from the pin through the spine to the top
+# register's setup, with the top's uncertainty, measured on the top with its
+# long wires planned, and raised with a margin where the room measured inside
+# the partition allows; rounded to 5 ps. Both levels close against them.
 
-# Context ports (south edge): 450 ps outside the top plus its buffer strip
-set_input_delay {*}$outside -max 495 [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
+# Context ports (south edge): 450 ps outside the top plus its buffer strip,
+# whose delay cells hold the inputs at the fast corner
+set_input_delay {*}$outside -max 665 [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
 set_output_delay {*}$outside -max 500 $context_outputs
 
 # Returns from the spine (partition 0 is the farthest from the mid-spine crossbar)
-set_input_delay {*}$outside -max 645 [get_ports {lookup_rsp_*}]
-set_input_delay {*}$outside -max 470 [get_ports {counter_rsp_*}]
+set_input_delay {*}$outside -max 735 [get_ports {lookup_rsp_*}]
+set_input_delay {*}$outside -max 500 [get_ports {counter_rsp_*}]
 
 # Requests into the spine (partition 7 is the farthest)
-set_output_delay {*}$outside -max 610 [get_ports {lookup_req_*}]
-set_output_delay {*}$outside -max 410 [get_ports {counter_req_*}]
+set_output_delay {*}$outside -max 690 [get_ports {lookup_req_*}]
+set_output_delay {*}$outside -max 600 [get_ports {counter_req_*}]
 
 # Configuration bus and BIST handshake, from and to the west end of the spine
 set_input_delay {*}$outside -max 640 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
@@ -123,7 +126,9 @@ if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 10 -from [concat $scan_inputs $mode_inputs]
   # as above, the hold check stays on the launch edge
   set_multicycle_path -hold 9 -from [concat $scan_inputs $mode_inputs]
-  # scan outputs shift at 100 MHz as well
+  # Each scan output carries only its segment's last scan flop, through
+  # buffers and inverters (the chain trace of make scan-shift-partition checks
+  # it), and shifts at 100 MHz as well.
   set_multicycle_path -setup 10 -to $scan_outputs
   # as above, the hold check stays on the launch edge
   set_multicycle_path -hold 9 -to $scan_outputs

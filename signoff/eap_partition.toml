@@ -25,7 +25,7 @@ load_ff = 4
 # Context ports: 450 ps outside the top plus its buffer strip
 [[timing.port]]
 name = ["ctx_in_*", "ctx_delayed_*"]
-input_ns = [0.0, 0.495]
+input_ns = [0.0, 0.665]
 
 [[timing.port]]
 name = ["ctx_out_*"]
@@ -34,15 +34,19 @@ output_ns = [0.0, 0.5]
 # Spine ports, the worst of the eight partitions
 [[timing.port]]
 name = ["lookup_rsp_*"]
-input_ns = [0.0, 0.645]
+input_ns = [0.0, 0.735]
 
 [[timing.port]]
 name = ["counter_rsp_*"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["lookup_req_*"]
-output_ns = [0.0, 0.61]
+output_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = ["counter_req_*"]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata"]

@@ -28,6 +28,9 @@ SYNTH_EFFORT := medium
 # Floorplan
 # Utilization counts cells without fill and taps, plus macros, over the core.
 export CORE_UTILIZATION := 52
+# The outline at RTL freeze (die width and height in um; the specification's
+# goal of at most 7,250 um2): later syntheses no longer move it
+export DIE_OUTLINE := 60.75 119.34
 # Cell area added for the clock tree and repair, in percent of the scan netlist
 export REPAIR_MARGIN := 10
 # Utilization at placement, before the clock tree and hold repair take the margin
@@ -64,8 +67,10 @@ export PDN_MACRO_STRAP_PITCH := 2.7
 export SCAN_SEGMENTS := 20
 export SCAN_SEGMENT_MAX := 250
 
-# Global placement
-export PLACE_DENSITY := 0.62
+# Global placement: 0.62 and 0.60 left five and one gcell edges over the
+# adjusted capacity in the middle of the block, once the context inputs had
+# their budget of 615 ps (now 665)
+export PLACE_DENSITY := 0.58
 # Band along the south pin edge (um, twenty rows) and its highest cell density (%)
 export PIN_EDGE_BAND := 5.4
 export PIN_EDGE_DENSITY := 50

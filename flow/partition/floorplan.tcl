@@ -52,10 +52,21 @@ set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $::env(CORE_ASPECT) / $row_height) * $row_height}]
 set core_space $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $core_space}]
-set die_height [expr {$core_height + 2 * $core_space}]
 puts [format "outline: scan netlist %.1f um2, %d port buffers %.1f um2, repair %.0f%%, macros %.1f um2, target %s%%; core %.2f x %.2f um = %.1f um2" \
   $cell_area $ports $port_area $::env(REPAIR_MARGIN) $macro_area $::env(CORE_UTILIZATION) $core_width $core_height [expr {$core_width * $core_height}]]
+# The outline frozen with the RTL (DIE_OUTLINE, width and height in um) holds
+# against the derivation above, which moves with each synthesis.
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+  lassign $::env(DIE_OUTLINE) die_width die_height
+  set core_width [expr {$die_width - 2 * $core_space}]
+  set core_height [expr {$die_height - 2 * $core_space}]
+  puts [format "outline: frozen die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% of the core for the target's cells" \
+    $die_width $die_height $core_width $core_height \
+    [expr {100.0 * (($cell_area + $port_area) * $margin + $macro_area) / ($core_width * $core_height)}]]
+} else {
+  set die_width [expr {$core_width + 2 * $core_space}]
+  set die_height [expr {$core_height + 2 * $core_space}]
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
