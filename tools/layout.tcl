@@ -65,3 +65,10 @@ proc keep_nets_on_layers {layers nets} {
 proc quiet_tied_view_pins {} {
   suppress_message STA 3793
 }
+
+# The router's repair buffers no net against crosstalk: no limit of the
+# specification or check of the sign-off asks for it, and at the top's global
+# route it put a buffer on 21,000 nets into or over the partitions.
+proc leave_crosstalk_alone {} {
+  set_signoff_parts -noise_cures 0
+}
