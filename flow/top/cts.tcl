@@ -22,29 +22,80 @@ build_clock_tree $::env(TOP_CTS_MAX_SKEW) $::env(TOP_CTS_MAX_SLEW) -apply_ndr no
 
 # Shift-mode balance of scan_clk0. While shifting, scan_clk0 reaches the
 # group 0 mux at the west end and the register mux beside it over short
-# wires, and the core mux at mid-spine over 350 um; in func, clk reaches all
-# five muxes from the north middle. On the routed top, at the slow corner, the
-# group 0 mux's output came 245 ps before the core mux's (115 ps after it in
-# func), so partitions 0 and 1 launched into the top's flops and ports
-# 360 ps early, and the register bridge's registers were clocked 640 ps
-# before scan_clk0's mean, which broke hold from the bridge into the core
-# domain and at reg_rdata, and the clocks check's 500 ps at the ports. Delay
-# cells on the scan_clk0 inputs of those two muxes alone (the clk and reg_clk
-# paths are untouched) take up most of that; the ECO stage's shift round
-# repairs the rest.
+# wires, and the core mux at mid-spine over about 290 um, whereas in func clk
+# reaches all five muxes from the north middle and the tree balances what
+# lies below them. Delay cells on the scan_clk0 inputs of those two muxes
+# alone (the clk and reg_clk paths are untouched) bring partitions 0 and 1
+# and the register bridge to the top's flops while shifting. Their number
+# comes from this tree, at the slow corner on estimated wires:
+#   group 0: (scan_clk0 - clk at the core mux) - (scan_clk0 - clk at the
+#            group 0 mux), since the tree makes clk's arrivals behind both
+#            muxes equal;
+#   register bridge: scan_clk0 at the core mux plus the top's flops' mean
+#            latency behind it, less scan_clk0 at the register mux plus the
+#            register flops' mean latency behind it.
+# A fixed count, sized once on one layout, missed by 100 ps on the next; the
+# ECO stage's shift round repairs what is left.
+set ::clock_tree_built 1
+read_constraints constraints/bittern_eap.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mux_output {name} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "shift balance: no instance $name"
+  }
+  return [get_pins [get_full_name [get_cells [$inst getName]]]/Y]
+}
+set core_mux u_test_control.u_core_clock_mux.u_mux
+set balance_corner slow
+set top_mean [expr {[tcl::mathop::+ {*}[dict values [dict get [::clock_arrival::sinks clk] $balance_corner]]] \
+  / [dict size [dict get [::clock_arrival::sinks clk] $balance_corner]]}]
+set register_sinks [dict get [::clock_arrival::sinks reg_clk] $balance_corner]
+set register_mean [expr {[tcl::mathop::+ {*}[dict values $register_sinks]] / [dict size $register_sinks]}]
+set clk_at [dict create]
+foreach {name clock} [list $core_mux clk u_test_control.g_group\[0\].u_clock_mux.u_mux clk \
+    u_test_control.u_reg_clock_mux.u_mux reg_clk] {
+  dict set clk_at $name [clock_arrival [mux_output $name] $balance_corner $clock]
+}
+# scan_clk0 as a clock of its own for the measurement, then held low again
+unset_case_analysis [get_ports scan_clk0]
+create_clock -name shift_balance -period 10000 [get_ports scan_clk0]
+set_propagated_clock [get_clocks shift_balance]
+set shift_at [dict create]
+foreach name [list $core_mux u_test_control.g_group\[0\].u_clock_mux.u_mux u_test_control.u_reg_clock_mux.u_mux] {
+  dict set shift_at $name [clock_arrival [mux_output $name] $balance_corner shift_balance]
+}
+delete_clock [get_clocks shift_balance]
+set_case_analysis 0 [get_ports scan_clk0]
+set group_mux u_test_control.g_group\[0\].u_clock_mux.u_mux
+set register_mux u_test_control.u_reg_clock_mux.u_mux
+set wanted [dict create]
+dict set wanted $group_mux [expr {([dict get $shift_at $core_mux] - [dict get $clk_at $core_mux]) \
+  - ([dict get $shift_at $group_mux] - [dict get $clk_at $group_mux])}]
+dict set wanted $register_mux [expr {([dict get $shift_at $core_mux] + $top_mean - [dict get $clk_at $core_mux]) \
+  - ([dict get $shift_at $register_mux] + $register_mean - [dict get $clk_at $register_mux])}]
+puts [format "shift balance: scan_clk0 at the core, group 0 and register muxes %.1f, %.1f, %.1f ps; clk or reg_clk %.1f, %.1f, %.1f ps; top flops' mean %.1f, register flops' mean %.1f ps" \
+  [dict get $shift_at $core_mux] [dict get $shift_at $group_mux] [dict get $shift_at $register_mux] \
+  [dict get $clk_at $core_mux] [dict get $clk_at $group_mux] [dict get $clk_at $register_mux] $top_mean $register_mean]
+
 set balance_master [[ord::get_db] findMaster $::env(TOP_SHIFT_BALANCE_MASTER)]
 if {$balance_master eq "NULL"} {
   error "shift balance: no master $::env(TOP_SHIFT_BALANCE_MASTER)"
 }
 set chain 0
-foreach {mux_name balance_cells} $::env(TOP_SHIFT_BALANCE) {
+dict for {mux_name delay} $wanted {
+  set balance_cells [expr {max(0, int(round($delay / $::env(TOP_SHIFT_BALANCE_CELL_PS))))}]
   # the database keeps the brackets of generated names escaped
   set mux [$block findInst [string map {[ \\[ ] \\]} $mux_name]]
-  if {$mux eq "NULL"} {
-    error "shift balance: no instance $mux_name"
-  }
   set mux_input [$mux findITerm B1]
   set chain_net [$mux_input getNet]
+  # the trunk's nets are held against repair (scan_trunk.tcl); the balance
+  # cells join them here and are held with them
+  set trunk_net $chain_net
+  set added {}
+  set held [$trunk_net isDoNotTouch]
+  $trunk_net setDoNotTouch 0
   lassign [$mux getLocation] mux_x mux_y
   set prefix shift_balance_$chain
   incr chain
@@ -57,9 +108,15 @@ foreach {mux_name balance_cells} $::env(TOP_SHIFT_BALANCE) {
     $mux_input connect $next_net
     $cell setLocation $mux_x $mux_y
     $cell setPlacementStatus PLACED
+    lappend added $cell $next_net
     set chain_net $next_net
   }
-  puts "shift balance: $balance_cells [$balance_master getName] cells before the scan_clk0 input of $mux_name"
+  $trunk_net setDoNotTouch $held
+  foreach object $added {
+    $object setDoNotTouch $held
+  }
+  puts [format "shift balance: %d %s cells (%.0f ps wanted at %.0f ps a cell) before the scan_clk0 input of %s" \
+    $balance_cells [$balance_master getName] $delay $::env(TOP_SHIFT_BALANCE_CELL_PS) $mux_name]
 }
 global_connect
 detailed_placement

@@ -8,25 +8,25 @@
 # across the crossings, 5 ns at the register port) leave room for delay cells.
 source $::env(TOP_FLOW)/load.tcl
 source tools/layout.tcl
-set ::clock_tree_built 1
+set rules $::env(PLATFORM)/rcx_patterns.rules
+# Wires extracted before the mode's constraints are read, so that the
+# register from which the port budgets count is chosen on them
+extract_for_timing $rules
 if {$mode eq "shift"} {
   # The mode's case analysis ties the partitions' test_mode, scan_en and
   # mbist_mode pins, which their timing views leave without arcs; the timer's
   # note that a view's gates might switch as one there is left unprinted.
   quiet_tied_view_pins
-  read_constraints constraints/bittern_eap.shift.sdc
+  read_routed_constraints constraints/bittern_eap.shift.sdc
 } else {
-  read_constraints constraints/bittern_eap.func.sdc
+  read_routed_constraints constraints/bittern_eap.func.sdc
 }
-set_propagated_clock [all_clocks]
 # Signals from M2, as in the partition: M1 holds the cells' pins and rails, and
 # wires on it left V0 narrower than M1 across two vias (V0.M1.AUX.3)
 set_routing_layers -signal M2-M7
 set_dont_use $::env(TOP_DONT_USE)
 
 set report [file rootname $::env(TOP_OUTPUT_DB)]
-set rules $::env(PLATFORM)/rcx_patterns.rules
-extract_for_timing $rules
 report_corner_slack ${report}_before_repair.rpt ${mode}_before_repair
 
 # The delay cells serve hold repair here too (see repair_top_hold).

@@ -2,11 +2,8 @@
 # partitions' layout merged in, then timing on extracted wires
 source $::env(TOP_FLOW)/load.tcl
 source tools/layout.tcl
-set ::clock_tree_built 1
-read_constraints constraints/bittern_eap.func.sdc
-set_propagated_clock [all_clocks]
 
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 check_placement -verbose
 set report [file rootname $::env(TOP_OUTPUT_DB)]
@@ -27,6 +24,7 @@ write_layout_gds [file rootname $::env(TOP_OUTPUT_DB)].gds $::env(PLATFORM)/KLay
 
 set rules $::env(PLATFORM)/rcx_patterns.rules
 extract_for_timing $rules
+read_routed_constraints constraints/bittern_eap.func.sdc
 check_constraints
 report_corner_slack ${report}_slack.rpt final
 report_cells ${report}_cells.rpt

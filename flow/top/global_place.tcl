@@ -114,12 +114,81 @@ if {$held != 5 * 2 + 2 + 60 + 4 + 8} {
     error "found $held clock muxes, inverters, lockup latches and BIST flops, expected 84"
 }
 
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) {*}$::env(TOP_GPL_OPTIONS)
+# First placement: nets weighted by timing, the netlist left as it is. Its
+# buffering would price every wire at the platform's one signal value, before
+# the long wires have their layers.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(TOP_PLACE_DENSITY) {*}$::env(TOP_GPL_OPTIONS)
 
 source $::env(TOP_FLOW)/scan_stitch.tcl
 
-# Place the stitched design again from where it stands
-global_placement -incremental -timing_driven -density $::env(TOP_PLACE_DENSITY)
+# Long wires (specification, Long wires): every signal net that spans
+# TOP_LONG_NET_UM or more (half perimeter of its pins) after the first
+# placement is estimated, buffered and routed on the layers of its class:
+# by the partition pin that it meets (TOP_LONG_WIRE_PINS, pattern:layers), or
+# by the port that it meets through the port's buffer (TOP_LONG_WIRE_PORTS);
+# the rest on TOP_LONG_NET_LAYERS. Nets of more loads than the fanout limit
+# are left to repair's trees. Buffers that repair puts on these nets pass
+# the layers on to the nets behind them, and the database keeps them for the
+# later stages. rst_n has its own line of repeaters (reset_tree.tcl).
+proc long_wire_class {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "eap_partition"} continue
+    set pin [[$iterm getMTerm] getName]
+    foreach entry $::env(TOP_LONG_WIRE_PINS) {
+      lassign [split $entry :] pattern layers
+      if {[string match $pattern $pin]} {
+        return [list $pattern $layers]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || $other_net eq $net} continue
+      foreach bterm [$other_net getBTerms] {
+        foreach entry $::env(TOP_LONG_WIRE_PORTS) {
+          lassign [split $entry :] pattern layers
+          if {[string match $pattern [$bterm getName]]} {
+            return [list $pattern $layers]
+          }
+        }
+      }
+    }
+  }
+  return [list other $::env(TOP_LONG_NET_LAYERS)]
+}
+proc plan_long_wires {} {
+  set classes [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set box [$net getTermBBox]
+    if {$box eq "NULL"} continue
+    set span [microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+    if {$span < $::env(TOP_LONG_NET_UM)} continue
+    # a net of more loads than the fanout limit becomes a tree, whose leaves
+    # would take its layers too
+    if {[llength [$net getITerms]] > $::env(TOP_MAX_FANOUT)} continue
+    lassign [long_wire_class $net] class layers
+    dict lappend classes [list $class $layers] [$net getName]
+  }
+  dict for {key names} $classes {
+    lassign $key class layers
+    keep_nets_on_layers $layers [get_nets $names]
+    puts [format "long wires: %-16s %5d nets on %s" $class [llength $names] $layers]
+  }
+}
+source tools/layout.tcl
+plan_long_wires
+source $::env(TOP_FLOW)/reset_tree.tcl
+source $::env(TOP_FLOW)/scan_trunk.tcl
+
+# Place the stitched design again from where it stands. The placer's own
+# buffering, in two rounds, left chains of buffers a few microns apart on the
+# long wires; the placement stage buffers once, on the planned layers.
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(TOP_PLACE_DENSITY)
 # The band has done its work; the cells held in it would fail the placement check.
 odb::dbBlockage_destroy $pin_field
 detailed_placement

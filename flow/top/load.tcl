@@ -30,6 +30,9 @@ if {$::env(TOP_INPUT_DB) eq ""} {
 } else {
     read_db $::env(TOP_INPUT_DB)
 }
+# No repair buffers against crosstalk (tools/layout.tcl)
+source tools/layout.tcl
+leave_crosstalk_alone
 
 # Constraints: the flow's variant of the functional file, or one mode's file
 # for a report, in which a warning stops the stage
@@ -47,6 +50,21 @@ if {$mode eq "flow"} {
 source $::env(PLATFORM)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# A mode's constraints read on extracted wires, behind the built tree, so that
+# the register from which the port budgets count is chosen as sign-off
+# chooses it: on the real wires, at the session's corners. As read_constraints,
+# any warning stops the stage; the timer's notes on the wires are let through.
+proc read_routed_constraints {file} {
+    set ::clock_tree_built 1
+    set text [printed_by [list read_sdc $file]]
+    set warnings [lsearch -all -inline -not -regexp [split $text "\n"] {^(\[INFO |$)}]
+    if {[llength $warnings]} {
+        puts [join $warnings "\n"]
+        error "the constraints in $file warn (a name that matches nothing, or a command that does nothing)"
+    }
+    set_propagated_clock [all_clocks]
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -172,11 +190,12 @@ proc report_corner_slack {file stage} {
     close $channel
 }
 
-# Clock arrival (ps) at a pin at one corner, midway between early and late
-proc clock_arrival {pin corner} {
+# Clock arrival (ps) at a pin at one corner, midway between early and late,
+# of the named clock's rising edge (clk by default)
+proc clock_arrival {pin corner {clock clk}} {
   with_output_to_variable text [list report_arrival -digits 3 -scene $corner $pin]
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "no clk arrival at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2}
 }

@@ -72,6 +72,24 @@ TOP_PIN_FIELD_BAND ?= 10
 TOP_PIN_FIELD_DENSITY ?= 40
 TOP_GPL_OPTIONS ?=
 
+# Long wires (specification, Long wires): nets whose pins span this many um
+# after the first placement, and their layers; rst_n on the fastest pair
+TOP_LONG_NET_UM ?= 50
+TOP_LONG_NET_LAYERS ?= M4-M7
+TOP_LONG_WIRE_PINS ?= lookup_rsp_*:M6-M7 counter_rsp_*:M6-M7 lookup_req_*:M4-M5 counter_req_*:M6-M7 cfg_*:M6-M7 \
+  mbist_*:M4-M5
+TOP_LONG_WIRE_PORTS ?= lookup*:M4-M5 counter*:M4-M5 scan_in*:M2-M7 scan_out*:M2-M7
+TOP_FAST_NET_LAYERS ?= M6-M7
+# rst_n's line of repeaters above the partitions' pins: the cell, and its row
+# above the spine's south edge (um)
+TOP_RESET_REPEATER ?= BUFx8_ASAP7_75t_R
+TOP_RESET_ROW_UM ?= 12
+# scan_clk0's trunk to the core mux: the repeater, its spacing and the first
+# one's distance from the west edge (um)
+TOP_SCAN_TRUNK_REPEATER ?= BUFx12f_ASAP7_75t_R
+TOP_SCAN_TRUNK_UM ?= 100
+TOP_SCAN_TRUNK_START_UM ?= 8
+
 # Scan chains of the top's own flops: scan_in and scan_out 100 to 143
 TOP_SCAN_FIRST ?= 100
 TOP_SCAN_CHAINS ?= 44
@@ -87,9 +105,10 @@ TOP_MAX_FANOUT ?= 32
 export TOP_FLOW TOP_THREADS TOP_NETLIST TOP_SPINE_HEIGHT
 export TOP_LEFS TOP_LIBS PLATFORM TOP_DONT_USE TOP_PLACE_DENSITY TOP_GPL_OPTIONS TOP_PIN_FIELD_BAND TOP_PIN_FIELD_DENSITY
 export TOP_SCAN_FIRST TOP_SCAN_CHAINS TOP_SCAN_CHAIN_MAX TOP_MAX_FANOUT
+export TOP_LONG_NET_UM TOP_LONG_NET_LAYERS TOP_LONG_WIRE_PINS TOP_LONG_WIRE_PORTS TOP_FAST_NET_LAYERS TOP_RESET_REPEATER TOP_RESET_ROW_UM TOP_SCAN_TRUNK_REPEATER TOP_SCAN_TRUNK_UM TOP_SCAN_TRUNK_START_UM
 TOP_STAGE = REPORTS_DIR=$(TOP_BUILD)/reports TOP_INPUT_DB=$(1) TOP_OUTPUT_DB=$(2) \
 	$(TOP_LAYOUT_TOOL) -log $(basename $(2)).log $(3) >/dev/null
-TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl $(wildcard constraints/bittern_eap.*.sdc)
+TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/checks.tcl tools/layout.tcl $(wildcard constraints/bittern_eap.*.sdc)
 
 # Content stamps, as the partition's stages have: a stage runs again when the
 # hash of its scripts, its input database and the flow's settings changes,
@@ -105,8 +124,11 @@ endef
 TOP_SETTINGS = $(TOP_THREADS) $(TOP_SPINE_HEIGHT) $(TOP_PLACE_DENSITY) $(TOP_GPL_OPTIONS) $(TOP_PIN_FIELD_BAND) \
   $(TOP_PIN_FIELD_DENSITY) $(TOP_SCAN_FIRST) $(TOP_SCAN_CHAINS) $(TOP_SCAN_CHAIN_MAX) $(TOP_MAX_FANOUT) $(TOP_DONT_USE) \
   $(TOP_CTS_MAX_SKEW) $(TOP_CTS_MAX_SLEW) $(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_SETUP_MARGIN) \
-  $(TOP_ROUTE_SETUP_ALLOWANCE) $(TOP_ROUTE_HOLD_ALLOWANCE) $(TOP_ROUTE_ANYWAY) $(TOP_SHIFT_BALANCE) $(TOP_SHIFT_BALANCE_MASTER) \
-  $(TOP_SOURCES) $(notdir $(TOP_LIBS)) $(HOLD_CELLS) $(HOLD_BUFFER_PERCENT)
+  $(TOP_ROUTE_SETUP_ALLOWANCE) $(TOP_ROUTE_HOLD_ALLOWANCE) $(TOP_ROUTE_ANYWAY) $(TOP_SHIFT_BALANCE_CELL_PS) $(TOP_SHIFT_BALANCE_MASTER) \
+  $(TOP_SOURCES) $(notdir $(TOP_LIBS)) $(HOLD_CELLS) $(HOLD_BUFFER_PERCENT) \
+  $(TOP_LONG_NET_UM) $(TOP_LONG_NET_LAYERS) $(TOP_LONG_WIRE_PINS) $(TOP_LONG_WIRE_PORTS) $(TOP_FAST_NET_LAYERS) $(TOP_FILL_CELLS) \
+  $(TOP_RESET_REPEATER) $(TOP_RESET_ROW_UM) \
+  $(TOP_SCAN_TRUNK_REPEATER) $(TOP_SCAN_TRUNK_UM) $(TOP_SCAN_TRUNK_START_UM)
 # A layout stage: $(call top_layout_stage,OUTPUT,INPUT_DB,SCRIPTS,OTHER_INPUTS,CORNERS,PREFIX)
 # runs the first script on the input database when the stamp changes
 define top_layout_stage
@@ -131,7 +153,7 @@ $(eval $(call top_layout_stage,4_grid,3_strip,$(TOP_FLOW)/power_grid.tcl $(TOP_F
 
 $(eval $(call top_layout_stage,5_scan,4_grid,$(TOP_FLOW)/scan_swap.tcl $(TOP_COMMON),,,))
 
-$(eval $(call top_layout_stage,6_gpl,5_scan,$(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON),,,))
+$(eval $(call top_layout_stage,6_gpl,5_scan,$(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/reset_tree.tcl $(TOP_FLOW)/scan_trunk.tcl tools/layout.tcl $(TOP_COMMON),,,))
 
 $(eval $(call top_layout_stage,7_place,6_gpl,$(TOP_FLOW)/place.tcl $(TOP_COMMON),,,))
 
@@ -142,12 +164,17 @@ TOP_CTS_MAX_SKEW ?= 20
 TOP_CTS_MAX_SLEW ?= 45
 TOP_HOLD_MARGIN ?= 10
 TOP_ROUTED_HOLD_MARGIN ?= 6
-TOP_SETUP_MARGIN ?= 0
+TOP_SETUP_MARGIN ?= 12
 TOP_ROUTE_SETUP_ALLOWANCE ?= 20
 TOP_ROUTE_HOLD_ALLOWANCE ?= 5
 # 1 routes in detail past a missed judgement, for a first look only
 TOP_ROUTE_ANYWAY ?= 0
 TOP_PARTITION_GDS ?= build/partition/9_final.gds
+# Fill: decap cells first, largest first, then plain fill for the gaps, of
+# both threshold voltages; 1.8 million one-site fill cells made most of the
+# routed database before (runs/top-layout.rst)
+TOP_FILL_CELLS ?= $(foreach vt,R L,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export TOP_FILL_CELLS
 TOP_SLOW_LIBS = $(call top_corner_libs,SS)
 TOP_FAST_LIBS = $(call top_corner_libs,FF)
 export TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_HOLD_MARGIN TOP_ROUTED_HOLD_MARGIN TOP_SETUP_MARGIN
@@ -155,14 +182,13 @@ export TOP_ROUTE_SETUP_ALLOWANCE TOP_ROUTE_HOLD_ALLOWANCE TOP_ROUTE_ANYWAY TOP_P
 export TOP_SLOW_LIBS TOP_FAST_LIBS
 TOP_CORNER_STAGE = TOP_CORNERS=1 $(call TOP_STAGE,$(1),$(2),$(3))
 
-# Delay cells before the scan_clk0 inputs of two clock muxes, which bring
-# partitions 0 and 1 and the register bridge near the rest of scan_clk0's
-# tree while shifting (cts.tcl): cells of about 75 ps (SS) and 38 ps (FF),
-# five against the group 0 mux's 360 ps (SS) and seven against the register
-# bridge's 640 ps (SS)
-TOP_SHIFT_BALANCE ?= u_test_control.g_group[0].u_clock_mux.u_mux 5 u_test_control.u_reg_clock_mux.u_mux 7
+# Delay cells before the scan_clk0 inputs of the group 0 and register clock
+# muxes, which bring partitions 0 and 1 and the register bridge to the rest of
+# scan_clk0's registers while shifting; their number comes from the tree
+# (cts.tcl), at about 75 ps a cell at the slow corner
+TOP_SHIFT_BALANCE_CELL_PS ?= 75
 TOP_SHIFT_BALANCE_MASTER ?= HB4xp67_ASAP7_75t_R
-export TOP_SHIFT_BALANCE TOP_SHIFT_BALANCE_MASTER
+export TOP_SHIFT_BALANCE_CELL_PS TOP_SHIFT_BALANCE_MASTER
 
 $(eval $(call top_layout_stage,8_cts,7_place,$(TOP_FLOW)/cts.tcl tools/layout.tcl $(TOP_COMMON),,1,))
 
@@ -218,6 +244,51 @@ top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/reports/$(TOP_MODE_STAGE)_$(subst :,_,$(run)).log \
 	$(TOP_FLOW)/mode_timing.tcl >/dev/null && ) true
 
+# Timing of a routed stage as sign-off times it: each mode at each corner in a
+# session of its own (corner_timing.tcl), TOP_CORNER_JOBS at a time, then the
+# judgement against the closing margins: every mode and corner at least
+# TOP_JUDGE_SETUP_PS of setup and TOP_JUDGE_HOLD_PS of hold.
+TOP_TIMING_STAGE ?= 12_final
+TOP_CORNER_DIR ?= $(TOP_BUILD)/corners
+TOP_CORNER_MODES ?= func shift capture bist
+TOP_CORNER_CORNERS ?= SS TT FF
+TOP_CORNER_JOBS ?= 4
+TOP_CORNER_THREADS ?= 3
+TOP_JUDGE_SETUP_PS ?= 10
+TOP_JUDGE_HOLD_PS ?= 5
+top_corner_command = TOP_MODE=$(1) TOP_CORNER_NAME=$(2) TOP_LIBS="$(call top_corner_libs,$(2))" \
+	TOP_CORNER_REPORT=$(TOP_CORNER_DIR)/$(1)_$(2) REPORTS_DIR=$(TOP_CORNER_DIR) \
+	TOP_INPUT_DB=$(TOP_BUILD)/$(TOP_TIMING_STAGE).odb TOP_OUTPUT_DB= TOP_THREADS=$(TOP_CORNER_THREADS) \
+	$(subst -threads $(TOP_THREADS),-threads $(TOP_CORNER_THREADS),$(TOP_LAYOUT_TOOL)) \
+	-log $(TOP_CORNER_DIR)/$(1)_$(2).log $(TOP_FLOW)/corner_timing.tcl >/dev/null
+TOP_CORNER_JUDGE = python3 scripts/judge_corners.py --setup-ps $(TOP_JUDGE_SETUP_PS) --hold-ps $(TOP_JUDGE_HOLD_PS) \
+	--modes "$(TOP_CORNER_MODES)" --corners "$(TOP_CORNER_CORNERS)"
+.PHONY: top-corners top-corners-selftest
+top-corners: $(TOP_BUILD)/$(TOP_TIMING_STAGE).odb
+	rm -rf $(TOP_CORNER_DIR) && mkdir -p $(TOP_CORNER_DIR)
+	$(foreach mode,$(TOP_CORNER_MODES),$(foreach corner,$(TOP_CORNER_CORNERS),\
+	echo '$(call top_corner_command,$(mode),$(corner)) || { echo "$(mode) $(corner) failed: $(TOP_CORNER_DIR)/$(mode)_$(corner).log"; exit 1; }' \
+	  >> $(TOP_CORNER_DIR)/commands.sh$(newline)))
+	xargs -P $(TOP_CORNER_JOBS) -d '\n' -I{} sh -c '{}' < $(TOP_CORNER_DIR)/commands.sh
+	cat $(TOP_CORNER_DIR)/*.txt > $(TOP_CORNER_DIR)/summary.txt
+	$(TOP_CORNER_JUDGE) $(TOP_CORNER_DIR)/summary.txt
+
+# The judgement on broken copies of the summary must fail: a line short of
+# its margin, and a mode and corner left out
+top-corners-selftest:
+	test -s $(TOP_CORNER_DIR)/summary.txt
+	rm -rf $(TOP_CORNER_DIR)/selftest && mkdir -p $(TOP_CORNER_DIR)/selftest
+	sed -E '1s/wns [-0-9.]+/wns 9.9/' $(TOP_CORNER_DIR)/summary.txt > $(TOP_CORNER_DIR)/selftest/short.txt
+	head -n 1 $(TOP_CORNER_DIR)/summary.txt | grep -q " setup " || { echo "the summary's first line is not a setup line"; exit 1; }
+	if $(TOP_CORNER_JUDGE) $(TOP_CORNER_DIR)/selftest/short.txt > $(TOP_CORNER_DIR)/selftest/short.log; then \
+	  echo "the corner judgement passed a setup slack of 9.9 ps"; exit 1; fi
+	grep -q "FAIL" $(TOP_CORNER_DIR)/selftest/short.log
+	sed '$$d' $(TOP_CORNER_DIR)/summary.txt > $(TOP_CORNER_DIR)/selftest/missing.txt
+	if $(TOP_CORNER_JUDGE) $(TOP_CORNER_DIR)/selftest/missing.txt > $(TOP_CORNER_DIR)/selftest/missing.log; then \
+	  echo "the corner judgement passed a summary with a line missing"; exit 1; fi
+	grep -q "missing" $(TOP_CORNER_DIR)/selftest/missing.log
+	@echo "corner judgement self-test passed: both broken summaries fail"
+
 # Partition port budgets from the globally routed top, slow corner, func mode
 TOP_BUDGET_REPORT ?= $(TOP_BUILD)/reports/partition_budgets.txt
 budgets-top: $(TOP_BUILD)/9_groute.odb
@@ -239,7 +310,7 @@ check-budgets: budgets-top
 	$(TOP_BUDGET_CHECK) --report $(TOP_BUDGET_REPORT) --config signoff/eap_partition.toml
 check-budgets-selftest: budgets-top
 	rm -rf $(TOP_BUILD)/budget_selftest && mkdir -p $(TOP_BUILD)/budget_selftest
-	sed 's/^input_ns = \[0.0, 0.645\]/input_ns = [0.0, 0.1]/' signoff/eap_partition.toml > $(TOP_BUILD)/budget_selftest/tight.toml
+	sed 's/^input_ns = \[0.0, 0.735\]/input_ns = [0.0, 0.1]/' signoff/eap_partition.toml > $(TOP_BUILD)/budget_selftest/tight.toml
 	! cmp -s signoff/eap_partition.toml $(TOP_BUILD)/budget_selftest/tight.toml
 	if $(TOP_BUDGET_CHECK) --report $(TOP_BUDGET_REPORT) --config $(TOP_BUILD)/budget_selftest/tight.toml \
 	  > $(TOP_BUILD)/budget_selftest/tight.log; then echo "the budget check passed a tightened budget"; exit 1; fi
