@@ -18,6 +18,8 @@ include tests/scan_shift/scan_shift.mk
 include scripts/shift_ir/shift_ir.mk
 include scripts/sta/sta.mk
 include flow/views/views.mk
+include doc/long_wires.mk
+
 
 .PHONY: all ci ci-partition synth-partition floorplan-partition pdn-partition scan-partition \
   gpl-partition place-partition cts-partition route-partition eco-partition final-partition \

@@ -470,7 +470,9 @@ Utilization is below 52% at this stage because the clock tree, hold buffers and 
 Partition port budgets
 ----------------------
 
-The partition's north ports are registered on both sides, so each budget is the top's share of one cycle on the path between a top register and a partition register. We measure that share on the top after global placement and global route, at the slow corner with route-wire parasitics and 5% OCV, with ideal clocks, because the top's flops are balanced against the partitions' registers. For a partition output the top's share is the wire and buffers from the pin to the top register plus that register's setup. For a partition input it is the top register's clock-to-output plus the wire and buffers to the pin. We take the worst of the eight partitions and round up to 5 ps. The partition's own 30 ps of uncertainty then covers the whole cycle, so the budgets carry none.
+The partition's north ports are registered on both sides, so each budget is the top's share of one cycle on the path between a top register and a partition register. We measure that share on the top after global route (``make budgets-top``), at the slow corner with route-wire parasitics and 5% OCV, with ideal clocks, because the top's flops are balanced against the partitions' registers. For a partition output the top's share is the wire and buffers from the pin to the top register plus that register's setup. For a partition input it is the top register's clock-to-output plus the wire and buffers to the pin. We take the worst of the eight partitions. ``make check-budgets`` holds that worst share, with the top's 30 ps of uncertainty added and rounded up to 5 ps, to the budget; the partition's own 30 ps of uncertainty covers its side, so the two shares and both uncertainties fit in the cycle.
+
+The budgets were set from the top with its long wires planned (Long wires), raised with a margin where the room inside the partition allows, and the partition was closed against them. The table gives the top's worst share as first measured on that top, and the partition's worst setup slack from each group's ports at the slow corner, on its routed layout at commit 28f2569. Both figures are taken again on each routed layout, and the run records give them.
 
 .. list-table::
    :header-rows: 1
@@ -480,65 +482,167 @@ The partition's north ports are registered on both sides, so each budget is the 
      - Worst top share (ps)
      - Farthest partition
      - Budget outside (ps)
+     - Partition slack (ps)
    * - ``lookup_rsp_*``
      - in
-     - 641.2
+     - 688.5
      - 0
-     - 645
+     - 735
+     - +26.7
    * - ``counter_rsp_*``
      - in
-     - 468.0
+     - 442.4
      - 6
-     - 470
+     - 500
+     - +218.1
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 636.8
-     - 7
+     - 529.8
+     - 6
      - 640
+     - +103.5
    * - ``mbist_start``
      - in
-     - 633.5
-     - 7
+     - 561.8
+     - 0
      - 635
+     - +141.5
    * - ``lookup_req_*``
      - out
-     - 605.5
+     - 618.7
      - 7
-     - 610
+     - 690
+     - +27.3
    * - ``counter_req_*``
      - out
-     - 409.4
+     - 501.0
      - 7
-     - 410
+     - 600
+     - +78.2
    * - ``cfg_ack``, ``cfg_rdata``
      - out
-     - 527.5
-     - 4
+     - 452.3
+     - 5
      - 530
+     - +117.9
    * - ``mbist_done``, ``mbist_fail``
      - out
-     - 589.5
-     - 1
+     - 479.8
+     - 0
      - 590
+     - +134.7
    * - ``rst_n``
      - in
-     - 485.6 (to the synchronizer and, in test modes, through its bypass)
-     - 0
+     - 398.1 (to the farthest partition's pin)
+     - 7
      - 500 of the one-cycle bound
+     - +477.3
    * - ``ctx_in_*``, ``ctx_delayed_*``
      - in
-     - 450 + 44.0 (strip buffer)
-     - any
-     - 495
+     - 450 + 184.6 (strip and its hold cells)
+     - 0
+     - 665
+     - +62.9
    * - ``ctx_out_*``
      - out
-     - 450 + 45.1 (strip buffer)
+     - 450 + 46.6 (strip buffer)
      - any
      - 500
+     - +178.3
 
-The top's share spreads from 128 to 641 ps with the partition's distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 355 ps, less 30 ps of uncertainty, from its pin to its first register. Hold budgets are 0 ns. The figures move with every top layout and are taken again from the routed top.
+The top's share spreads over the partitions with their distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 265 ps, less 30 ps of uncertainty, from its pin to its first register. The context inputs of partitions 0 and 1 carry the most hold cells in the strip, since their clock pins come latest at the fast corner. Hold budgets are 0 ns.
 
-``rst_n`` is asynchronous, and its whole way from the block's pin to the partition's registers is bounded to one core cycle of wire and buffers (``set_max_delay -ignore_clock_latency``), counted from the clock's source edge rather than from the registers' mean arrival. In test modes it bypasses the synchronizer and reaches every register's reset logic directly, which is the long part inside the partition. The top takes up to 500 ps of the cycle to the farthest partition (485.6 ps measured after the top's global route), and the partition keeps the rest.
+``rst_n`` is asynchronous, and its whole way from the block's pin to the partition's registers is bounded to one core cycle of wire and buffers (``set_max_delay -ignore_clock_latency``), counted from the clock's source edge rather than from the registers' mean arrival. In test modes it bypasses the synchronizer and reaches every register's reset logic directly, which is the long part inside the partition. The top takes up to 500 ps of the cycle to the farthest partition (398.1 ps measured after the top's global route, on the line of repeaters of Long wires), and the partition keeps the rest.
+
+Long wires
+==========
+
+The top's longest signal wires run along the spine between the partitions' north pins, the engine ports and the crossbars at mid-spine, and from the west-edge pins to the partitions. A register or a port buffer cannot drive a few hundred microns of wire in time at the slow corner, and the slew at the far end would break the Liberty limit, so each of these wires is cut by repeaters. This section chooses the layers, the repeater and its spacing for each class of long wire from the kit's own figures. ``make long-wires`` writes its tables from the technology LEF, the platform's wire values and extraction rules and the slow-corner Liberty of the kit's buffers, and leaves the full figures in ``build/long_wires``.
+
+Wire values
+-----------
+
+M4 and M6 run east-west, M5 and M7 north-south. The platform gives each layer's resistance and capacitance per micron, which the layout's timing uses after global routing, and after detailed routing the extraction rules take over. Before global routing the flow estimates every signal wire with one value whatever its layer (the last row), and every clock wire with M5's. The extraction rules agree with the platform on resistance within 11%. For a wire in a dense bus, with neighbours at minimum spacing on both sides and the layers below and above filled, they give more capacitance than the platform does, so the product of the two, which sets the delay of a repeated wire, comes out higher by the amount in the last column. The tables below use the platform's values. Each class is also held to its window on the rules' dense-bus values, since that case bounds what extraction will give for a full bus. Coupling is counted at its quiet value, and a neighbour switching the opposite way would add to it.
+
+.. include:: long_wires.rst
+   :start-after: .. begin wire values
+   :end-before: .. end wire values
+
+Repeaters
+---------
+
+The candidates are BUFx4, BUFx6f, BUFx8 and BUFx12f in RVT and LVT, read from their slow-corner tables (0.63 V, 100 C). A straight line through a buffer's delay against load, at an input slew of 40 ps and averaged over rising and falling outputs, gives its drive resistance Rd (the slope) and its intrinsic delay t0 (the value at no load). The classic optimum spacing is then sqrt(2 Rd (Cin + t0/Rd) / (r c)), where t0/Rd stands for the buffer's own output capacitance, r and c are the wire's values per micron and Cin is the buffer's input capacitance.
+
+.. include:: long_wires.rst
+   :start-after: .. begin buffers
+   :end-before: .. end buffers
+
+The classic formula overlooks that a longer segment also slows the next buffer through its input slew, so the spacing we use comes from a direct search. For each spacing, in steps of 1 um, the script follows a long chain of equal stages to its steady state. One stage is a buffer that drives its wire segment and the next buffer's input. The buffer's delay and output slew come from its tables with the whole segment as load, the wire adds its Elmore delay 0.5 r c L\ :sup:`2` + r L Cin, and the slew at the next input is the output slew widened by ln 9 times that Elmore delay. Rising and falling edges are followed apart, and the slower one counts. The spacing with the least delay per millimetre is kept, as long as the slew at every repeater input stays within the Liberty's 320 ps and the load within the buffer's own limit. The sign-off limits set no tighter slew. The search gives spacings 10% to 30% shorter than the classic formula, with input slews far below the limit. Taking the whole segment as the buffer's load is a little pessimistic, because the wire's resistance shields part of its capacitance.
+
+In the table below each entry is the best spacing in microns and the delay in picoseconds per millimetre at that spacing. The flow's estimate makes every wire slower than it will be on any of the four layers once routed, so timing before global routing looks worse than the routed wires will be.
+
+.. include:: long_wires.rst
+   :start-after: .. begin spacing
+   :end-before: .. end spacing
+
+Classes
+-------
+
+Each class takes the smallest RVT buffer, or if none will do the smallest LVT one, whose longest run takes at most half of the class's window on the platform's values and fits the whole window on the rules' values. The other half is left for the register at the far end (its clock-to-output or its setup, and its clock's offset from the mean arrival), the port buffer and the detours of placement. The windows of the partition buses are their port budgets (Partition port budgets), which count from the top's register to the partition pin or back. Their longest run goes from mid-spine to the farthest partition's pins and down the whole height of the spine to the pins at its south edge. The count of repeaters takes every wire of a class at the spacing shown, with 50 um down on average for the buses.
+
+.. include:: long_wires.rst
+   :start-after: .. begin classes
+   :end-before: .. end classes
+
+The choices follow from the windows and the wire counts:
+
+- The lookup returns are the widest input bus at the busiest cut, so their 556 wires take M6, the faster of the two horizontal layers; there BUFx4 is enough for their window.
+- The counter/meter returns take M6 as well. Their window is 235 ps shorter than the lookup returns' over the same distance, which BUFx6f meets.
+- The lookup requests are the widest output bus at the busiest cut. M6 has no room left for them, so they run on M4 and make up for the slower layer with BUFx6f at a shorter spacing.
+- The counter/meter requests have the shortest window of the spine buses over the full length; on M6, BUFx6f keeps them within half of it.
+- The engine port buses have a whole cycle from the port registers to mid-spine and run at most 270 um, so the smallest buffer on M4 does. From each pin to its register, within about 50 um, the port buffer drives the wire alone inside the 350 ps that the engines leave.
+- ``rst_n`` is one net from the middle of the north edge. It comes down the spine on M7 and runs each way on M6, with a short branch to each partition's pin. It is bounded to one core cycle from the block's pin to the partition's registers, and the partition needs about 376 ps of it in capture mode (design review, finding 22), so the top could take up to 624 ps and its share is 500 ps. The routed top took 686 ps to partition 7, about three times what a repeated trunk with BUFx6f needs.
+- ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every timed mode and change only between modes, so their window is the partitions' 4 ns budget for mode pins, and the smallest buffer does with a wide margin. Each runs from the west edge along M4 to partition 7 with a branch to each partition. The tree from ``scan_en`` to the top's own flops is left to the layout's repair.
+- ``mbist_start`` is synchronized at mid-spine. From its pin to the synchronizer it has the one-cycle bound of the constraints, and from the synchronizer to the farthest partition its port budget, within half of which BUFx6f keeps it.
+
+The top's shares on the routed top are well above these figures (design review, finding 22). The lookup requests, for example, took 710 ps against the 278 ps that their repeated wire needs, so most of each share is spent outside the wire itself.
+
+Tracks
+------
+
+The horizontal runs share M4 and M6 under the spine track budget. The table counts every wire at the busiest cut, the west edge of the mid-spine block, by the layer that it takes. The config bus runs on M6 except for its five select wires, which keeps each layer within its 70%. Both layers then sit just under 70%, so a bus can move from one layer to the other only in exchange for another. Each vertical run takes the layer above its horizontal one, M5 for a class on M4 and M7 for a class on M6, so that every turn is a single via. Over each partition about 400 wires come down to its pins across its 60 um, which is far below what M5 or M7 holds there.
+
+.. include:: long_wires.rst
+   :start-after: .. begin tracks
+   :end-before: .. end tracks
+
+Shift clock trunks
+------------------
+
+The shift clocks run from their west-edge pins to the group muxes in the spine above each pair of partitions, and ``scan_clk0`` also to the top's own mux at mid-spine (Clocking and scan). No tree balances these wires. Their repeaters keep the slew at every input within the clock tree's 45 ps target at the slow corner, which sets a spacing somewhat shorter than the delay optimum. Each entry below is that spacing in microns and the delay in picoseconds per millimetre.
+
+.. include:: long_wires.rst
+   :start-after: .. begin clock spacing
+   :end-before: .. end clock spacing
+
+The RVT buffer with the least delay at that slew is chosen, and each trunk runs across on M6 and down on M7. The flow estimates clock wires with M5's values, which overstate the delay of these trunks by about a quarter.
+
+.. include:: long_wires.rst
+   :start-after: .. begin trunks
+   :end-before: .. end trunks
+
+The trunks of group 0 and group 3 differ by about 240 ps, and ``scan_clk0`` reaches the top's mux about 100 ps after group 0's. The shift-mode balance must take up these differences.
+
+All these figures are for the slow corner without the 5% derate. They leave out hold at the fast corner, and the lower-layer tracks that each repeater's via stack takes around it.
+
+In the layout flow
+------------------
+
+The top's placement stage applies this plan after its first global placement, which weights nets by timing but buffers nothing. Every signal net whose pins then span 50 um or more, and which has no more loads than the fanout limit of 32, keeps to the layers of its class from there on: the estimates price it on those layers, repair buffers it on them, and the global and detailed routers route it there. A net that meets a partition pin takes that pin's class: lookup and counter/meter returns, counter/meter requests and the config bus on M6 and M7, lookup requests and the BIST wires on M4 and M5. A net that meets an engine or scan port through the port's buffer runs on M4 and M5. The rest of the long nets, most of them inside the crossbars between mid-spine and the registers that face each partition, run on M4 to M7. The buffers that repair puts on these nets take over their layers. A net of more loads than the fanout limit becomes a tree, so it keeps the full signal range, and so do the short nets.
+
+``rst_n`` runs on a line of eight BUFx8 RVT repeaters along the spine's south edge, one above each partition's pin, one partition pitch (72.7 um) apart. The port's buffer drives the two at mid-spine and the top's own reset loads, and each repeater drives its partition's pin and the next one outwards, all on M6 and M7. The repeaters stand closer together than the BUFx6f spacing in the table above, because each must also tap its partition's pin. Repair leaves the line as it is.
+
+The placer's own buffering is turned off: in two rounds it left chains of buffers a few microns apart on the long wires. Repair buffers once, on the planned layers. The router's buffering against crosstalk is off too, since no limit of this specification asks for it.
 
 Clocking and scan
 =================
