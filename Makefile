@@ -19,7 +19,7 @@ include scripts/shift_ir/shift_ir.mk
 include scripts/sta/sta.mk
 include flow/views/views.mk
 include doc/long_wires.mk
-
+include scripts/integration/integration.mk
 
 .PHONY: all ci ci-partition synth-partition floorplan-partition pdn-partition scan-partition \
   gpl-partition place-partition cts-partition route-partition eco-partition final-partition \
@@ -220,6 +220,5 @@ endif
 
 FORCE:
 define newline
-
 
 endef

@@ -4,14 +4,101 @@ Bittern-EAP integration notes
 
 Each switch pipe has one Bittern-EAP. Its eight context groups on the south edge connect to the pipe's eight stages, its four lookup and two counter/meter ports on the north edge connect to the pipe's engines, and the register port and the test pins are on the west edge. The port contract is the Bittern-EAP interface, and these notes explain what the stages, the engines, the register master and the tester must do to meet it, and why.
 
-Clocks and resets
-=================
+Every table of figures below is written by ``make integration-notes`` from the routed top, its scan chain trace, its bump list and its constraints, and the figures of the layout name the build that they were measured on. The views themselves and how to load them are described under Hand-off views.
 
-``clk`` must run while ``rst_n`` is asserted, and ``reg_clk`` while ``reg_rst_n`` is asserted, because the registers reset synchronously behind their two-flop synchronizers. Any pulse on either reset is enough, since the synchronizer stretches it to at least two clock edges.
+Clocks
+======
 
-The top and each partition have their own ``rst_n`` synchronizer. They leave reset in the same cycle only when ``rst_n`` rises clear of a ``clk`` edge at every synchronizer. A release close to an edge can let one of them leave a cycle later. The block works either way (its waits and ages are each judged with one level's count), but a stage or a testbench that counts cycles from the release should allow for that cycle. In the notes below, k is the cycle at the end of which the level concerned first samples ``rst_n`` high.
+The block has six clock ports. ``clk`` runs the partitions, both crossbars, the config bus and BIST, and ``reg_clk`` runs the front end of the register bridge. In shift mode the four shift clocks take their place, one for each group of two partitions, a quarter of the shift period apart so that the groups shift at different times and the package's shift current is spread. The shift clocks have a 50% duty cycle, and the lockup latches between the groups need each of them to stay high for longer than the 2.5 ns stagger.
+
+.. include:: integration_timing.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+``clk`` enters at the middle of the north edge and is balanced to the five clock muxes in the spine, and the top's own registers are balanced against the partitions' registers. The shift clocks come from the west edge on trunks without a common tree, so each group's clock reaches its registers at its own time.
+
+Insertion delay and skew
+------------------------
+
+The insertion delay below is the time from a clock's edge at its port to the clock pins of the registers. For the partitions' registers it is the arrival at the partition's clock pin plus the partition's own tree, which the partition's timing view gives as its clock tree path. Each figure lies midway between the early and the late arrival, as the port budgets take it. The port registers are those that a data port reaches or that reach one, and the skew at the ports is their spread.
+
+.. include:: integration_timing.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+.. include:: integration_timing.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
+
+The port budgets of each clock count from the mean arrival at the top's own registers (the constraints take the register nearest that mean), so a chip that balances its clock tree against the block should aim at that mean. The top's timing view carries the insertion delay of ``clk`` and ``reg_clk`` as a clock tree path, so the chip's tree builder sees it without further help. ``scan_clk1`` to ``scan_clk3`` reach no register of the top, and their budgets count from the edge at the port.
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are asserted asynchronously and released through two-flop synchronizers. ``clk`` must run while ``rst_n`` is asserted, and ``reg_clk`` while ``reg_rst_n`` is asserted, because the registers reset synchronously behind their synchronizers. Any pulse on either reset is enough, since the synchronizer stretches it to at least two clock edges. The two resets need no order between them, because each does what the Bittern-EAP interface, Resets, states when it is asserted alone.
+
+The top and each partition have their own ``rst_n`` synchronizer. They leave reset in the same cycle only when ``rst_n`` rises clear of a ``clk`` edge at every synchronizer. A release close to an edge can let one of them leave a cycle later. The block works either way (its waits and ages are each judged with one level's count), but a stage or a testbench that counts cycles from the release should allow for that cycle. In these notes k is the cycle at the end of which the level concerned first samples ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - First transfer accepted after its reset
+   * - ``ctx<p>_in``
+     - cycle k+2
+   * - ``ctx<p>_delayed``
+     - cycle k+2, unchecked and passed with status bit 3 until cycle k+111
+   * - Engine returns and request credits
+     - cycle k+2
+   * - Engine requests and return credits (outputs)
+     - cycle k+16
+   * - Register port after ``rst_n``
+     - an access waits, and completes from cycle k+16 in the core
+   * - Register port after ``reg_rst_n``
+     - a ``reg_req`` that is high at the second ``reg_clk`` edge after ``reg_rst_n`` is first sampled high
 
 A core reset clears every configuration register, including the enables, so no request is issued until the register master has set ``LOOKUP_CTRL`` and ``COUNTER_CTRL`` again.
+
+Modes
+=====
+
+The mode pins are static. ``test_mode`` and ``scan_en`` should change only while ``clk`` and the shift clocks are stopped low, because the group clock muxes are built from plain gates and would pass a glitch. The clocks that a mode does not use are held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+     - Running clocks
+     - Held low
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``, ``reg_clk``
+     - ``scan_clk0`` to ``scan_clk3``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``clk``, ``reg_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - ``clk`` (launch and capture pulses at 1.0 GHz), ``reg_clk``
+     - ``scan_clk0`` to ``scan_clk3``
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - ``clk``, ``reg_clk``
+     - ``scan_clk0`` to ``scan_clk3``
+
+While ``test_mode`` is 1 both reset synchronizers are bypassed, so the tester holds ``rst_n`` and ``reg_rst_n`` high in shift and capture unless it tests them. The macro clocks stop while ``scan_en`` is high, because their enables are forced off, so the macros see no clock edge in shift. Every clock gate on the top's wide registers is opened by ``scan_en``.
 
 Context ports
 =============
@@ -31,11 +118,6 @@ Timing and credits
 The engine ports are registered within about 50 um of their pins and leave 650 ps outside the block in each direction, so the engine side must register them at its pins as well. An engine returns each request's result once, with the request's 13-bit tag unchanged, in any order.
 
 Both directions run on credits with an agreed depth of 8. The request credit loop is about 6 cycles (a grant in cycle G puts the request on the port in G+2, and a credit pulsed back in G+3 can be used for a grant in G+5, with a cycle inside the engine). The return credit loop is about the same (a buffer entry freed in cycle P+2 reaches the pin as a credit pulse in P+4, and the next return can be in the buffer from P+7). Eight credits therefore sustain one transfer per cycle with two to spare, provided the engine pulses a request credit within a cycle or two of taking a request. An engine that holds credits longer lowers the throughput and builds a backlog at full load, which the block clears by dropping lookups that can no longer be on time.
-
-Reset window
-------------
-
-The engines are reset by the same ``rst_n`` and must leave reset by cycle k+15 of the top. The block sends no request and no credit pulse before cycle k+16, and its arbiters grant from k+14 so that the first request is on the pins in k+16. Neither side sends initial credit pulses. Both restart from 8 credits in each direction, because a pulse sent to a partner still in reset would be lost for good and the link would run a credit short until the next reset.
 
 Engine delay and ``MAX_WAIT``
 -----------------------------
@@ -108,59 +190,95 @@ The register port is a four-phase handshake on ``reg_clk`` with 5 ns outside the
 
 ``reg_addr[15:12]`` selects partition 0 to 7 or the top (8), so partition p's ``LOOKUP_CTRL`` is at p x 0x1000 (0x3000 for partition 3) and the top's ``MAX_WAIT`` at 0x8000. The register map and the order of a configuration write against the traffic are in the Bittern-EAP interface, Register port and Configuration changes. A bring-up sets ``MAX_WAIT`` for the engines' round trip, then each partition's ``LOOKUP_CTRL`` and ``COUNTER_CTRL``, and the counters can be read and cleared (any write) while traffic runs. A clear wins over an event in the same cycle, so that event is not counted.
 
-Test
-====
+Port budgets
+============
 
-Shift
------
+Each port group has a budget outside the block, which the constraints give as its input or output delay, counted from its clock's mean arrival at the top's registers (Insertion delay and skew). The table gives the budget and the worst slack inside the block at each corner, with the port of the worst setup path at the slow corner. A positive slack is margin that the chip may spend on its side. A negative one means that in this build the block takes that much more than its share of the cycle. The figures come from the same timing sessions as the insertion delays. The capture and bist modes read the functional constraints with other mode pins, so they have the same budgets, and they are not timed here.
 
-The tester supplies four shift clocks at 100 MHz, rising at 0, 2.5, 5.0 and 7.5 ns in each 10 ns period, so that the groups shift at different times and the package's shift current is spread. The shift clocks have a 50% duty cycle (5 ns high), and the lockup latches between groups need each shift clock to stay high for longer than the 2.5 ns stagger.
+The resets and ``mbist_start`` have no budget of their own. Each is bounded to one core cycle of wire and buffers from the clock's edge, which the table lists as the one-cycle bound, and their recovery checks at the synchronizers are listed apart. In shift mode the engine and context inputs count from ``scan_clk0``, while the partitions of each group check them on that group's clock.
 
-Each chain's ``scan_in`` is sampled by the clock of its first flop and its ``scan_out`` is driven by the clock of its last flop, with 4 ns outside the block each way.
+.. include:: integration_timing.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
 
-.. list-table::
-   :header-rows: 1
+Timing exceptions
+=================
 
-   * - Chains
-     - Path
-     - ``scan_in`` timed to
-     - ``scan_out`` timed to
-   * - 0 to 19
-     - partition 0
-     - ``scan_clk0``
-     - ``scan_clk0``
-   * - 20 to 39
-     - partitions 1 and 2
-     - ``scan_clk0``
-     - ``scan_clk1``
-   * - 40 to 59
-     - partitions 3 and 4
-     - ``scan_clk1``
-     - ``scan_clk2``
-   * - 60 to 79
-     - partitions 5 and 6
-     - ``scan_clk2``
-     - ``scan_clk3``
-   * - 80 to 99
-     - partition 7
-     - ``scan_clk3``
-     - ``scan_clk3``
-   * - 100 to 143
-     - the top's own flops
-     - ``scan_clk0``
-     - ``scan_clk0``
+Every exception of the top's constraints is listed below with the modes where it applies, the reason that the constraints give for it, and where it is proven. The ``flow`` variant is the functional file as synthesis and layout read it, with the mode pins free, and the timing views were written from it (Hand-off views, Loading the views). A timing view holds none of these exceptions, so the chip's constraints must set them on the block's ports themselves. The sign-off configuration of the top gives each listed crossing with its written reason.
 
-The tester changes each ``scan_in`` within 4 ns after a rising edge of its clock, and strobes each ``scan_out`` from 6 ns after a rising edge of its clock until that clock's next rising edge. For chains 60 to 99 that window is 3.5 to 7.5 ns into the following period. No chain is longer than 500 flops, so a full load or unload takes at most 500 shift cycles. In the first placement a partition's segments hold 166 to 167 flops, so chains 20 to 79 hold at most 334, and the top's chains about 480. The final lengths come from the scan-inserted netlists.
+.. include:: integration_exceptions.rst
+   :start-after: .. begin exceptions
+   :end-before: .. end exceptions
 
-Mode changes
-------------
+Scan chains
+===========
 
-The mode pins are static. ``test_mode`` and ``scan_en`` should change only while ``clk`` and the shift clocks are stopped low, because the group clock muxes are built from plain gates and would pass a glitch. While ``test_mode`` is 1 both reset synchronizers are bypassed, so the tester holds ``rst_n`` and ``reg_rst_n`` high in shift and capture unless it tests them. Capture takes its launch and capture pulses on ``clk`` at 1.0 GHz with ``scan_en`` low. The macro clocks stop while ``scan_en`` is high, because their enables are forced off, so the macros see no clock edge in shift. Every clock gate on the top's wide registers is opened by ``scan_en``.
+Each partition has 20 scan segments. Chains 0 to 19 run through partition 0 and chains 80 to 99 through partition 7. Chains 20 to 79 each run through one segment of partition 2g+1, a lockup latch in the spine and the same segment of partition 2g+2, so they cross from group g to group g+1. Chains 100 to 143 run through the top's own flops on ``scan_clk0``. Each chain's ``scan_in`` is timed to the clock of its first flop and its ``scan_out`` to the clock of its last, with 4 ns outside the block each way. Every kit scan flop inverts, since it has only an inverted output, so a chain with an odd count of inversions delivers each bit inverted at ``scan_out``, as the list marks. The group clocks and their stagger are given under Clocks, and the tester's windows under Tester timing in shift.
+
+.. include:: integration_scan.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+.. include:: integration_scan.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+A full load or unload takes as many shift cycles as the longest chain in the list, and never more than 500.
 
 Memory BIST
------------
+===========
 
 BIST runs with ``mbist_mode`` at 1, ``test_mode`` and ``scan_en`` at 0, ``clk`` running and the core out of reset. A rising edge on ``mbist_start``, or a write of 1 to ``MBIST_CTRL`` bit 0 of a partition, starts it. A full run of March C- with both backgrounds takes 1,538 cycles. ``mbist_done`` rises when every partition has finished, and ``mbist_fail`` is valid from then. ``MBIST_CTRL`` shows which macro failed. The slot store then holds test patterns, so ``mbist_mode`` returns to 0 with a core reset before functional traffic.
+
+Bumps and IR drop
+=================
+
+Power comes in through bumps on one 50 um grid across the whole die, with ``VDD`` and ``VSS`` alternating in both directions. The M8 and M9 mesh below them runs in ``VDD`` and ``VSS`` pairs, so a strap pair lies under every bump row and column and each bump connects to its own rail.
+
+.. include:: integration_power.rst
+   :start-after: .. begin source
+   :end-before: .. end source
+
+The map shows each bump's rail by the centre's x and y in the die, from the south-west corner, with the north row first.
+
+.. include:: integration_power.rst
+   :start-after: .. begin bumps
+   :end-before: .. end bumps
+
+The IR analysis feeds each bump over the area of its pad, at points on the M9 straps of its own rail under it, not at one point.
+
+.. include:: integration_power.rst
+   :start-after: .. begin feed points
+   :end-before: .. end feed points
+
+Static IR drop per rail must stay within 3% of the supply at 1.25 times the measured power, in ``func`` and in ``shift``, from the bumps down to the cells. Drops in the two levels add, so the 3% is shared between the partition and the top, and sign-off holds each level to its share at the measured power. The measured drops are in the README's table of targets.
+
+.. include:: integration_power.rst
+   :start-after: .. begin shares
+   :end-before: .. end shares
+
+The 3% counts from the bumps. The package and the board are outside it, so the chip must hold the supply at the bumps to the nominal voltage with a budget of its own.
+
+What integration provides
+=========================
+
+Resets and the engines
+----------------------
+
+The engines are reset by the same ``rst_n`` as the block and must leave reset by cycle k+15 of the top. The block sends no request and no credit pulse before cycle k+16, and its arbiters grant from k+14 so that the first request is on the pins in k+16. Neither side sends initial credit pulses. Both restart from 8 credits in each direction, because a pulse sent to a partner still in reset would be lost for good and the link would run a credit short until the next reset. An engine must not send before it has left reset.
+
+Shifting leaves every register in an arbitrary state, the register port's handshake included, so the chip asserts both resets after shifting and before ``func``, with the clocks running as Resets describes.
+
+Tester timing in shift
+----------------------
+
+The tester supplies the four shift clocks at 100 MHz, rising at 0, 2.5, 5.0 and 7.5 ns in each 10 ns period. It changes each ``scan_in`` within 4 ns after the edge of that chain's clock and strobes each ``scan_out`` from 6 ns after the edge of its clock until the clock's next edge. While shifting, the engine and context inputs are changed 1.25 ns after ``scan_clk0`` rises and held until the next rise. Every register ignores them while ``scan_en`` is high, but the shift constraints time them so, and the chip must drive them that way too. The register port's inputs may change within 5 ns after ``scan_clk0`` rises.
+
+The constraints count these times from each clock's mean arrival at the top's registers, which is later than the edge at the port by the insertion delay (Insertion delay and skew), and from the port edge for ``scan_clk1`` to ``scan_clk3``. The table turns them into windows in ns after the rising edge of ``scan_clk0`` at its port. An input changed in its window is taken at the end of that shift cycle. An output is strobed in the window after the edge that launched it, so a window past 10 ns falls into the next shift cycle (13.5 ns is 3.5 ns into it). The column for every corner holds the windows that suit all three. The last column widens each window by the worst slack of the layout, which is how far the tester can stray from the constraints in this build. A tester that changes the engine and context inputs 1.25 ns after the edge of ``scan_clk0`` at the port relies on that column and should be held to it for each release.
+
+.. include:: integration_timing.rst
+   :start-after: .. begin tester
+   :end-before: .. end tester
 
 Hand-off views
 ==============
