@@ -221,4 +221,5 @@ endif
 FORCE:
 define newline
 
+
 endef
