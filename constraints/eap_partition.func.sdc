@@ -92,8 +92,8 @@ set outside [at_mean_arrival clk]
 
 # Context ports (south edge): 450 ps outside the top plus its buffer strip,
 # whose delay cells hold the inputs at the fast corner
-set_input_delay {*}$outside -max 665 [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
-set_output_delay {*}$outside -max 500 $context_outputs
+set_input_delay {*}$outside -max 690 [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
+set_output_delay {*}$outside -max 550 $context_outputs
 
 # Returns from the spine (partition 0 is the farthest from the mid-spine crossbar)
 set_input_delay {*}$outside -max 735 [get_ports {lookup_rsp_*}]

@@ -25,11 +25,11 @@ load_ff = 4
 # Context ports: 450 ps outside the top plus its buffer strip
 [[timing.port]]
 name = ["ctx_in_*", "ctx_delayed_*"]
-input_ns = [0.0, 0.665]
+input_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["ctx_out_*"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
 
 # Spine ports, the worst of the eight partitions
 [[timing.port]]
