@@ -373,7 +373,7 @@ Floorplan
 Top floorplan
 -------------
 
-The die is derived from the partition as synthesized (61.074 x 120.150 um, see Partition floorplan) and is about 579 x 227 um. The eight partitions stand in one row along the south edge with channels under 12 um, 8 x 61.074 + 7 x 12 = 572.6 um at most, and partition p starts at about x = 3.4 + 73.0p. Below the row, a strip of 12 rows (3.24 um) holds a buffer for each of the 9,272 context ports, because a top port may not meet a partition pin directly, and the top's context ports line up with the partition pins above them. The spine fills the north part of the die, 102 um tall (see Spine track budget), so the height is 120.150 + 3.24 + 102 um plus the core margins. The top routes on M1 to M7 and uses only M7 over the partitions.
+The die was derived from the partition as first synthesized and is frozen with the RTL at 575.856 x 225.990 um (130,137.7 um2, the specification's goal of at most 130,140 um2). The eight partitions (60.75 x 119.34 um each, see Partition floorplan) stand in one row along the south edge with channels of 11.97 um, and partition p starts at x = 3.024 + 72.72p. Below the row, a strip of 12 rows (3.24 um) holds a buffer for each of the 9,272 context ports, because a top port may not meet a partition pin directly, and the top's context ports line up with the partition pins above them. The spine fills the north part of the die, 102 um tall (see Spine track budget), so the height is 119.34 + 3.24 + 102 um plus the core margins. The top routes on M1 to M7 and uses only M7 over the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ At 25.5 wires per um, 2,590 wires need 102 um of spine, and the die height is se
 Partition floorplan
 -------------------
 
-The core is 58.914 x 117.990 um and the die 61.074 x 120.150 um (1:2 tall, height over width 2.003). The three macros (8.36 x 33.6 um each, 100.8 um stacked) stand in one column on the east edge in R0, so their pins, all on M4 along the macro's west side, face into the logic. Each macro has its read data at the bottom of its pin edge and its write data, addresses and write mask above, which matches the flow from the returns in the north to the merger in the south. The south band holds the port registers of the three context groups and the merger, the key extractor sits above it, and the north band holds the request issuer, the return registers, the slot tracker and the config registers. The context pins are on the south edge on M3 and M5, about 51 nm apart on average (1,159 pins over 59 um). The crossbar, config, clock and test pins are on the north edge. The partition routes on M1 to M6.
+The outline was first derived from the netlist (cells, port buffers and a 10% repair margin at 52% of the core, 1:2 tall) and is frozen with the RTL: the die is 60.75 x 119.34 um (7,249.9 um2, the specification's goal of at most 7,250 um2) and the core 58.59 x 117.18 um, 1,085 sites by 434 rows. The floorplan takes the frozen outline, not the one that each new synthesis would give; the netlist closed against the budgets of Partition port budgets asks for 52.0% of that core. The three macros (8.36 x 33.6 um each, 100.8 um stacked) stand in one column on the east edge in R0, so their pins, all on M4 along the macro's west side, face into the logic. Each macro has its read data at the bottom of its pin edge and its write data, addresses and write mask above, which matches the flow from the returns in the north to the merger in the south. The south band holds the port registers of the three context groups and the merger, the key extractor sits above it, and the north band holds the request issuer, the return registers, the slot tracker and the config registers. The context pins are on the south edge on M3 and M5, about 51 nm apart on average (1,159 pins over 59 um). The crossbar, config, clock and test pins are on the north edge. The partition routes on M1 to M6.
 
 Utilization is cells (without fill and taps) plus macros over the core area of the routed partition, and it must be 52%. Scan flops, port buffers, the clock tree, hold buffers and repair add area after synthesis, so the outline is sized from the scan-inserted netlist. In the first pass that netlist had 2,387.5 um2 of cells, and the 1,682 port buffers add 122.6 um2. With 10% added for repair and the three macros (3 x 8.36 x 33.6 = 842.7 um2), 52% needs
 
@@ -472,7 +472,7 @@ Partition port budgets
 
 The partition's north ports are registered on both sides, so each budget is the top's share of one cycle on the path between a top register and a partition register. We measure that share on the top after global route (``make budgets-top``), at the slow corner with route-wire parasitics and 5% OCV, with ideal clocks, because the top's flops are balanced against the partitions' registers. For a partition output the top's share is the wire and buffers from the pin to the top register plus that register's setup. For a partition input it is the top register's clock-to-output plus the wire and buffers to the pin. We take the worst of the eight partitions. ``make check-budgets`` holds that worst share, with the top's 30 ps of uncertainty added and rounded up to 5 ps, to the budget; the partition's own 30 ps of uncertainty covers its side, so the two shares and both uncertainties fit in the cycle.
 
-The budgets were set from the top with its long wires planned (Long wires), raised with a margin where the room inside the partition allows, and the partition was closed against them. The table gives the top's worst share as first measured on that top, and the partition's worst setup slack from each group's ports at the slow corner, on its routed layout at commit 28f2569. Both figures are taken again on each routed layout, and the run records give them.
+The budgets were set from the top with its long wires planned (Long wires), raised with a margin where the room inside the partition allows, and the partition was closed against them. The table gives the top's worst share as first measured on that top, and the partition's worst setup slack from each group's ports at the slow corner, on its routed layout with these budgets. Both figures are taken again on each routed layout, and the run records give them.
 
 .. list-table::
    :header-rows: 1
@@ -488,68 +488,67 @@ The budgets were set from the top with its long wires planned (Long wires), rais
      - 688.5
      - 0
      - 735
-     - +26.7
+     - +35.1
    * - ``counter_rsp_*``
      - in
      - 442.4
      - 6
      - 500
-     - +218.1
+     - +231.7
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 529.8
      - 6
      - 640
-     - +103.5
+     - +114.6
    * - ``mbist_start``
      - in
      - 561.8
      - 0
      - 635
-     - +141.5
+     - +169.4
    * - ``lookup_req_*``
      - out
      - 618.7
      - 7
      - 690
-     - +27.3
+     - +41.9
    * - ``counter_req_*``
      - out
      - 501.0
      - 7
      - 600
-     - +78.2
+     - +89.2
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - 452.3
      - 5
      - 530
-     - +117.9
+     - +119.2
    * - ``mbist_done``, ``mbist_fail``
      - out
      - 479.8
      - 0
      - 590
-     - +134.7
+     - +103.6
    * - ``rst_n``
      - in
      - 398.1 (to the farthest partition's pin)
      - 7
      - 500 of the one-cycle bound
-     - +477.3
+     - +480.1 (func and capture)
    * - ``ctx_in_*``, ``ctx_delayed_*``
      - in
      - 450 + 184.6 (strip and its hold cells)
      - 0
-     - 665
-     - +62.9
+     - 690
+     - +33.9
    * - ``ctx_out_*``
      - out
      - 450 + 46.6 (strip buffer)
      - any
-     - 500
-     - +178.3
-
+     - 550
+     - +159.0
 The top's share spreads over the partitions with their distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 265 ps, less 30 ps of uncertainty, from its pin to its first register. The context inputs of partitions 0 and 1 carry the most hold cells in the strip, since their clock pins come latest at the fast corner. Hold budgets are 0 ns.
 
 ``rst_n`` is asynchronous, and its whole way from the block's pin to the partition's registers is bounded to one core cycle of wire and buffers (``set_max_delay -ignore_clock_latency``), counted from the clock's source edge rather than from the registers' mean arrival. In test modes it bypasses the synchronizer and reaches every register's reset logic directly, which is the long part inside the partition. The top takes up to 500 ps of the cycle to the farthest partition (398.1 ps measured after the top's global route, on the line of repeaters of Long wires), and the partition keeps the rest.
@@ -599,7 +598,7 @@ The choices follow from the windows and the wire counts:
 - The lookup returns are the widest input bus at the busiest cut, so their 556 wires take M6, the faster of the two horizontal layers; there BUFx4 is enough for their window.
 - The counter/meter returns take M6 as well. Their window is 235 ps shorter than the lookup returns' over the same distance, which BUFx6f meets.
 - The lookup requests are the widest output bus at the busiest cut. M6 has no room left for them, so they run on M4 and make up for the slower layer with BUFx6f at a shorter spacing.
-- The counter/meter requests have the shortest window of the spine buses over the full length; on M6, BUFx6f keeps them within half of it.
+- The counter/meter requests take M6 too; on it BUFx6f keeps them within half of their window. The counter/meter returns now have the shortest window of the spine buses (500 ps).
 - The engine port buses have a whole cycle from the port registers to mid-spine and run at most 270 um, so the smallest buffer on M4 does. From each pin to its register, within about 50 um, the port buffer drives the wire alone inside the 350 ps that the engines leave.
 - ``rst_n`` is one net from the middle of the north edge. It comes down the spine on M7 and runs each way on M6, with a short branch to each partition's pin. It is bounded to one core cycle from the block's pin to the partition's registers, and the partition needs about 376 ps of it in capture mode (design review, finding 22), so the top could take up to 624 ps and its share is 500 ps. The routed top took 686 ps to partition 7, about three times what a repeated trunk with BUFx6f needs.
 - ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every timed mode and change only between modes, so their window is the partitions' 4 ns budget for mode pins, and the smallest buffer does with a wide margin. Each runs from the west edge along M4 to partition 7 with a branch to each partition. The tree from ``scan_en`` to the top's own flops is left to the layout's repair.
@@ -681,7 +680,7 @@ Top grid and bumps
 
 M7 straps run north-south over the whole die and meet the partitions' M6 pin straps. They are 0.544 um wide, one per rail every 5.4 um. An M8 (east-west) and M9 (north-south) mesh carries power from the bumps.
 
-The bumps stand on one 50 um grid with VDD and VSS alternating in both directions. Two separate 50 um grids offset by 25 um would put each bump 35 um (25 x 1.41) from its neighbours of the other rail, which breaks the 50 um pitch. On the 579 x 227 um die the single grid has 60 sites (12 columns by 5 rows), so each rail has 30 bumps, half of what two grids would give. The pads are 16 um across. The M8 and M9 straps are 2.0 um wide and run in VDD and VSS pairs repeated every 6.25 um, eight pairs to the bump pitch, so a pair lies under every bump row (M8) and every bump column (M9) and each bump connects to its own rail's strap. The mesh is wider and denser than two grids would need, to make up for the longer path to a bump. The IR analysis feeds each bump as a pad-sized area on the strap under it, not as one point.
+The bumps stand on one 50 um grid with VDD and VSS alternating in both directions. Two separate 50 um grids offset by 25 um would put each bump 35 um (25 x 1.41) from its neighbours of the other rail, which breaks the 50 um pitch. On the 575.9 x 226.0 um die the single grid has 60 sites (12 columns by 5 rows), so each rail has 30 bumps, half of what two grids would give. The pads are 16 um across. The M8 and M9 straps are 2.0 um wide and run in VDD and VSS pairs repeated every 6.25 um, eight pairs to the bump pitch, so a pair lies under every bump row (M8) and every bump column (M9) and each bump connects to its own rail's strap. The mesh is wider and denser than two grids would need, to make up for the longer path to a bump. The IR analysis feeds each bump as a pad-sized area on the strap under it, not as one point.
 
 IR budget
 ---------
@@ -736,7 +735,7 @@ Sizes and margins
      - 10% for repair, 49.8% after placement
    * - top die
      - eight partitions, channels under 12 um, strip and spine
-     - about 579 x 227 um
+     - 575.856 x 225.990 um, frozen with the RTL
      - a few um at each end
    * - scan chains
      - partition segments of 166 to 167, two per chain, and the top's 44 chains
