@@ -1,6 +1,30 @@
 Partition sign-off
 ==================
 
+Re-closed against the new port budgets
+--------------------------------------
+
+Commit a2617da, ``make final-partition abstract-partition`` (8 threads, about one minute for the layout and ten seconds for the three timing views), then ``signoff run signoff/eap_partition.toml -j 4 --record`` (36 min 40 s): **SIGNOFF PASS eap_partition**, 28 checks passed; frozen, antenna, rebuilt, levels, faults and record do not apply (record wrote 18 figures to ``runs/signoff.csv``).
+
+What changed: the port budgets of the Bittern-EAP specification, Partition port budgets (context inputs 495 -> 690 ps, context outputs 500 -> 550, lookup returns 645 -> 735, counter/meter returns 470 -> 500, lookup requests 610 -> 690, counter/meter requests 410 -> 600); the outline frozen at RTL freeze (60.75 x 119.34 um; the new synthesis, 14,090 cells, would have grown it to 60.80 x 119.61 um); global placement density 0.58.
+
+============================== ==================== ====================
+Figure (sign-off)              976596a              a2617da
+============================== ==================== ====================
+setup slack, worst (SS)        +97.8 ps             +35.2 ps
+hold slack, worst (FF)         +7.7 ps              +4.3 ps
+cell area                      2,712.8 um2          2,707.2 um2
+die area                       7,249.9 um2          7,249.9 um2
+power                          8.41 mW              8.48 mW
+synthesized cells              13,942               14,090
+wire length                    153,844 um           155,597 um
+============================== ==================== ====================
+
+Check times (seconds from the start, as printed): lvs 67, routing 204, crossings 301, rtl 379, macros 750, bench 775, power 842, slack 849, coverage 875, ir 1,062, exceptions, clocks and constrained 1,554, sdc 1,558, drc 1,690, gatesim 2,155, mutants 2,196.
+
+Earlier run
+-----------
+
 Commit 976596a, ``make final-partition abstract-partition`` (8 threads), then ``signoff run signoff/eap_partition.toml -j 3 --record`` (43 minutes): **SIGNOFF PASS eap_partition**, 27 checks passed; frozen, antenna, rebuilt, levels, goals and faults do not apply. The figures went to ``runs/signoff.csv``.
 
 What changed since the earlier layout
