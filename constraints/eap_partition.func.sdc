@@ -90,9 +90,8 @@ set outside [at_mean_arrival clk]
 # long wires planned, and raised with a margin where the room measured inside
 # the partition allows; rounded to 5 ps. Both levels close against them.
 
-# Context ports (south edge): 450 ps outside the top plus its buffer strip,
-# whose delay cells hold the inputs at the fast corner
-set_input_delay {*}$outside -max 690 [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
+# Context ports (south edge): 450 ps outside the top plus its buffer strip
+set_input_delay {*}$outside -max 640 [get_ports {ctx_in_valid ctx_in_data[*] ctx_delayed_valid ctx_delayed_data[*]}]
 set_output_delay {*}$outside -max 550 $context_outputs
 
 # Returns from the spine (partition 0 is the farthest from the mid-spine crossbar)
@@ -109,9 +108,16 @@ set_output_delay {*}$outside -max 530 [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 635 [get_ports {mbist_start}]
 set_output_delay {*}$outside -max 590 [get_ports {mbist_done mbist_fail}]
 
-# Every hold budget is 0 ns
-set_input_delay {*}$outside -min 0 [concat $context_inputs $north_inputs]
-set_output_delay {*}$outside -min 0 [concat $context_outputs $north_outputs]
+# Hold budgets: 0 ns on the north ports. The context ports take 45 ps of the
+# top's clock skew at the fast corner inside the partition: an input may
+# change 45 ps before the registers' mean arrival, and an output must hold
+# until 45 ps after it. On the routed top, partitions 0 to 2 reached their
+# registers up to 48 ps after the top's flops at the fast corner, and the
+# delay cells that their context inputs then needed did not fit in the strip.
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -min 0 $north_outputs
+set_input_delay {*}$outside -min -45 $context_inputs
+set_output_delay {*}$outside -min -45 $context_outputs
 
 # Scan and mode pins
 # Scan ports take 4 ns at the 100 MHz shift clock; the mode pins are static and share that budget.

@@ -25,7 +25,7 @@ load_ff = 4
 # Context ports: 450 ps outside the top plus its buffer strip
 [[timing.port]]
 name = ["ctx_in_*", "ctx_delayed_*"]
-input_ns = [0.0, 0.69]
+input_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = ["ctx_out_*"]
