@@ -549,7 +549,9 @@ The budgets were set from the top with its long wires planned (Long wires), rais
      - any
      - 550
      - +159.0
-The top's share spreads over the partitions with their distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 265 ps, less 30 ps of uncertainty, from its pin to its first register. The context inputs of partitions 0 and 1 carry the most hold cells in the strip, since their clock pins come latest at the fast corner. Hold budgets are 0 ns.
+The top's share spreads over the partitions with their distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 265 ps, less 30 ps of uncertainty, from its pin to its first register. Hold budgets are 0 ns on the north ports. On the context ports the partition takes 45 ps of the top's clock skew at the fast corner: an input may change 45 ps before its registers' mean arrival, and an output holds until 45 ps after it. On the first routed top with these budgets, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, and the delay cells that their context inputs then needed did not fit in the strip; inside the partition there is room for them. With them the context inputs' budget came back from 690 to 640 ps.
+
+The top's layout closes against the budgets, not against the room that the partition happens to have: at the slow corner it times the partitions by a budget view, their real view with each budgeted port's setup or clock-to-output set from its budget (``scripts/budget_view.py``). With I the partition's insertion delay in its view (187.5 ps at the slow corner) and the top's flops balanced to the partitions' registers, a north input's setup becomes 1000 - I - B and a north output's clock-to-output 1000 + I - B, so that the top's share and its 30 ps of uncertainty fit in the budget B; the context ports, whose budget counts 450 ps outside the top and no uncertainty, take 970 - I - B and 970 + I - B. Hold at the fast corner, the sign-off command and flat timing take the real views.
 
 ``rst_n`` is asynchronous, and its whole way from the block's pin to the partition's registers is bounded to one core cycle of wire and buffers (``set_max_delay -ignore_clock_latency``), counted from the clock's source edge rather than from the registers' mean arrival. In test modes it bypasses the synchronizer and reaches every register's reset logic directly, which is the long part inside the partition. The top takes up to 500 ps of the cycle to the farthest partition (398.1 ps measured after the top's global route, on the line of repeaters of Long wires), and the partition keeps the rest.
 

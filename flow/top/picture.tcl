@@ -15,6 +15,8 @@ proc picture {name layers args} {
 }
 
 picture die {M7} -resolution 0.4
+# The routed top as a whole, signal layers only: partitions, spine, strip
+picture routed {M2 M3 M4 M5 M6 M7} -resolution 0.5
 picture mesh {M8 M9} -resolution 0.4
 picture strip {M1 M2 M3 M5 M7 V1 V2 V3 V4 V5 V6} -area {0 0 20 8} -resolution 0.01
 

@@ -15,7 +15,14 @@ endif
 # Partition abstract from the placed partition, slow corner for layout
 TOP_PARTITION_ABSTRACT ?= build/partition/abstract
 TOP_PARTITION_LEF ?= $(TOP_PARTITION_ABSTRACT)/eap_partition.lef
-TOP_PARTITION_LIB ?= $(TOP_PARTITION_ABSTRACT)/eap_partition_SS.lib
+# The layout times the partitions at the slow corner by a budget view: their
+# real view with each budgeted port's setup or clock-to-output set from its
+# port budget (scripts/budget_view.py), so that the top closes against the
+# budgets (specification, Partition port budgets). Hold at the fast corner,
+# and every timing of a sign-off kind (top-corners, flat timing, the
+# sign-off), take the real views.
+TOP_BUDGET_VIEW ?= $(TOP_BUILD)/budget/eap_partition_SS.lib
+TOP_PARTITION_LIB ?= $(TOP_BUDGET_VIEW)
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 
 # IR feed points for sign-off, written by the power grid stage
@@ -36,6 +43,10 @@ TOP_LIBS := $(TOP_CELL_LIBS) $(TOP_PARTITION_LIB)
 # ICGx1 stays free for the clock gates that synthesis adds on wide enable
 # registers; the stronger gates are barred.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQx4* DHL* DLL*
+
+$(TOP_BUDGET_VIEW): $(TOP_PARTITION_ABSTRACT)/eap_partition_SS.lib signoff/eap_partition.toml scripts/budget_view.py
+	mkdir -p $(dir $@)
+	python3 scripts/budget_view.py --view $< --config signoff/eap_partition.toml --out $@
 
 # Synthesis with the partition as a black box
 TOP_RTL := $(filter-out rtl/key_extractor.sv rtl/request_issuer.sv rtl/slot_store.sv rtl/slot_tracker.sv \
@@ -175,7 +186,7 @@ TOP_PARTITION_GDS ?= build/partition/9_final.gds
 # routed database before (runs/top-layout.rst)
 TOP_FILL_CELLS ?= $(foreach vt,R L,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export TOP_FILL_CELLS
-TOP_SLOW_LIBS = $(call top_corner_libs,SS)
+TOP_SLOW_LIBS = $(filter-out %/eap_partition_SS.lib,$(call top_corner_libs,SS)) $(TOP_BUDGET_VIEW)
 TOP_FAST_LIBS = $(call top_corner_libs,FF)
 export TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_HOLD_MARGIN TOP_ROUTED_HOLD_MARGIN TOP_SETUP_MARGIN
 export TOP_ROUTE_SETUP_ALLOWANCE TOP_ROUTE_HOLD_ALLOWANCE TOP_ROUTE_ANYWAY TOP_PARTITION_GDS
