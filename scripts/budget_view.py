@@ -8,12 +8,12 @@ partition happens to have.
 The budgets are the partition's [[timing.port]] entries in its sign-off
 configuration (outside delays, ps), other than the catch-all "*" and entries
 limited to some modes. With I the partition's insertion delay (the view's
-max_clock_tree_path at the clock pin, at the smallest slew), and the top's
+min_clock_tree_path at the clock pin, at the smallest slew), and the top's
 flops balanced to the partition's registers, a north input's setup becomes
-1000 - I - B and a north output's clock-to-output 1000 + I - B, so that the
-top's share plus its 30 ps of uncertainty fits in the budget B; on the context
-ports, whose budget counts 450 ps outside the top and no uncertainty, they
-become 970 - I - B and 970 + I - B. Hold arcs, transitions, capacitances and
+1000 - I - B and a north output's clock-to-output (1000 + I - B) / 1.05, so
+that the top's share plus its 30 ps of uncertainty fits in the budget B with
+the top's 5% late derate on the arc; on the context ports, whose budget counts
+450 ps outside the top and no uncertainty, 970 takes the place of 1000. Hold arcs, transitions, capacitances and
 all other pins are kept as they are. The view is for the layout flow's slow
 corner only; sign-off times the partition by its real views.
 
@@ -27,6 +27,7 @@ import tomllib
 
 PERIOD = 1000.0
 UNCERTAINTY = 30.0
+LATE_DERATE = 1.05
 
 
 def fail(message):
@@ -66,9 +67,9 @@ def block_end(text, start):
 
 
 def insertion(text):
-    match = re.search(r'timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"', text)
+    match = re.search(r'timing_type\s*:\s*min_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"', text)
     if not match:
-        fail("the view has no max_clock_tree_path at its clock pin")
+        fail("the view has no min_clock_tree_path at its clock pin")
     return float(match.group(1).split(",")[0])
 
 
@@ -131,7 +132,8 @@ def main():
         if direction == "input":
             wanted, kinds, arc = lead - inner - budget, ("rise_constraint", "fall_constraint"), "setup_rising"
         else:
-            wanted, kinds, arc = lead + inner - budget, ("cell_rise", "cell_fall"), "rising_edge"
+            # the top's 5% late derate applies to the arc's delay
+            wanted, kinds, arc = (lead + inner - budget) / LATE_DERATE, ("cell_rise", "cell_fall"), "rising_edge"
         count = 0
         new_body = body
         for timing in list(re.finditer(r"timing\(\)\s*\{", body))[::-1]:
