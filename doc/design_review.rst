@@ -2,7 +2,7 @@
 Bittern-EAP design review
 =========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Findings 17 to 20 came up in later work on the contract, the protocol models and the first synthesis. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification).
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Findings 17 to 20 came up in later work on the contract, the protocol models and the first synthesis, and findings 21 to 24 in the layout of the top. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification).
 
 .. list-table::
    :header-rows: 1
@@ -121,5 +121,15 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 22
      - The partition's port budgets were measured on one top placement. The next placement, timed against the partition's abstract rather than its budgets, let the top's share of six port groups grow past the budgets by up to 163 ps, since the abstract showed room inside the partition that the budgets do not promise.
      - serious
-     - Open. The top must be timed with the partitions' pins at their budgets, so that each level closes against the budget alone. ``make check-budgets`` now holds each group's top share to the partition's committed budget; on the final top of commit ba2226d, 10 of 11 groups are over it, by 25 to 260 ps (lookup requests 710 against 610 ps, counter/meter requests 670 against 410, ``rst_n`` 736 against 500), while the top meets timing against the partitions' views. On the rebuilt top of commit 2ec7c2f, 9 of 11 groups are over, by 65 to 245 ps. A scratch timing session on the partition's signed-off layout (slow corner, its own constraints) measured the room inside: with each budget moved to the top's present share, only counter/meter requests miss inside the partition (-8.5 ps at 655 ps); budgets of lookup requests 720, counter/meter requests 645, lookup responses 735 and the others at the top's share plus 25 ps leave the partition at +1.5 ps or better, and ask the top for 10 ps on counter/meter requests alone. ``rst_n`` does not fit so: through the synchronizer bypass in capture mode the partition needs 376 ps inside (+124 ps at its 500 ps budget), and the top takes 686 ps to partition 7, 62 ps over the one-cycle bound together; the top's reset distribution has to get faster. The plan: commit those budgets, close the partition against them, and time the top's layout with the partitions' pins held to them.
-     - ``make check-budgets`` (fails at present), and the flat timing across both levels
+     - New budgets from the top with its long wires planned, raised with a margin where the room measured inside the partition allows (lookup returns 735, counter/meter returns 500, lookup requests 690, counter/meter requests 600, context inputs 640, context outputs 550 ps), and the partition closed against them and signed off. The top's layout times the partitions by a budget view at the slow corner, in which each budgeted port's setup or clock-to-output comes from its budget (Bittern-EAP specification, Partition port budgets), so that it closes against the budgets and not against the partition's present room. ``rst_n`` runs on a line of repeaters (398 to 475 ps to the farthest pin, 686 before). On the first top built with the budget view all 11 groups were within budget at global route, with 40 to 225 ps to spare.
+     - ``make check-budgets``, and the flat timing across both levels
+   * - 23
+     - While shifting, the engine and context inputs were timed from ``scan_clk0``'s edge with a hold budget of 0 ns. ``scan_clk0`` reaches the top's flops late, so their hold checks asked for delay cells on those inputs, which the functional modes then paid for in setup (-7.7 ps at the slow corner in the second whole sign-off run).
+     - serious
+     - While shifting every scan flop takes its scan input, so these inputs carry nothing; the tester changes them no earlier than 1.25 ns after ``scan_clk0`` reaches the top's registers, has them settled by 1.70 ns (context) and 1.90 ns (engine), and holds the pattern's values from the last shift cycle through ``scan_en`` falling and every capture pulse (Bittern-EAP interface, Test and BIST). A review of the change worked each group's edges: the tightest case is the context inputs of partitions 2 and 3 against ``scan_clk1`` (about +0.34 ns at the slow corner); hold for groups 1 to 3 is checked against an edge 2.5 ns or more back; no latch, clock gate, macro or bridge register takes these inputs in shift. Its wording points (the time counts from the clock's arrival at the top's registers, not its pin; a settling time; the register port, ``mbist_start`` and the resets keep their timing from the edge; every scan flop rather than every register) are in the interface. Noted, not changed: the tester's change at 1.25 ns adds a current event to the staggered shift, which the shift IR power does not include unless the tester holds the inputs for the whole load.
+     - the shift-mode slack of the whole sign-off run
+   * - 24
+     - After detailed routing, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, while global route's estimate had shown 15 ps. The context inputs' hold checks then missed by up to 47.4 ps, and the ECO's delay cells for some 6,000 of them did not fit in the strip of port buffers.
+     - serious
+     - The partition takes 45 ps of that skew on its context ports (hold budget: an input may change 45 ps before its registers' mean arrival, an output holds until 45 ps after it), where it has room for the delay cells; the context inputs' budget came back to 640 ps. The cause, a clock trunk to the group 0 mux that runs 80 um from a weak buffer, stays: evening out the routed tree changed nothing, and a tree with buffers every 40 um overflowed.
+     - the fast-corner hold of the whole sign-off run; the partition's sign-off
