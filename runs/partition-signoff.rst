@@ -1,6 +1,26 @@
 Partition sign-off
 ==================
 
+With a hold budget on the context ports
+---------------------------------------
+
+Commit 0acccd5, ``make final-partition abstract-partition`` (8 threads, 44 s), then ``signoff run signoff/eap_partition.toml -j 4 --record`` (40 min 15 s): **SIGNOFF PASS eap_partition**, 28 checks passed; frozen, antenna, rebuilt, levels, faults and record do not apply.
+
+What changed from the run below: the context ports take a hold budget of 45 ps (an input may change 45 ps before the registers' mean arrival, an output holds until 45 ps after it), and the context inputs' budget is 640 ps (was 690). The partition pays for the budget with delay cells on its context paths inside: cell area +4.7%, setup slack +35.2 -> +10.2 ps.
+
+============================== ==================== ====================
+Figure (sign-off)              a2617da              0acccd5
+============================== ==================== ====================
+setup slack, worst (SS)        +35.2 ps             +10.2 ps
+hold slack, worst (FF)         +4.3 ps              +8.4 ps
+cell area                      2,707.2 um2          2,833.7 um2
+power                          8.48 mW              8.55 mW
+synthesized cells              14,090               14,006
+wire length                    155,597 um           156,895 um
+============================== ==================== ====================
+
+Check times (seconds from the start, as printed): lvs 69, rtl 418, crossings 440, routing and macros 497, equiv 545, power 653, coverage 693, slack and parasitics 903, bench 958, ir 977, exceptions, clocks and constrained 1,860, sdc 1,865, drc 1,873, gatesim 2,250, mutants 2,410.
+
 Re-closed against the new port budgets
 --------------------------------------
 
