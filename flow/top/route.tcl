@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7
 
 set report [file rootname $::env(TOP_OUTPUT_DB)]
-detailed_route -output_drc ${report}_drc.rpt -droute_end_iter 64
+# The router's seed (TOP_ROUTE_SEED; 0 is its default)
+detailed_route -output_drc ${report}_drc.rpt -droute_end_iter 64 -or_seed $::env(TOP_ROUTE_SEED)
 set markers [mend_route]
 set wiring [wiring_faults]
 puts "detailed route: $markers markers, $wiring wiring faults"

@@ -78,9 +78,12 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # and a lower density would spread the crossbars along it.
 TOP_PLACE_DENSITY ?= 0.55
 # Band of the spine over the partitions' north pins (um) and its highest
-# cell density there (%)
-TOP_PIN_FIELD_BAND ?= 10
-TOP_PIN_FIELD_DENSITY ?= 40
+# cell density there (%). With the long wires on their planned layers and the
+# budget view, 10 um at 40% left the detailed router resting at 35,000
+# markers in that band (M4, M6 and V4) with three different seeds; 14 um at
+# 30% routed clean.
+TOP_PIN_FIELD_BAND ?= 14
+TOP_PIN_FIELD_DENSITY ?= 30
 TOP_GPL_OPTIONS ?=
 
 # Long wires (specification, Long wires): nets whose pins span this many um
@@ -135,7 +138,7 @@ endef
 TOP_SETTINGS = $(TOP_THREADS) $(TOP_SPINE_HEIGHT) $(TOP_PLACE_DENSITY) $(TOP_GPL_OPTIONS) $(TOP_PIN_FIELD_BAND) \
   $(TOP_PIN_FIELD_DENSITY) $(TOP_SCAN_FIRST) $(TOP_SCAN_CHAINS) $(TOP_SCAN_CHAIN_MAX) $(TOP_MAX_FANOUT) $(TOP_DONT_USE) \
   $(TOP_CTS_MAX_SKEW) $(TOP_CTS_MAX_SLEW) $(TOP_HOLD_MARGIN) $(TOP_ROUTED_HOLD_MARGIN) $(TOP_SETUP_MARGIN) \
-  $(TOP_ROUTE_SETUP_ALLOWANCE) $(TOP_ROUTE_HOLD_ALLOWANCE) $(TOP_ROUTE_ANYWAY) $(TOP_SHIFT_BALANCE_CELL_PS) $(TOP_SHIFT_BALANCE_MASTER) \
+  $(TOP_ROUTE_SETUP_ALLOWANCE) $(TOP_ROUTE_HOLD_ALLOWANCE) $(TOP_ROUTE_ANYWAY) $(TOP_ROUTE_SEED) $(TOP_SHIFT_BALANCE_CELL_PS) $(TOP_SHIFT_BALANCE_MASTER) \
   $(TOP_SOURCES) $(notdir $(TOP_LIBS)) $(HOLD_CELLS) $(HOLD_BUFFER_PERCENT) \
   $(TOP_LONG_NET_UM) $(TOP_LONG_NET_LAYERS) $(TOP_LONG_WIRE_PINS) $(TOP_LONG_WIRE_PORTS) $(TOP_FAST_NET_LAYERS) $(TOP_FILL_CELLS) \
   $(TOP_RESET_REPEATER) $(TOP_RESET_ROW_UM) \
@@ -180,6 +183,8 @@ TOP_ROUTE_SETUP_ALLOWANCE ?= 20
 TOP_ROUTE_HOLD_ALLOWANCE ?= 5
 # 1 routes in detail past a missed judgement, for a first look only
 TOP_ROUTE_ANYWAY ?= 0
+# The detailed router's seed
+TOP_ROUTE_SEED ?= 0
 TOP_PARTITION_GDS ?= build/partition/9_final.gds
 # Fill: decap cells first, largest first, then plain fill for the gaps, of
 # both threshold voltages; 1.8 million one-site fill cells made most of the
@@ -189,7 +194,7 @@ export TOP_FILL_CELLS
 TOP_SLOW_LIBS = $(filter-out %/eap_partition_SS.lib,$(call top_corner_libs,SS)) $(TOP_BUDGET_VIEW)
 TOP_FAST_LIBS = $(call top_corner_libs,FF)
 export TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_HOLD_MARGIN TOP_ROUTED_HOLD_MARGIN TOP_SETUP_MARGIN
-export TOP_ROUTE_SETUP_ALLOWANCE TOP_ROUTE_HOLD_ALLOWANCE TOP_ROUTE_ANYWAY TOP_PARTITION_GDS
+export TOP_ROUTE_SETUP_ALLOWANCE TOP_ROUTE_HOLD_ALLOWANCE TOP_ROUTE_ANYWAY TOP_ROUTE_SEED TOP_PARTITION_GDS
 export TOP_SLOW_LIBS TOP_FAST_LIBS
 TOP_CORNER_STAGE = TOP_CORNERS=1 $(call TOP_STAGE,$(1),$(2),$(3))
 
