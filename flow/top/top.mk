@@ -218,7 +218,16 @@ $(eval $(call top_layout_stage,11_eco,10_route,$(TOP_FLOW)/eco.tcl tools/layout.
 # the flow's variant of the functional file, which holds the shift clocks low
 $(eval $(call top_layout_stage,11_shift,11_eco,$(TOP_FLOW)/eco.tcl tools/layout.tcl $(TOP_COMMON),,1,TOP_MODE=shift))
 
-$(eval $(call top_layout_stage,12_final,11_shift,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
+# Delay cells taken back where they cost setup at the slow corner and hold
+# keeps its margin at the fast one without them (trim_hold.tcl); with a hold
+# margin of 7 ps the rerouted paths ended at -1.4 ps of hold (FF), with 12 ps
+# at +3.0
+TOP_TRIM_SETUP_PS ?= 12
+TOP_TRIM_HOLD_PS ?= 12
+export TOP_TRIM_SETUP_PS TOP_TRIM_HOLD_PS
+$(eval $(call top_layout_stage,11_trim,11_shift,$(TOP_FLOW)/trim_hold.tcl tools/layout.tcl $(TOP_COMMON),,1,TOP_MODE_TRIM=$(TOP_TRIM_SETUP_PS)_$(TOP_TRIM_HOLD_PS)))
+
+$(eval $(call top_layout_stage,12_final,11_trim,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
 
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb
