@@ -135,3 +135,76 @@ Four BUFx12f spaced evenly on the straight line from the ``scan_clk0`` port to t
 - A first trunk build with the cells cut by estimate (1 and 5) left the shift round at -54.9 ps (SS) with 33 endpoints it could not mend and func setup at -301.9 ps; without any cells, -135.3 ps and -390.9 ps.
 
 The trunk shortens ``scan_clk0``'s way as intended, and with cells sized from measured arrivals the shift round closes, but the func side ends worse than on commit 2ec7c2f. The engine-response inputs' window is the next thing to study: their hold cells, the reference register of the port budgets (which differs between the layout's two-corner sessions and sign-off's one-corner ones), and the input buffer's place.
+
+Rebuild: long wires planned, repeater lines, budgets (this session's trials)
+----------------------------------------------------------------------------
+
+Trial builds of the top from floorplan to GDS, 6 threads each, each on the flow of the commit named (``make final-top TOP_BUILD=build/top_LN``), with the judgement at global route and, once routed, the layout's own extracted view. Repair buffers are the report's ``repair_buffers`` (repair, clock and hold buffers together).
+
+=========== ====================================================== ============ ============ ============= ==========================================
+Trial       Change (cumulative)                                    Placement    Clock tree   Global route  Outcome
+=========== ====================================================== ============ ============ ============= ==========================================
+2ec7c2f     the layout of the second sign-off run                  33,866       46,919       65,874        routed; 1.8 million fill cells
+L1          long nets (50 um or more) on M4-M7                     32,528       --           68,939        the placer's own buffering: chains of
+                                                                                                           BUFx3 a few um apart
+L2          placer's buffering off; ``rst_n`` repeater line        26,926       37,134       69,230        groute repair put 22,689 buffers on
+                                                                                                           21,359 nets "into or over blocks"
+L4          crosstalk buffering off; classes of long wires         12,844       24,449       32,316        detailed route 28 min (370,583 first
+                                                                                                           markers, 0 at the end); shift ECO did
+                                                                                                           not converge (fixed balance cells)
+L5, L6      ``scan_clk0`` trunk; balance cells sized from the      12,844       23,448       29,917        new partition budgets and outline
+            tree; ECO setup margin 12 ps                                                                   (rebuilt on each)
+L7          partition with the new budgets                         8,083        19,926       27,355        check-budgets 10 of 11 at global route;
+                                                                                                           routed FF hold -47.4 ps on the context
+                                                                                                           inputs; the ECO's delay cells did not
+                                                                                                           fit in the strip
+L8          clock tree with buffers every 40 um                    --           22,028       32,549        overflow 54,684, setup -218 ps: not
+                                                                                                           adopted
+L9          partition with a 45 ps hold budget on context ports    12,894       20,677       26,021        check-budgets 10 of 11 (counter/meter
+                                                                                                           returns 555 against 500 ps)
+=========== ====================================================== ============ ============ ============= ==========================================
+
+What the trials showed:
+
+- Timing-driven global placement buffered in two rounds on the platform's one signal wire value, and left chains of BUFx3 with 0.9 fF between them on the spine buses. With the long nets' layers set after a first placement that buffers nothing, repair buffers once on the planned layers.
+- The router's own repair buffers against crosstalk. No limit of the specification and no sign-off check asks for it; at global route it put one buffer on each of 21,359 nets "into or over blocks" (22,689 buffers). Turned off (``tools/layout.tcl``).
+- The fixed counts of balance cells before the group 0 and register muxes (5 and 7, sized on the layout of 2ec7c2f) left the next layout's shift hold at -247.8 ps (SS). Sized from the tree's arrivals, the stage now asks for 2 and 4 or 5 cells.
+- ``rst_n``'s share to the farthest partition fell from 686 ps (2ec7c2f) to 398 to 475 ps on the line of eight BUFx8 repeaters.
+- After detailed routing, partitions 0 and 1 reached their clock pins 44 ps after partitions 3 to 5 at the fast corner and 50 ps at the slow one (their trunk runs 80 um from a BUFx5 to the group 0 mux), where global route's estimate had shown 15 ps. The context inputs then missed hold by up to 47.4 ps at FF, and the strip had no room for the delay cells. Evening out the routed tree (``repair_clock_tree``) changed nothing; a tree with buffers every 40 um overflowed. The partition now takes 45 ps of that skew on its context ports (hold budget), where it has room.
+- Reading a mode's constraints after extraction (as sign-off does) changed the register from which the port budgets count, and the ECO's view of the context inputs' hold with it: the ECO of 2ec7c2f had started from +2.5 ps of FF hold on the earlier choice.
+- The budget view (commit e233d94, then with the insertion from the view's min clock-tree path and the output arcs net of the 5% derate) drove the top to the budgets: ``make check-budgets`` passes all 11 groups from the first build with it, where the same flow without it had passed 10 (context outputs, then counter/meter returns over, by 55 to 60 ps).
+- With the budget view the detailed router rested at about 35,000 markers with three seeds, nearly all on M4, M6 and V4 in the band of the spine over the partitions' pins; holding that band at 30% density over 14 um (40% over 10 um before) routed clean in 15 minutes, as did giving the nets at partition pins the full signal range.
+
+Final trial (L14): the flow of commit d4481c9
+---------------------------------------------
+
+``make final-top`` (6 threads) on the partition of commit 0acccd5. Global route: no overflow, setup +0.4 ps (SS), hold +1.6 ps (FF); detailed route 15 min, 0 markers; the ECO, the shift round and the trim round (462 delay cells taken back) end with 0 markers and 0 wiring faults. The shift balance asked for 1 and 4 delay cells (103 and 298 ps wanted).
+
+========================================== ======================= =======================
+Figure                                     2ec7c2f                 d4481c9 (L14)
+========================================== ======================= =======================
+cells without fill and taps                123,498                 82,589
+repair, clock and hold buffers             67,799                  24,165
+delay cells (HB*)                          about 15,600            9,186
+fill and decap cells                       1,802,856               267,135
+components in the DEF                      1,941,433               362,190
+routed DEF / GDS / database                320 / 354 / 676 MB      200 / 272 / 301 MB
+DEF: components / nets sections            167 / 126 MB            32 / 141 MB
+``rst_n`` to the farthest partition pin    686 ps                  390 ps
+========================================== ======================= =======================
+
+Timing of each mode at each corner in a session of its own, on extracted wires, by the partitions' real views (``make top-corners``, as sign-off times them), before and after the trim round:
+
+==================== =============== =============== ===============
+Mode, corner (ps)    before trim     after trim      margin asked
+==================== =============== =============== ===============
+func SS setup        -9.0            -3.9            +10
+func FF hold         +4.7            +3.0            +5
+func TT hold         +11.2           +9.7            +5
+shift SS hold        +13.8           +13.8           +5
+shift FF hold        +5.9            +5.9            +5
+==================== =============== =============== ===============
+
+capture and bist equal func; every other mode and corner holds the margins. The misses are all on the engine-response inputs (``counter0_rsp_data[61]`` and 111 more): their capturing registers in the return crossbar sit 74 ps before the registers' mean arrival at the slow corner and 33 ps after it at the fast one, so the 650 ps of the cycle outside leaves no window for the delay cells that hold asks for. The cause is the clock tree's balance across corners, as for the partitions' pins (finding 24).
+
+``make check-budgets`` on this layout (global route, ideal clocks): 11 of 11 groups within budget; worst shares lookup requests 570 ps (budget 690), counter/meter requests 475 (600), config out 425 (530), BIST out 500 (590), lookup returns 595 (735), counter/meter returns 365 (500), config in 530 (640), BIST start 505 (635), ``rst_n`` 389.7 (500), context inputs 495 (640), context outputs 510 (550). Its self-test passed.
