@@ -316,6 +316,60 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - 0 router markers
      - --
      - engine-response inputs caught between func setup (SS) and shift hold (FF)
+   * - a2617da, ``signoff run signoff/eap_partition.toml -j 4 --record``
+     - partition, whole sign-off at the new budgets and the frozen outline
+     - +35.2
+     - 0
+     - +4.3 (FF)
+     - --
+     - no judged marker
+     - 3,549.9
+     - SIGNOFF PASS, 28 checks, 36 min 40 s
+   * - 0acccd5, ``make final-partition``, then ``signoff run signoff/eap_partition.toml -j 4 --record``
+     - partition, whole sign-off with the 45 ps context hold budget
+     - +10.2
+     - 0
+     - +8.4 (FF)
+     - 0
+     - no judged marker
+     - 3,676.4
+     - SIGNOFF PASS, 28 checks, 40 min 15 s; hold buffers 9.49%, utilization 53.55% (``make shares``)
+   * - d4481c9, ``make final-top`` (trial build L14)
+     - top, global route (long wires planned, budget view at SS)
+     - +0.4
+     - 0
+     - +19.3 (SS), +1.6 (FF)
+     - 0
+     - --
+     - --
+     - repair, clock and hold buffers 23,947
+   * - d4481c9, ``make final-top`` (trial build L14)
+     - top, detailed route, ECO, shift round, trim round, final (extracted)
+     - -21.9 in the layout's budget view (context outputs)
+     - --
+     - +13.8 (SS), -1.2 (FF) in the layout's view
+     - --
+     - 0 router markers
+     - 13,331.1 (top cells)
+     - 82,589 cells without fill and taps; 267,135 fill and decap cells; DEF 200 MB
+   * - d4481c9, ``make top-corners`` on L14
+     - top, each mode at each corner in a session of its own, real partition views
+     - -3.9 (func, capture, bist SS)
+     - --
+     - +3.0 (FF); shift +13.8 (SS), +5.9 (FF)
+     - --
+     - --
+     - --
+     - margins asked +10 / +5 ps: not met; before the trim round -9.0 / +4.7
+   * - d4481c9, ``make check-budgets`` on L14
+     - top, partition port budgets
+     - 11 of 11 within budget
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 40 to 140 ps to spare; rst_n 389.7 ps
 
 Records
 -------
@@ -327,7 +381,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial (``top-layout.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view (``top-layout.rst``)
 - Top sign-off runs: the first whole run, and the second, stopped before its constraint audits ended (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)
