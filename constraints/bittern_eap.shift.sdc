@@ -82,13 +82,6 @@ foreach {first last in_group out_group} {
 # the top's mean arrival: the tester drives and strobes every functional pin
 # on one timing set, that of the first shift clock, and the other groups'
 # clocks rise a quarter, a half and three quarters of the period later.
-# While shifting every register takes its scan input, so functional inputs
-# carry nothing; the tester changes them an eighth of the shift period after
-# scan_clk0's edge, between the edges of the first two groups' clocks, and
-# holds them for the rest of the cycle (interface, Scan and test). From the
-# edge itself, their hold checks asked for delay cells in front of registers
-# that scan_clk0 reaches late, which the functional modes then paid for in
-# setup (-7.7 ps at the slow corner on the engine responses).
 # Against its own group's clock, a context port of groups 1 to 3 would count
 # from a lockup latch, or on scan_clk3, which reaches no register of the top,
 # from the clock port's edge, while the partitions behind it are clocked 0.7
@@ -96,17 +89,16 @@ foreach {first last in_group out_group} {
 set top_clock [lindex $group_clocks 0]
 set context_inputs [get_ports {ctx*_in_valid ctx*_in_data[*] ctx*_delayed_valid ctx*_delayed_data[*]}]
 set context_outputs [get_ports {ctx*_out_valid ctx*_out_data[*] ctx*_out_status[*]}]
-set shift_input_offset 1250
-set_input_delay {*}$top_clock -max [expr {$shift_input_offset + 450}] $context_inputs
-set_input_delay {*}$top_clock -min $shift_input_offset $context_inputs
+set_input_delay {*}$top_clock -max 450 $context_inputs
+set_input_delay {*}$top_clock -min 0 $context_inputs
 set_output_delay {*}$top_clock -max 450 $context_outputs
 set_output_delay {*}$top_clock -min 0 $context_outputs
 set engine_inputs [get_ports {lookup*_req_credit lookup*_rsp_valid lookup*_rsp_tag[*] lookup*_rsp_data[*]
                               counter*_req_credit counter*_rsp_valid counter*_rsp_tag[*] counter*_rsp_data[*]}]
 set engine_outputs [get_ports {lookup*_req_valid lookup*_req_tag[*] lookup*_req_key[*] lookup*_rsp_credit
                                counter*_req_valid counter*_req_tag[*] counter*_req_index[*] counter*_rsp_credit}]
-set_input_delay {*}$top_clock -max [expr {$shift_input_offset + 650}] $engine_inputs
-set_input_delay {*}$top_clock -min $shift_input_offset $engine_inputs
+set_input_delay {*}$top_clock -max 650 $engine_inputs
+set_input_delay {*}$top_clock -min 0 $engine_inputs
 set_output_delay {*}$top_clock -max 650 $engine_outputs
 set_output_delay {*}$top_clock -min 0 $engine_outputs
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]

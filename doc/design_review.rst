@@ -124,9 +124,9 @@ The plan was reviewed before any design work by working concrete cases through i
      - New budgets from the top with its long wires planned, raised with a margin where the room measured inside the partition allows (lookup returns 735, counter/meter returns 500, lookup requests 690, counter/meter requests 600, context inputs 640, context outputs 550 ps), and the partition closed against them and signed off. The top's layout times the partitions by a budget view at the slow corner, in which each budgeted port's setup or clock-to-output comes from its budget (Bittern-EAP specification, Partition port budgets), so that it closes against the budgets and not against the partition's present room. ``rst_n`` runs on a line of repeaters (398 to 475 ps to the farthest pin, 686 before). On the first top built with the budget view all 11 groups were within budget at global route, with 40 to 225 ps to spare.
      - ``make check-budgets``, and the flat timing across both levels
    * - 23
-     - While shifting, the engine and context inputs were timed from ``scan_clk0``'s edge with a hold budget of 0 ns. ``scan_clk0`` reaches the top's flops late, so their hold checks asked for delay cells on those inputs, which the functional modes then paid for in setup (-7.7 ps at the slow corner in the second whole sign-off run).
+     - While shifting, the engine and context inputs are timed from ``scan_clk0``'s edge with a hold budget of 0 ns. ``scan_clk0`` reached the top's flops about 430 ps late over buffered wire, so their hold checks asked for delay cells on those inputs, which the functional modes then paid for in setup (-7.7 ps at the slow corner in the second whole sign-off run).
      - serious
-     - While shifting every scan flop takes its scan input, so these inputs carry nothing; the tester changes them no earlier than 1.25 ns after ``scan_clk0`` reaches the top's registers, has them settled by 1.70 ns (context) and 1.90 ns (engine), and holds the pattern's values from the last shift cycle through ``scan_en`` falling and every capture pulse (Bittern-EAP interface, Test and BIST). A review of the change worked each group's edges: the tightest case is the context inputs of partitions 2 and 3 against ``scan_clk1`` (about +0.34 ns at the slow corner); hold for groups 1 to 3 is checked against an edge 2.5 ns or more back; no latch, clock gate, macro or bridge register takes these inputs in shift. Its wording points (the time counts from the clock's arrival at the top's registers, not its pin; a settling time; the register port, ``mbist_start`` and the resets keep their timing from the edge; every scan flop rather than every register) are in the interface. Noted, not changed: the tester's change at 1.25 ns adds a current event to the staggered shift, which the shift IR power does not include unless the tester holds the inputs for the whole load.
+     - ``scan_clk0`` runs on a planned trunk of repeaters to the core mux, and the delay cells before the group 0 and register muxes are sized from the tree's measured arrivals (Bittern-EAP specification, Long wires). On the rebuilt top the inputs then hold +12.0 ps (SS) and -3.2 ps on 4 endpoints (FF) in shift before any repair. A constraint that had the tester change these inputs 1.25 ns after the edge was reviewed and withdrawn: the specification's port limits hold every input's minimum delay at 0 ns in shift too (sign-off's sdc check failed it).
      - the shift-mode slack of the whole sign-off run
    * - 24
      - After detailed routing, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, while global route's estimate had shown 15 ps. The context inputs' hold checks then missed by up to 47.4 ps, and the ECO's delay cells for some 6,000 of them did not fit in the strip of port buffers.

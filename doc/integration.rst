@@ -272,9 +272,9 @@ Shifting leaves every register in an arbitrary state, the register port's handsh
 Tester timing in shift
 ----------------------
 
-The tester supplies the four shift clocks at 100 MHz, rising at 0, 2.5, 5.0 and 7.5 ns in each 10 ns period. It changes each ``scan_in`` within 4 ns after the edge of that chain's clock and strobes each ``scan_out`` from 6 ns after the edge of its clock until the clock's next edge. While shifting, the engine and context inputs change no earlier than 1.25 ns after ``scan_clk0`` reaches the top's registers, are settled by 1.70 ns (context) and 1.90 ns (engine), and hold the pattern's values from the last shift cycle through ``scan_en`` falling and every capture pulse. Every scan flop ignores them while ``scan_en`` is high, but the shift constraints time them so, and the chip must drive them that way too. The register port's inputs may change within 5 ns after ``scan_clk0`` rises.
+The tester supplies the four shift clocks at 100 MHz, rising at 0, 2.5, 5.0 and 7.5 ns in each 10 ns period. It changes each ``scan_in`` within 4 ns after the edge of that chain's clock and strobes each ``scan_out`` from 6 ns after the edge of its clock until the clock's next edge. While shifting, the engine and context inputs keep their functional budgets against ``scan_clk0``: the tester drives and strobes every functional pin on that clock's timing set, as the shift constraints time them. The register port's inputs may change within 5 ns after ``scan_clk0`` rises.
 
-The constraints count these times from each clock's mean arrival at the top's registers, which is later than the edge at the port by the insertion delay (Insertion delay and skew), and from the port edge for ``scan_clk1`` to ``scan_clk3``. The table turns them into windows in ns after the rising edge of ``scan_clk0`` at its port. An input changed in its window is taken at the end of that shift cycle. An output is strobed in the window after the edge that launched it, so a window past 10 ns falls into the next shift cycle (13.5 ns is 3.5 ns into it). The column for every corner holds the windows that suit all three. The last column widens each window by the worst slack of the layout, which is how far the tester can stray from the constraints in this build. A tester that changes the engine and context inputs 1.25 ns after the edge of ``scan_clk0`` at the port relies on that column and should be held to it for each release.
+The constraints count these times from each clock's mean arrival at the top's registers, which is later than the edge at the port by the insertion delay (Insertion delay and skew), and from the port edge for ``scan_clk1`` to ``scan_clk3``. The table turns them into windows in ns after the rising edge of ``scan_clk0`` at its port. An input changed in its window is taken at the end of that shift cycle. An output is strobed in the window after the edge that launched it, so a window past 10 ns falls into the next shift cycle (13.5 ns is 3.5 ns into it). The column for every corner holds the windows that suit all three. The last column widens each window by the worst slack of the layout, which is how far the tester can stray from the constraints in this build.
 
 .. include:: integration_timing.rst
    :start-after: .. begin tester

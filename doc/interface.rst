@@ -380,7 +380,7 @@ Test and BIST
      - out
      - Any macro has failed. Valid while ``mbist_done`` is 1.
 
-Scan chains 0 to 19 run through segment c of partition 0, chains 20 to 39 through segment c of partition 1 and then of partition 2, with a lockup latch between them, chains 40 to 59 likewise through partitions 3 and 4, 60 to 79 through partitions 5 and 6, and 80 to 99 through partition 7. Chains 100 to 143 run through the top's own flops. No chain has more than 500 flops. Each partition shifts on its group's clock (partitions 2g and 2g+1 on ``scan_clk<g>``), and the top on ``scan_clk0``. While ``test_mode`` is 1 the outputs other than ``scan_out`` follow whatever the chains hold, ``reg_ack`` included, and carry no protocol. ``scan_in`` is taken and ``scan_out`` is strobed only while shifting, on the shift clocks; in every other mode ``scan_out`` follows the last register of its chain and is not read. Shifting leaves every register in an arbitrary state, the register port's handshake too, so both ``rst_n`` and ``reg_rst_n`` are asserted before ``func``. While shifting, every scan flop takes its scan input, and the engine and context inputs carry nothing. The tester changes them no earlier than 1.25 ns after ``scan_clk0`` reaches the top's registers (an eighth of the shift period, between the first two groups' edges; the insertion delay of ``scan_clk0`` at the port registers, at each corner, is in the Bittern-EAP integration notes, Clocks), has them settled by 1.70 ns (context inputs) and 1.90 ns (engine inputs), and holds the pattern's values from the last shift cycle through ``scan_en`` falling and every capture pulse. The register port inputs, ``mbist_start`` and the resets keep their timing from the edge of ``scan_clk0``.
+Scan chains 0 to 19 run through segment c of partition 0, chains 20 to 39 through segment c of partition 1 and then of partition 2, with a lockup latch between them, chains 40 to 59 likewise through partitions 3 and 4, 60 to 79 through partitions 5 and 6, and 80 to 99 through partition 7. Chains 100 to 143 run through the top's own flops. No chain has more than 500 flops. Each partition shifts on its group's clock (partitions 2g and 2g+1 on ``scan_clk<g>``), and the top on ``scan_clk0``. While ``test_mode`` is 1 the outputs other than ``scan_out`` follow whatever the chains hold, ``reg_ack`` included, and carry no protocol. ``scan_in`` is taken and ``scan_out`` is strobed only while shifting, on the shift clocks; in every other mode ``scan_out`` follows the last register of its chain and is not read. Shifting leaves every register in an arbitrary state, the register port's handshake too, so both ``rst_n`` and ``reg_rst_n`` are asserted before ``func``.
 
 BIST runs March C- over all 128 words of the three macros of every partition in parallel, once with a solid and once with a checkerboard background. It starts on a rising edge of ``mbist_start`` or on a write of 1 to ``MBIST_CTRL`` bit 0, in either case only while ``mbist_mode`` is 1 and the partition's BIST is not running. A ``mbist_start`` that is already high when the core leaves reset counts as a rising edge. A full run takes 1,538 cycles. When ``mbist_start`` is first high in cycle C (raised just after the edge that starts C), ``mbist_done`` is first high in cycle C+1544 (synchronizer, start register, run, the partition's output register and the top's two status registers), and every partition is done at once. A start in ``func`` mode is ignored. ``done`` stays set until the next start or a core reset, and ``fail`` is sticky likewise. The slot store holds test patterns afterwards, so a core reset is needed before returning to ``func``. Leaving ``bist`` mode without a BIST run needs no reset: results that came back while ``mbist_mode`` was 1 were not written, so their contexts leave late.
 
