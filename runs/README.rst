@@ -370,6 +370,24 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - 40 to 140 ps to spare; rst_n 389.7 ps
+   * - b787ec9, ``make final-top`` (trial build L16)
+     - top, the same flow with the shift constraints of b787ec9
+     - as L14
+     - --
+     - shift +13.8 (SS), +6.1 (FF) in the layout's view
+     - 0
+     - 0 router markers
+     - 13,331.1 (top cells)
+     - 462 delay cells trimmed; 11 of 11 budgets held
+   * - b787ec9, ``make top-corners`` on L16
+     - top, each mode at each corner in a session of its own, real partition views
+     - -3.9 (func, capture, bist SS)
+     - --
+     - +3.0 (func FF); shift +12.0 (SS), +2.3 (TT), -3.2 (FF, 4 endpoints)
+     - --
+     - --
+     - --
+     - own checks on L16: scan shift 144 chains pass, reset pass, BIST 24 of 24, shift IR 0.142% / 0.193%, shares fail (partition hold 9.49%, utilization 53.55%)
 
 Records
 -------

@@ -205,6 +205,23 @@ shift SS hold        +13.8           +13.8           +5
 shift FF hold        +5.9            +5.9            +5
 ==================== =============== =============== ===============
 
-capture and bist equal func; every other mode and corner holds the margins. The misses are all on the engine-response inputs (``counter0_rsp_data[61]`` and 111 more): their capturing registers in the return crossbar sit 74 ps before the registers' mean arrival at the slow corner and 33 ps after it at the fast one, so the 650 ps of the cycle outside leaves no window for the delay cells that hold asks for. The cause is the clock tree's balance across corners, as for the partitions' pins (finding 24).
+capture and bist equal func; every other mode and corner holds the margins on this build. The misses are all on the engine-response inputs (``counter0_rsp_data[61]`` and 111 more): their capturing registers in the return crossbar sit 74 ps before the registers' mean arrival at the slow corner and 33 ps after it at the fast one, so the 650 ps of the cycle outside leaves no window for the delay cells that hold asks for. The cause is the clock tree's balance across corners, as for the partitions' pins (finding 24).
 
 ``make check-budgets`` on this layout (global route, ideal clocks): 11 of 11 groups within budget; worst shares lookup requests 570 ps (budget 690), counter/meter requests 475 (600), config out 425 (530), BIST out 500 (590), lookup returns 595 (735), counter/meter returns 365 (500), config in 530 (640), BIST start 505 (635), ``rst_n`` 389.7 (500), context inputs 495 (640), context outputs 510 (550). Its self-test passed.
+
+Rebuild with the shift constraints of b787ec9 (L16)
+---------------------------------------------------
+
+``make final-top`` (6 threads) on commit b787ec9: the same flow with the engine and context inputs timed from ``scan_clk0``'s edge in shift again (the early sign-off run of CI had failed the constraint of 0a6d8bf against the port limits). Placement, route and trim came out as on L14 (0 router markers, 462 delay cells trimmed, 11 of 11 budgets held); the shift round started from -259.1 ps (SS) and -165.4 ps (FF), nearly all on the scan inputs, and ended at +13.8 and +6.1 ps in the layout's two-corner view.
+
+=============================== =============== ===============
+``make top-corners`` (ps)       L14 (d4481c9)   L16 (b787ec9)
+=============================== =============== ===============
+func SS setup                   -3.9            -3.9
+func FF hold                    +3.0            +3.0
+shift SS hold                   +13.8           +12.0
+shift TT hold                   +11.2           +2.3
+shift FF hold                   +5.9            -3.2 (4 endpoints)
+=============================== =============== ===============
+
+The shift round's two-corner view read +6.1 ps at FF where the one-corner session reads -3.2 ps: with both corners loaded the reference register of the port budgets is chosen for both at once, as the second whole sign-off run had shown for func. The ECO still times its rounds with both corners loaded; timing them one corner a session, as sign-off does, is the next change.
