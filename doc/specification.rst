@@ -472,7 +472,7 @@ Partition port budgets
 
 The partition's north ports are registered on both sides, so each budget is the top's share of one cycle on the path between a top register and a partition register. We measure that share on the top after global route (``make budgets-top``), at the slow corner with route-wire parasitics and 5% OCV, with ideal clocks, because the top's flops are balanced against the partitions' registers. For a partition output the top's share is the wire and buffers from the pin to the top register plus that register's setup. For a partition input it is the top register's clock-to-output plus the wire and buffers to the pin. We take the worst of the eight partitions. ``make check-budgets`` holds that worst share, with the top's 30 ps of uncertainty added and rounded up to 5 ps, to the budget; the partition's own 30 ps of uncertainty covers its side, so the two shares and both uncertainties fit in the cycle.
 
-The budgets were set from the top with its long wires planned (Long wires), raised with a margin where the room inside the partition allows, and the partition was closed against them. The table gives the top's worst share as first measured on that top, and the partition's worst setup slack from each group's ports at the slow corner, on its routed layout with these budgets. Both figures are taken again on each routed layout, and the run records give them.
+The budgets were set from the top with its long wires planned (Long wires), raised with a margin where the room inside the partition allows, and the partition was closed against them. The table gives the top's worst share on the top of commit b787ec9 (global route, ``make check-budgets``), and the partition's worst setup slack from each group's ports at the slow corner, on its routed layout of commit 0acccd5. Both figures are taken again on each routed layout, and the run records give them.
 
 .. list-table::
    :header-rows: 1
@@ -485,75 +485,76 @@ The budgets were set from the top with its long wires planned (Long wires), rais
      - Partition slack (ps)
    * - ``lookup_rsp_*``
      - in
-     - 688.5
+     - 563.8
      - 0
      - 735
-     - +35.1
+     - +17.7
    * - ``counter_rsp_*``
      - in
-     - 442.4
-     - 6
+     - 330.4
+     - 7
      - 500
-     - +231.7
+     - +178.9
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 529.8
+     - 495.6
      - 6
      - 640
-     - +114.6
+     - +120.0
    * - ``mbist_start``
      - in
-     - 561.8
+     - 470.9
      - 0
      - 635
-     - +169.4
+     - +135.8
    * - ``lookup_req_*``
      - out
-     - 618.7
+     - 535.7
      - 7
      - 690
-     - +41.9
+     - +29.6
    * - ``counter_req_*``
      - out
-     - 501.0
+     - 443.9
      - 7
      - 600
-     - +89.2
+     - +84.5
    * - ``cfg_ack``, ``cfg_rdata``
      - out
-     - 452.3
+     - 393.0
      - 5
      - 530
-     - +119.2
+     - +104.4
    * - ``mbist_done``, ``mbist_fail``
      - out
-     - 479.8
-     - 0
+     - 466.4
+     - 7
      - 590
-     - +103.6
+     - +120.7
    * - ``rst_n``
      - in
-     - 398.1 (to the farthest partition's pin)
+     - 389.7 (to the farthest partition's pin)
      - 7
      - 500 of the one-cycle bound
-     - +480.1 (func and capture)
+     - +477.0 (func and capture)
    * - ``ctx_in_*``, ``ctx_delayed_*``
      - in
-     - 450 + 184.6 (strip and its hold cells)
+     - 450 + 44.9 (strip buffer)
      - 0
-     - 690
-     - +33.9
+     - 640
+     - +7.0
    * - ``ctx_out_*``
      - out
-     - 450 + 46.6 (strip buffer)
-     - any
+     - 450 + 55.6 (strip buffer)
+     - 1
      - 550
-     - +159.0
+     - +82.6
+
 The top's share spreads over the partitions with their distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 265 ps, less 30 ps of uncertainty, from its pin to its first register. Hold budgets are 0 ns on the north ports. On the context ports the partition takes 45 ps of the top's clock skew at the fast corner: an input may change 45 ps before its registers' mean arrival, and an output holds until 45 ps after it. On the first routed top with these budgets, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, and the delay cells that their context inputs then needed did not fit in the strip; inside the partition there is room for them. With them the context inputs' budget came back from 690 to 640 ps.
 
-The top's layout closes against the budgets, not against the room that the partition happens to have: at the slow corner it times the partitions by a budget view, their real view with each budgeted port's setup or clock-to-output set from its budget (``scripts/budget_view.py``). With I the partition's insertion delay in its view (187.5 ps at the slow corner) and the top's flops balanced to the partitions' registers, a north input's setup becomes 1000 - I - B and a north output's clock-to-output 1000 + I - B, so that the top's share and its 30 ps of uncertainty fit in the budget B; the context ports, whose budget counts 450 ps outside the top and no uncertainty, take 970 - I - B and 970 + I - B. Hold at the fast corner, the sign-off command and flat timing take the real views.
+The top's layout closes against the budgets, not against the room that the partition happens to have: at the slow corner it times the partitions by a budget view, their real view with each budgeted port's setup or clock-to-output set from its budget (``scripts/budget_view.py``). With I the partition's insertion delay in its view (its minimum clock-tree path, 161.1 ps at the slow corner) and the top's flops balanced to the partitions' registers, a north input's setup becomes 1000 - I - B and a north output's clock-to-output (1000 + I - B) / 1.05, net of the top's 5% late derate on the arc, so that the top's share and its 30 ps of uncertainty fit in the budget B; the context ports, whose budget counts 450 ps outside the top and no uncertainty, take 970 in place of 1000. Hold at the fast corner, the sign-off command and flat timing take the real views.
 
-``rst_n`` is asynchronous, and its whole way from the block's pin to the partition's registers is bounded to one core cycle of wire and buffers (``set_max_delay -ignore_clock_latency``), counted from the clock's source edge rather than from the registers' mean arrival. In test modes it bypasses the synchronizer and reaches every register's reset logic directly, which is the long part inside the partition. The top takes up to 500 ps of the cycle to the farthest partition (398.1 ps measured after the top's global route, on the line of repeaters of Long wires), and the partition keeps the rest.
+``rst_n`` is asynchronous, and its whole way from the block's pin to the partition's registers is bounded to one core cycle of wire and buffers (``set_max_delay -ignore_clock_latency``), counted from the clock's source edge rather than from the registers' mean arrival. In test modes it bypasses the synchronizer and reaches every register's reset logic directly, which is the long part inside the partition. The top takes up to 500 ps of the cycle to the farthest partition (389.7 ps measured after the top's global route, on the line of repeaters of Long wires), and the partition keeps the rest.
 
 Long wires
 ==========
