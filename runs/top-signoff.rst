@@ -113,3 +113,14 @@ What was decided
 
 - The structure, crossings and bench faults were mended in the configuration and the bench, each seen to pass with ``--only``; a second whole run waits for the shift clocks' balance.
 - The shift-mode hold stands in ``signoff/pending`` with its figures.
+
+Constraint audits on the routed database of the new top (trial build L12)
+-------------------------------------------------------------------------
+
+``signoff run signoff/bittern_eap.toml --only sdc,constrained,exceptions --out build/signoff-audit-L12 -j 8`` on the routed database of a trial build of commit e233d94's flow (the detailed route of L12, 180 MB DEF, no fill, 35,598 router markers left, which the audits do not judge), with the partition of commit 0acccd5. Started 02:12, ended 04:24 (131 min): **SIGNOFF PARTIAL**, sdc, constrained and exceptions open.
+
+- The command let three audit sessions into its memory allowance at once: func, capture and shift started together at 02:24 (against one at a time on commit 2ec7c2f's 320 MB DEF), and bist followed at 03:24 when a slot freed.
+- Each was stopped by its time-out at 60 minutes ("openroad had not finished after 60 minutes (patience = 3 triples every time-out)"), its report file still growing at the context ports of partition 7, the last group that it walks.
+- Memory in use stayed under 17 GB of 47.
+
+So the smaller database lets the audits run side by side, but each audit needs more than an hour on the top's 11,053 ports. ``signoff/bittern_eap.toml`` now sets ``patience = 6``. With three audits at a time, the four modes take two rounds of the longest audit, on top of the other checks (about two hours on commit 2ec7c2f). A whole run of the new top is still to be made and timed.

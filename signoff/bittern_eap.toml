@@ -1,5 +1,9 @@
 include = ["signoff/bittern_eap.limits.toml", "signoff/bittern_eap.power.toml"]
 design = "design.json"
+# Every tool's time-out times six: the constraint audits of the top search
+# from each of its 11,053 ports, and on a routed database of the new layout
+# each ran past the 60 minutes that the default allows (runs/top-signoff.rst)
+patience = 6
 
 [vars]
 partition = "build/partition"
