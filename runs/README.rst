@@ -388,6 +388,15 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - own checks on L16: scan shift 144 chains pass, reset pass, BIST 24 of 24, shift IR 0.142% / 0.193%, shares fail (partition hold 9.49%, utilization 53.55%)
+   * - e233d94's flow, routed L12, ``signoff run ... --only sdc,constrained,exceptions -j 8``
+     - top, the constraint audits alone (180 MB DEF)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - three audits side by side; each stopped by the 60-minute time-out; 131 min in all
 
 Records
 -------
@@ -400,6 +409,6 @@ Records
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
 - Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view (``top-layout.rst``)
-- Top sign-off runs: the first whole run, and the second, stopped before its constraint audits ended (``top-signoff.rst``)
+- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, and the audits alone on the new top (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

@@ -44,7 +44,7 @@ Closed: the specification (`doc/`, with the long-wire plan and the port budgets)
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - Top slack with margin: the engine-response inputs miss setup by 3.9 ps at the slow corner (func, capture, bist) and hold only +3.0 ps at the fast corner; in shift, hold misses by 3.2 ps on 4 endpoints at the fast corner, where the ECO's two-corner view read +6.1 ps (its rounds still load both corners; timing them one corner a session, as sign-off does, is next). Their capturing registers sit 74 ps before the registers' mean arrival at the slow corner and 33 ps after it at the fast one, so the 350 ps that the engines leave in the cycle holds no window for the delay cells that hold asks for. A scripted ECO stage takes back delay cells where hold can spare them (from -9.0 ps). The cause is the clock tree's balance across corners (review finding 24), which is next (`runs/top-layout.rst`).
-- No whole sign-off run of the new top. The routed DEF is 38% smaller, so the command's memory estimate now lets its audit sessions run side by side: three ran together on the routed (unfilled) database of a trial build (`runs/top-signoff.rst`). A whole run is still to be timed and made.
+- No whole sign-off run of the new top. The routed DEF is 38% smaller, so the command's memory estimate now lets its audit sessions run side by side: three ran together on the routed (unfilled) database of a trial build, but each was stopped by the 60-minute time-out before it ended; the top's configuration now sets `patience = 6` (`runs/top-signoff.rst`). A whole run is still to be timed and made; the 'tool:' rows stay until then.
 - The partition pays for its 45 ps context hold budget with delay cells: hold buffers 9.49% of its cell area (under 8% asked) and 53.55% utilization (52% asked); the chip as a whole stands at 7.71%. The budget stands in for the top's clock skew at the fast corner (finding 24).
 - Flat timing and the group-boundary shift hold were not run on the new layouts: both read a whole top run's extraction.
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
