@@ -227,7 +227,32 @@ TOP_TRIM_HOLD_PS ?= 12
 export TOP_TRIM_SETUP_PS TOP_TRIM_HOLD_PS
 $(eval $(call top_layout_stage,11_trim,11_shift,$(TOP_FLOW)/trim_hold.tcl tools/layout.tcl $(TOP_COMMON),,1,TOP_MODE_TRIM=$(TOP_TRIM_SETUP_PS)_$(TOP_TRIM_HOLD_PS)))
 
-$(eval $(call top_layout_stage,12_final,11_trim,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
+# Port ECO (port_eco_rounds.py): rounds of edits on the delay cells of port
+# paths, each round judged by sessions of one mode at one corner, as sign-off
+# times them, since a session with both corners loaded counts the port budgets
+# from another register (on commit b787ec9's layout it read -22.0 ps of setup
+# at the slow corner where the sessions of one corner read -3.9). A session
+# lists the endpoints under its window (ps), which must exceed what one edit
+# can cost there; the targets leave 2 ps over the judgement of make top-corners.
+TOP_PORT_ROUNDS ?= 3
+TOP_PORT_SETUP_PS ?= 12
+TOP_PORT_HOLD_PS ?= 7
+TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:120 shift:TT:min:60 shift:FF:min:40
+TOP_PORT_JOBS ?= 3
+TOP_PORT_THREADS ?= 2
+TOP_PORT_DIR = $(TOP_BUILD)/port_eco
+$(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl scripts/port_eco.py scripts/port_eco_rounds.py \
+  tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_trim.odb FORCE
+	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_PORT_ROUNDS) $(TOP_PORT_SETUP_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS))
+$(TOP_BUILD)/11_ports.odb: $(TOP_BUILD)/11_ports.stamp
+	python3 scripts/port_eco_rounds.py --input $(TOP_BUILD)/11_trim.odb --output $@ --dir $(TOP_PORT_DIR) \
+	  --facts-tool "$(subst -threads $(TOP_THREADS),-threads $(TOP_PORT_THREADS),$(TOP_LAYOUT_TOOL))" \
+	  --edit-tool "$(TOP_LAYOUT_TOOL)" --rounds $(TOP_PORT_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
+	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_corner_libs,$(corner))") \
+	  --setup-ps $(TOP_PORT_SETUP_PS) --hold-ps $(TOP_PORT_HOLD_PS) || { rm -f $<; exit 1; }
+top-ports: $(TOP_BUILD)/11_ports.odb
+
+$(eval $(call top_layout_stage,12_final,11_ports,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
 
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb

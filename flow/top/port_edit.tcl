@@ -1,0 +1,130 @@
+# One round of the port ECO on the routed top: the edits that port_eco.py chose
+# from sessions of one mode at one corner each (TOP_PORT_EDITS), one a line:
+#   remove INSTANCE         a delay cell taken out
+#   swap INSTANCE MASTER    a delay cell swapped for a smaller one
+#   insert PIN MASTER       a delay cell put before an endpoint's pin
+# Only the edited and new cells move in legalisation; the nets that they join
+# are routed again, and the router's check and the wiring check must find
+# nothing.
+source $::env(TOP_FLOW)/load.tcl
+source tools/layout.tcl
+set_routing_layers -signal M2-M7
+set_dont_use $::env(TOP_DONT_USE)
+set report [file rootname $::env(TOP_OUTPUT_DB)]
+
+# The delay cells that the edits name; TOP_DONT_USE bars them for repair
+set ladder [get_lib_cells $::env(HOLD_CELLS)]
+unset_dont_use $ladder
+
+proc odb_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "port edit: no instance $name"
+  }
+  return $inst
+}
+proc signal_nets {inst} {
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+proc sta_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "port edit: no single pin $name"
+  }
+  return $pin
+}
+
+set channel [open $::env(TOP_PORT_EDITS)]
+set lines [split [string trim [read $channel]] "\n"]
+close $channel
+if {![llength $lines] || [lindex $lines 0] eq ""} {
+  error "port edit: $::env(TOP_PORT_EDITS) holds no edit"
+}
+
+global_route -start_incremental
+set touched {}
+set movable {}
+set removed {}
+set counts [dict create remove 0 swap 0 insert 0]
+set index 0
+foreach line $lines {
+  set words [split $line]
+  switch -- [lindex $words 0] {
+    remove {
+      set inst [odb_inst [lindex $words 1]]
+      lappend touched {*}[signal_nets $inst]
+      lappend removed [lindex $words 1]
+    }
+    swap {
+      set inst [odb_inst [lindex $words 1]]
+      lappend touched {*}[signal_nets $inst]
+      if {![replace_cell [get_cells [string map {[ \\[ ] \\]} [lindex $words 1]]] [lindex $words 2]]} {
+        error "port edit: [lindex $words 1] could not become [lindex $words 2]"
+      }
+      lappend movable [lindex $words 1]
+    }
+    insert {
+      set pin [sta_pin [lindex $words 1]]
+      lappend touched [get_full_name [get_nets -of_objects $pin]]
+      set name port_hold_$index
+      set new [insert_buffer -buffer_cell [lindex $words 2] -load_pins $pin -buffer_name $name -net_name ${name}_net]
+      set new_name [get_full_name $new]
+      lappend touched {*}[signal_nets [odb_inst $new_name]]
+      lappend movable $new_name
+      incr index
+    }
+    default {
+      error "port edit: unread line: $line"
+    }
+  }
+  dict incr counts [lindex $words 0]
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "port edit: [dict get $counts remove] removed, [dict get $counts swap] swapped, [dict get $counts insert] inserted"
+
+# Only edited and new cells move: the rest are locked for legalisation
+set locked {}
+set keep [dict create]
+foreach name $movable {
+  dict set keep $name 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $keep [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_dont_use $ladder
+
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc ${report}_drc.rpt -droute_end_iter 64
+set markers [router_markers ${report}_drc.rpt]
+set wiring [wiring_faults]
+check_placement -verbose
+# the constraint check times the design, on wires estimated from placement
+estimate_parasitics -placement
+save_stage 1
+puts "port edit: $markers router markers, $wiring wiring faults"
+if {$markers || $wiring} {
+  error "the routed top has $markers router markers and $wiring wiring faults"
+}

@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+"""Edits of the port ECO, from facts of one mode at one corner a session.
+
+Each facts file (flow/top/port_facts.tcl) lists the endpoints whose worst path
+of one side (max: setup, min: hold) has less than the session's window of
+slack, and each cell on that path with its delay. An endpoint that a session
+does not list has at least the window there.
+
+Two kinds of edit, judged against every session at once:
+- setup: on an endpoint under the setup target, the cells that hold repair
+  put on its path (delay cells and buffers named hold*, and this ECO's own,
+  port_hold*) are swapped for smaller delay cells or taken out, the slowest
+  first, while every
+  endpoint behind each cell keeps the hold target in every hold session;
+- hold: before an endpoint under the hold target in some session, a delay cell
+  is put whose delay at that corner covers the shortfall, the one that costs
+  least at the slow corner, while the endpoint keeps the setup target.
+
+A cell's delay at a corner where no path showed it is taken from the median
+of its master at that corner, over the hold cells of every path of the facts. Writes one edit a
+line: 'remove INSTANCE', 'swap INSTANCE MASTER' or 'insert PIN MASTER'.
+Exits 0 with no edits when every endpoint meets both targets; fails on a file
+that it cannot read, a session that is missing, or a shortfall it cannot
+cover, after writing the edits it found.
+"""
+import argparse
+import os
+import collections
+import statistics
+import sys
+
+# Delay cells, smallest first; swaps go down this list. BUFx2 is the kit's
+# smallest buffer, which the hold repair uses too.
+LADDER = ["BUFx2_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R",
+          "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R"]
+DELAY_CELLS = set(LADDER) | {"BUFx2_ASAP7_75t_L", "HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L",
+                             "HB3xp67_ASAP7_75t_L", "HB4xp67_ASAP7_75t_L"}
+
+
+class Session:
+    def __init__(self, path):
+        self.path = path
+        self.ends = {}       # endpoint -> slack, the worst over its path groups
+        self.cells = collections.defaultdict(list)  # endpoint -> [(inst, master, delay)] of its worst path
+        ended, paths = False, 0
+        with open(path) as stream:
+            head = stream.readline().split()
+            if len(head) != 5 or head[0] != "session":
+                sys.exit(f"port eco: {path} has no session line")
+            self.mode, self.corner, self.side, window = head[1:]
+            self.window = float(window)
+            for number, line in enumerate(stream, 2):
+                words = line.rstrip("\n").split("\t")
+                if words[0] == "path" and len(words) == 4:
+                    paths += 1
+                    worst = words[1] not in self.ends or float(words[2]) < self.ends[words[1]]
+                    if worst:
+                        self.ends[words[1]] = float(words[2])
+                        self.cells[words[1]] = []
+                elif words[0] == "cell" and len(words) == 5:
+                    if worst:
+                        self.cells[words[1]].append((words[2], words[3], float(words[4])))
+                elif words[0].startswith("end ") and int(words[0].split()[1]) == paths:
+                    ended = True
+                else:
+                    sys.exit(f"port eco: {path}:{number}: unread line: {line.strip()}")
+        if not ended:
+            sys.exit(f"port eco: {path} has no closing count: the session did not end")
+
+    def slack(self, end):
+        return self.ends.get(end, self.window)
+
+    def name(self):
+        return f"{self.mode} {self.corner} {self.side}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--setup-ps", type=float, required=True, help="setup target at the setup sessions")
+    parser.add_argument("--hold-ps", type=float, required=True, help="hold target at the hold sessions")
+    parser.add_argument("--edits", required=True, help="file that gets the edits")
+    parser.add_argument("facts", nargs="+")
+    args = parser.parse_args()
+
+    if os.path.exists(args.edits):
+        os.remove(args.edits)
+    sessions = [Session(path) for path in args.facts]
+    setups = [s for s in sessions if s.side == "max"]
+    holds = [s for s in sessions if s.side == "min"]
+    if not setups or not holds:
+        sys.exit("port eco: needs at least one setup and one hold session")
+
+    # Median delay of each master at each corner, over the hold cells of every
+    # path shown: these drive one short net each, as a new one will
+    seen = collections.defaultdict(list)
+    for session in sessions:
+        for cells in session.cells.values():
+            for inst, master, delay in cells:
+                if inst.startswith(("hold", "port_hold")):
+                    seen[(master, session.corner)].append(delay)
+    table = {key: statistics.median(values) for key, values in seen.items()}
+
+    # Delay of one instance at one session's corner: as a path there showed it,
+    # else its master's median there
+    shown = {}
+    users = collections.defaultdict(set)  # instance -> endpoints whose paths pass it
+    for session in sessions:
+        for end, cells in session.cells.items():
+            for inst, master, delay in cells:
+                shown[(inst, session.corner)] = delay
+                users[inst].add(end)
+    masters = {inst: master for session in sessions for cells in session.cells.values() for inst, master, _ in cells}
+
+    def delay(inst, master, corner):
+        if master == masters.get(inst) and (inst, corner) in shown:
+            return shown[(inst, corner)]
+        if (master, corner) in table:
+            return table[(master, corner)]
+        raise KeyError(f"no delay of {master} at {corner}")
+
+    # Live slack, updated as edits are chosen
+    slack = {(id(s), end): s.slack(end) for s in sessions for end in s.ends}
+
+    def get(session, end):
+        return slack.get((id(session), end), session.window)
+
+    def put(session, end, value):
+        slack[(id(session), end)] = value
+
+    edits = []
+    changed = {}  # instance -> master now (None: taken out)
+    unmet = []
+
+    # Setup: delay cells on the worst setup paths, swapped down or taken out
+    for setup in setups:
+        for end in sorted(setup.ends, key=lambda e: get(setup, e)):
+            need = args.setup_ps - get(setup, end)
+            if need <= 0:
+                continue
+            cells = [(inst, master) for inst, master, _ in setup.cells[end]
+                     if inst.startswith(("hold", "port_hold")) and (master in DELAY_CELLS or master.startswith("BUF"))
+                     and changed.get(inst, master) == master]
+            cells.sort(key=lambda c: -shown.get((c[0], setup.corner), 0.0))
+            for inst, master in cells:
+                if need <= 0:
+                    break
+                try:
+                    now = delay(inst, master, setup.corner)
+                    [delay(inst, master, hold.corner) for hold in holds]
+                except KeyError:
+                    continue  # a master that no hold cell of the facts shows at some corner
+                options = [(None, now)] + [(m, now - table[(m, setup.corner)]) for m in LADDER
+                                           if m != master and (m, setup.corner) in table and table[(m, setup.corner)] < now]
+                feasible = []
+                for new, gain in options:
+                    if gain <= 0:
+                        continue
+                    fits = True
+                    for hold in holds:
+                        old_delay = delay(inst, master, hold.corner)
+                        new_delay = 0.0 if new is None else table.get((new, hold.corner))
+                        if new_delay is None:
+                            fits = False
+                            break
+                        loss = old_delay - new_delay
+                        for other in users[inst]:
+                            if get(hold, other) - loss < args.hold_ps:
+                                fits = False
+                                break
+                        if not fits:
+                            break
+                    if fits:
+                        feasible.append((new, gain))
+                if not feasible:
+                    continue
+                enough = [f for f in feasible if f[1] >= need]
+                new, gain = min(enough, key=lambda f: f[1]) if enough else max(feasible, key=lambda f: f[1])
+                for hold in holds:
+                    loss = delay(inst, master, hold.corner) - (0.0 if new is None else table[(new, hold.corner)])
+                    for other in users[inst]:
+                        put(hold, other, get(hold, other) - loss)
+                for other_setup in setups:
+                    gain_there = delay(inst, master, other_setup.corner) - (0.0 if new is None else table[(new, other_setup.corner)])
+                    for other in users[inst]:
+                        put(other_setup, other, get(other_setup, other) + gain_there)
+                need -= gain
+                changed[inst] = new
+                edits.append(f"remove {inst}" if new is None else f"swap {inst} {new}")
+            if need > 0:
+                unmet.append(f"setup {setup.name()} {end}: {args.setup_ps - need:.1f} ps after edits, target {args.setup_ps}")
+
+    # Hold: a delay cell before the endpoint, covering every session's shortfall
+    inserted = set()
+    for hold in holds:
+        for end in sorted(hold.ends, key=lambda e: get(hold, e)):
+            if end in inserted or get(hold, end) >= args.hold_ps:
+                continue
+            needs = {}
+            for h in holds:
+                if get(h, end) < args.hold_ps:
+                    needs[h.corner] = max(needs.get(h.corner, 0.0), args.hold_ps - get(h, end))
+            worst_setup = min(get(s, end) for s in setups)
+            choice = None
+            for master in LADDER:
+                if all((master, corner) in table and table[(master, corner)] >= need for corner, need in needs.items()):
+                    cost = max(table.get((master, s.corner), 0.0) for s in setups)
+                    if worst_setup - cost >= args.setup_ps and (choice is None or cost < choice[1]):
+                        choice = (master, cost)
+            if choice is None:
+                unmet.append(f"hold {hold.name()} {end}: {get(hold, end):.1f} ps, no delay cell covers "
+                             f"{', '.join(f'{v:.1f} ps at {c}' for c, v in needs.items())} within the setup target "
+                             f"(setup {worst_setup:.1f} ps)")
+                continue
+            master = choice[0]
+            inserted.add(end)
+            edits.append(f"insert {end} {master}")
+            for h in holds:
+                put(h, end, get(h, end) + table[(master, h.corner)])
+            for s in setups:
+                put(s, end, get(s, end) - table[(master, s.corner)])
+
+    with open(args.edits, "w") as stream:
+        stream.write("".join(edit + "\n" for edit in edits))
+    counts = collections.Counter(edit.split()[0] for edit in edits)
+    for session in sessions:
+        under = [e for e in session.ends if session.slack(e) < (args.setup_ps if session.side == "max" else args.hold_ps)]
+        print(f"port eco: {session.name()}: {len(session.ends)} endpoints under {session.window:g} ps, "
+              f"{len(under)} under the target, worst {min(session.ends.values(), default=session.window):.1f} ps")
+    print(f"port eco: {len(edits)} edits ({', '.join(f'{n} {k}' for k, n in sorted(counts.items())) or 'none'})")
+    for line in unmet:
+        print(f"port eco: unmet {line}")
+    if unmet:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

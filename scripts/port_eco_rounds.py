@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Rounds of the port ECO on the routed top, one mode at one corner a session.
+
+Each round times the current database in one session for each mode, corner
+and side named (flow/top/port_facts.tcl, side by side), lets port_eco.py
+choose the edits, and applies them in an edit session (flow/top/port_edit.tcl).
+It stops when a round finds nothing left to edit or after the last round, and
+copies the last database to the output. The layout tool's command lines come
+from the make include, so this file names no tool.
+"""
+import argparse
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+
+def run(command, env, log):
+    """Runs a command line with extra environment; True if it ended with 0."""
+    with open(log, "w") as stream:
+        done = subprocess.run(shlex.split(command), env=os.environ | env, stdout=stream, stderr=subprocess.STDOUT)
+    return done.returncode == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--facts-tool", required=True, help="command line of a timing session, before -log")
+    parser.add_argument("--edit-tool", required=True, help="command line of the edit session, before -log")
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--rounds", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--sessions", required=True,
+                        help="MODE:CORNER:SIDE:WINDOW words, side max or min, window in ps: the slack under which "
+                             "endpoints are listed; it must exceed what an edit can cost there")
+    parser.add_argument("--libs", action="append", required=True, help="CORNER=FILES, one for each corner named")
+    parser.add_argument("--setup-ps", type=float, required=True)
+    parser.add_argument("--hold-ps", type=float, required=True)
+    args = parser.parse_args()
+
+    libs = dict(entry.split("=", 1) for entry in args.libs)
+    sessions = [word.split(":") for word in args.sessions.split()]
+    for session in sessions:
+        if len(session) != 4 or session[1] not in libs or session[2] not in ("max", "min") or float(session[3]) <= 0:
+            sys.exit(f"port eco: session {':'.join(session)} is not MODE:CORNER:SIDE:WINDOW with a corner of --libs")
+    folder = Path(args.dir)
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    current = Path(args.input)
+
+    def facts(round_folder, database):
+        def one(session):
+            mode, corner, side, window = session
+            name = f"{mode}_{corner}_{side}"
+            env = {"TOP_MODE": mode, "TOP_CORNER_NAME": corner, "TOP_LIBS": libs[corner],
+                   "TOP_INPUT_DB": str(database), "TOP_OUTPUT_DB": "", "TOP_THREADS": str(args.threads),
+                   "REPORTS_DIR": str(round_folder), "TOP_FACT_SIDE": side,
+                   "TOP_FACT_WINDOW_PS": window,
+                   "TOP_FACT_FILE": str(round_folder / f"{name}.tsv")}
+            log = round_folder / f"{name}.log"
+            ok = run(f"{args.facts_tool} -log {log} flow/top/port_facts.tcl", env, round_folder / f"{name}.out")
+            return name, ok
+        with ThreadPoolExecutor(args.jobs) as pool:
+            results = list(pool.map(one, sessions))
+        failed = [name for name, ok in results if not ok]
+        if failed:
+            sys.exit(f"port eco: the sessions {', '.join(failed)} failed; see {round_folder}")
+        return [round_folder / f"{name}.tsv" for name, _ in results]
+
+    for number in range(1, args.rounds + 1):
+        round_folder = folder / f"round_{number}"
+        round_folder.mkdir()
+        files = facts(round_folder, current)
+        edits = round_folder / "edits.txt"
+        decide = subprocess.run([sys.executable, str(Path(__file__).with_name("port_eco.py")),
+                                 "--setup-ps", str(args.setup_ps), "--hold-ps", str(args.hold_ps),
+                                 "--edits", str(edits), *map(str, files)], capture_output=True, text=True)
+        (round_folder / "decide.log").write_text(decide.stdout + decide.stderr)
+        lines = (decide.stdout + decide.stderr).splitlines()
+        print(f"port eco round {number}:")
+        print("\n".join(line for line in lines if not line.startswith("port eco: unmet"))[:4000])
+        unmet = [line for line in lines if line.startswith("port eco: unmet")]
+        if unmet:
+            print(f"port eco: {len(unmet)} unmet, the first: {unmet[0]}")
+        if not edits.exists():
+            sys.exit(f"port eco: round {number} wrote no edits file; see {round_folder / 'decide.log'}")
+        if not edits.read_text().strip():
+            print(f"port eco: round {number} finds nothing to edit")
+            break
+        output = round_folder / "edited.odb"
+        env = {"TOP_INPUT_DB": str(current), "TOP_OUTPUT_DB": str(output), "TOP_PORT_EDITS": str(edits),
+               "REPORTS_DIR": str(round_folder)}
+        if not run(f"{args.edit_tool} -log {round_folder / 'edit.log'} flow/top/port_edit.tcl", env,
+                   round_folder / "edit.out"):
+            sys.exit(f"port eco: the edit session of round {number} failed; see {round_folder / 'edit.log'}")
+        current = output
+    shutil.copyfile(current, args.output)
+    shutil.copyfile(current.with_suffix(".def"), Path(args.output).with_suffix(".def"))
+    print(f"port eco: {args.output} from {current}")
+
+
+if __name__ == "__main__":
+    main()
