@@ -40,6 +40,29 @@ proc sta_pin {name} {
   }
   return $pin
 }
+# The pin before which a delay cell goes for an endpoint: the endpoint's own
+# pin, or for an output port the input of the port's buffer, which stays at
+# the port
+proc load_pin {name} {
+  if {[string first / $name] >= 0} {
+    return [sta_pin $name]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "port edit: no port $name"
+  }
+  foreach term [[$bterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set inst [$term getInst]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [sta_pin "[$inst getName]/[[$input getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  error "port edit: the port $name has no driving cell with an input"
+}
 
 set channel [open $::env(TOP_PORT_EDITS)]
 set lines [split [string trim [read $channel]] "\n"]
@@ -71,7 +94,7 @@ foreach line $lines {
       lappend movable [lindex $words 1]
     }
     insert {
-      set pin [sta_pin [lindex $words 1]]
+      set pin [load_pin [lindex $words 1]]
       lappend touched [get_full_name [get_nets -of_objects $pin]]
       set name port_hold_$index
       set new [insert_buffer -buffer_cell [lindex $words 2] -load_pins $pin -buffer_name $name -net_name ${name}_net]

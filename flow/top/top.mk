@@ -179,8 +179,15 @@ TOP_CTS_MAX_SLEW ?= 45
 TOP_HOLD_MARGIN ?= 10
 TOP_ROUTED_HOLD_MARGIN ?= 6
 TOP_SETUP_MARGIN ?= 12
+# The judgement before detailed routing: slack at global route within these
+# allowances (ps). The hold allowance covers the engine-response inputs, whose
+# hold at the fast corner and setup at the slow one repair balances in a
+# session with both corners loaded, which counts their budgets from another
+# register than sign-off does; the port ECO closes them after routing, one
+# corner a session (with the partition's context hold budget cut to 20 ps they
+# read -6.8 ps of hold at global route).
 TOP_ROUTE_SETUP_ALLOWANCE ?= 20
-TOP_ROUTE_HOLD_ALLOWANCE ?= 5
+TOP_ROUTE_HOLD_ALLOWANCE ?= 10
 # 1 routes in detail past a missed judgement, for a first look only
 TOP_ROUTE_ANYWAY ?= 0
 # The detailed router's seed
@@ -233,10 +240,13 @@ $(eval $(call top_layout_stage,11_trim,11_shift,$(TOP_FLOW)/trim_hold.tcl tools/
 # from another register (on commit b787ec9's layout it read -22.0 ps of setup
 # at the slow corner where the sessions of one corner read -3.9). A session
 # lists the endpoints under its window (ps), which must exceed what one edit
-# can cost there; the targets leave 2 ps over the judgement of make top-corners.
-TOP_PORT_ROUNDS ?= 3
-TOP_PORT_SETUP_PS ?= 12
-TOP_PORT_HOLD_PS ?= 7
+# can cost there. The targets leave 5 and 4 ps over the judgement of make
+# top-corners: the fill of the final stage took 1.8 ps of hold from the
+# ECO's last view, and sign-off's own extraction read 1.7 ps less setup than
+# make top-corners on the layout of b787ec9.
+TOP_PORT_ROUNDS ?= 4
+TOP_PORT_SETUP_PS ?= 15
+TOP_PORT_HOLD_PS ?= 9
 TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:120 shift:TT:min:60 shift:FF:min:40
 TOP_PORT_JOBS ?= 3
 TOP_PORT_THREADS ?= 2

@@ -56,6 +56,10 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_t
   foreach pair [cell_delays $path] {
     lassign $pair name delay
     set master [get_property [get_cells $name] ref_name]
+    # a port's own buffer stays, even where hold repair made it a delay cell:
+    # sign-off asks for a buffer at every port (taking out those of
+    # counter0_req_credit and lookup0_req_credit failed its electrical check)
+    if {[regexp {^(input|output)\d+$} $name]} continue
     if {[string match HB*xp67_ASAP7_75t_* $master] && [dict exists $fast $name] && ![dict exists $chosen $name]} {
       lappend cells [list $name $delay [dict get $fast $name]]
     }
