@@ -16,9 +16,14 @@ Two kinds of edit, judged against every session at once:
   is put whose delay at that corner covers the shortfall, the one that costs
   least at the slow corner, while the endpoint keeps the setup target.
 
+- slew: on each net that the slew facts (flow/top/slew_facts.tcl, sign-off's
+  timer) list over their share of the limit, a repeater after the driver,
+  halfway to the load farthest from it.
+
 A cell's delay at a corner where no path showed it is taken from the median
 of its master at that corner, over the hold cells of every path of the facts. Writes one edit a
-line: 'remove INSTANCE', 'swap INSTANCE MASTER' or 'insert PIN MASTER'.
+line: 'remove INSTANCE', 'swap INSTANCE MASTER', 'insert PIN MASTER' or
+'repeat NET MASTER X Y'.
 Exits 0 with no edits when every endpoint meets both targets; fails on a file
 that it cannot read, a session that is missing, or a shortfall it cannot
 cover, after writing the edits it found.
@@ -79,6 +84,8 @@ def main():
     parser.add_argument("--setup-ps", type=float, required=True, help="setup target at the setup sessions")
     parser.add_argument("--hold-ps", type=float, required=True, help="hold target at the hold sessions")
     parser.add_argument("--edits", required=True, help="file that gets the edits")
+    parser.add_argument("--slew", help="slew facts of sign-off's timer")
+    parser.add_argument("--repeater", default="BUFx6f_ASAP7_75t_R", help="cell of the slew repeaters")
     parser.add_argument("facts", nargs="+")
     args = parser.parse_args()
 
@@ -218,6 +225,25 @@ def main():
                 put(h, end, get(h, end) + table[(master, h.corner)])
             for s in setups:
                 put(s, end, get(s, end) - table[(master, s.corner)])
+
+    # Slew: a repeater halfway along each net over its share of the limit
+    slews = 0
+    if args.slew:
+        ended = False
+        with open(args.slew) as stream:
+            for number, line in enumerate(stream, 1):
+                words = line.rstrip("\n").split("\t")
+                if words[0] == "slew" and len(words) == 8:
+                    dx, dy, fx, fy = map(float, words[4:8])
+                    edits.append(f"repeat {words[1]} {args.repeater} {(dx + fx) / 2:.3f} {(dy + fy) / 2:.3f}")
+                    slews += 1
+                elif words[0].startswith("end ") and int(words[0].split()[1]) == slews:
+                    ended = True
+                else:
+                    sys.exit(f"port eco: {args.slew}:{number}: unread line: {line.strip()}")
+        if not ended:
+            sys.exit(f"port eco: {args.slew} has no closing count: the session did not end")
+        print(f"port eco: slew: {slews} nets over their share of the limit")
 
     with open(args.edits, "w") as stream:
         stream.write("".join(edit + "\n" for edit in edits))

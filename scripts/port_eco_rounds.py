@@ -39,6 +39,9 @@ def main():
                         help="MODE:CORNER:SIDE:WINDOW words, side max or min, window in ps: the slack under which "
                              "endpoints are listed; it must exceed what an edit can cost there")
     parser.add_argument("--libs", action="append", required=True, help="CORNER=FILES, one for each corner named")
+    parser.add_argument("--slew-tool", help="command line of the slew session in sign-off's timer, before the script")
+    parser.add_argument("--slew-share", type=float, default=0.9)
+    parser.add_argument("--slew-limit-ps", type=float, default=320.0)
     parser.add_argument("--setup-ps", type=float, required=True)
     parser.add_argument("--hold-ps", type=float, required=True)
     args = parser.parse_args()
@@ -48,6 +51,10 @@ def main():
     for session in sessions:
         if len(session) != 4 or session[1] not in libs or session[2] not in ("max", "min") or float(session[3]) <= 0:
             sys.exit(f"port eco: session {':'.join(session)} is not MODE:CORNER:SIDE:WINDOW with a corner of --libs")
+    # the slow corner's setup session writes the SPEF for the slew session
+    spef_session = next(((m, c, s) for m, c, s, _ in sessions if s == "max" and c == "SS"), None)
+    if args.slew_tool and spef_session is None:
+        sys.exit("port eco: the slew session needs a setup session at SS")
     folder = Path(args.dir)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
@@ -61,7 +68,8 @@ def main():
                    "TOP_INPUT_DB": str(database), "TOP_OUTPUT_DB": "", "TOP_THREADS": str(args.threads),
                    "REPORTS_DIR": str(round_folder), "TOP_FACT_SIDE": side,
                    "TOP_FACT_WINDOW_PS": window,
-                   "TOP_FACT_FILE": str(round_folder / f"{name}.tsv")}
+                   "TOP_FACT_FILE": str(round_folder / f"{name}.tsv"),
+                   "TOP_FACT_SPEF": str(round_folder / "slow.spef") if args.slew_tool and (mode, corner, side) == spef_session else ""}
             log = round_folder / f"{name}.log"
             ok = run(f"{args.facts_tool} -log {log} flow/top/port_facts.tcl", env, round_folder / f"{name}.out")
             return name, ok
@@ -76,10 +84,18 @@ def main():
         round_folder = folder / f"round_{number}"
         round_folder.mkdir()
         files = facts(round_folder, current)
+        slew = []
+        if args.slew_tool:
+            env = {"TOP_LIBS": libs["SS"], "TOP_SLEW_DEF": str(current.with_suffix(".def")),
+                   "TOP_SLEW_SPEF": str(round_folder / "slow.spef"), "TOP_SLEW_SHARE": str(args.slew_share),
+                   "TOP_SLEW_LIMIT_PS": str(args.slew_limit_ps), "TOP_SLEW_FILE": str(round_folder / "slew.tsv")}
+            if not run(f"{args.slew_tool} flow/top/slew_facts.tcl", env, round_folder / "slew.log"):
+                sys.exit(f"port eco: the slew session of round {number} failed; see {round_folder / 'slew.log'}")
+            slew = ["--slew", str(round_folder / "slew.tsv")]
         edits = round_folder / "edits.txt"
         decide = subprocess.run([sys.executable, str(Path(__file__).with_name("port_eco.py")),
                                  "--setup-ps", str(args.setup_ps), "--hold-ps", str(args.hold_ps),
-                                 "--edits", str(edits), *map(str, files)], capture_output=True, text=True)
+                                 "--edits", str(edits), *slew, *map(str, files)], capture_output=True, text=True)
         (round_folder / "decide.log").write_text(decide.stdout + decide.stderr)
         lines = (decide.stdout + decide.stderr).splitlines()
         print(f"port eco round {number}:")

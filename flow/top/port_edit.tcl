@@ -3,6 +3,7 @@
 #   remove INSTANCE         a delay cell taken out
 #   swap INSTANCE MASTER    a delay cell swapped for a smaller one
 #   insert PIN MASTER       a delay cell put before an endpoint's pin
+#   repeat NET MASTER X Y   a repeater after the net's driver, at X Y (um)
 # Only the edited and new cells move in legalisation; the nets that they join
 # are routed again, and the router's check and the wiring check must find
 # nothing.
@@ -75,7 +76,7 @@ global_route -start_incremental
 set touched {}
 set movable {}
 set removed {}
-set counts [dict create remove 0 swap 0 insert 0]
+set counts [dict create remove 0 swap 0 insert 0 repeat 0]
 set index 0
 foreach line $lines {
   set words [split $line]
@@ -103,6 +104,24 @@ foreach line $lines {
       lappend movable $new_name
       incr index
     }
+    repeat {
+      lassign $words kind net_name master x y
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $net_name]]
+      }
+      if {$net eq "NULL"} {
+        error "port edit: no net $net_name"
+      }
+      lappend touched [$net getName]
+      set name port_slew_$index
+      set new [insert_buffer -buffer_cell $master -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+      set new_name [get_full_name $new]
+      lappend touched {*}[signal_nets [odb_inst $new_name]]
+      lappend movable $new_name
+      incr index
+    }
     default {
       error "port edit: unread line: $line"
     }
@@ -112,7 +131,7 @@ foreach line $lines {
 if {[llength $removed]} {
   remove_buffers {*}$removed
 }
-puts "port edit: [dict get $counts remove] removed, [dict get $counts swap] swapped, [dict get $counts insert] inserted"
+puts "port edit: [dict get $counts remove] removed, [dict get $counts swap] swapped, [dict get $counts insert] inserted, [dict get $counts repeat] repeaters"
 
 # Only edited and new cells move: the rest are locked for legalisation
 set locked {}

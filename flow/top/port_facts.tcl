@@ -16,6 +16,10 @@ if {$mode eq "flow"} {
   error "port facts need TOP_MODE set to one of the sign-off modes"
 }
 read_routed_constraints constraints/bittern_eap.$mode.sdc
+# the extracted wires, for the slew session in the sign-off's timer
+if {[info exists ::env(TOP_FACT_SPEF)] && $::env(TOP_FACT_SPEF) ne ""} {
+  write_spef $::env(TOP_FACT_SPEF)
+}
 
 set side $::env(TOP_FACT_SIDE)
 set window $::env(TOP_FACT_WINDOW_PS)

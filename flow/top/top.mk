@@ -251,13 +251,20 @@ TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:
 TOP_PORT_JOBS ?= 3
 TOP_PORT_THREADS ?= 2
 TOP_PORT_DIR = $(TOP_BUILD)/port_eco
-$(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl scripts/port_eco.py scripts/port_eco_rounds.py \
+# Each round also times slew in OpenROAD's timer, which sign-off uses
+# (slew_facts.tcl), and puts a repeater halfway along each net with a pin over
+# TOP_PORT_SLEW_SHARE of the kit's 320 ps limit: the layout tool's timer read
+# 210 ps at the end of a 173 um net where sign-off read 329 ps.
+TOP_PORT_SLEW_SHARE ?= 0.9
+TOP_PORT_SLEW_LIMIT_PS ?= 320
+$(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl scripts/port_eco.py scripts/port_eco_rounds.py \
   tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_trim.odb FORCE
-	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_PORT_ROUNDS) $(TOP_PORT_SETUP_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS))
+	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_PORT_ROUNDS) $(TOP_PORT_SETUP_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS) $(TOP_PORT_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS))
 $(TOP_BUILD)/11_ports.odb: $(TOP_BUILD)/11_ports.stamp
 	python3 scripts/port_eco_rounds.py --input $(TOP_BUILD)/11_trim.odb --output $@ --dir $(TOP_PORT_DIR) \
 	  --facts-tool "$(subst -threads $(TOP_THREADS),-threads $(TOP_PORT_THREADS),$(TOP_LAYOUT_TOOL))" \
-	  --edit-tool "$(TOP_LAYOUT_TOOL)" --rounds $(TOP_PORT_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
+	  --edit-tool "$(TOP_LAYOUT_TOOL)" --slew-tool "$(TOP_SLEW_TOOL)" --slew-share $(TOP_PORT_SLEW_SHARE) \
+	  --slew-limit-ps $(TOP_PORT_SLEW_LIMIT_PS) --rounds $(TOP_PORT_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
 	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_corner_libs,$(corner))") \
 	  --setup-ps $(TOP_PORT_SETUP_PS) --hold-ps $(TOP_PORT_HOLD_PS) || { rm -f $<; exit 1; }
 top-ports: $(TOP_BUILD)/11_ports.odb
