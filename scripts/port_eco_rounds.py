@@ -39,7 +39,10 @@ def main():
                         help="MODE:CORNER:SIDE:WINDOW words, side max or min, window in ps: the slack under which "
                              "endpoints are listed; it must exceed what an edit can cost there")
     parser.add_argument("--libs", action="append", required=True, help="CORNER=FILES, one for each corner named")
-    parser.add_argument("--slew-tool", help="command line of the slew session in sign-off's timer, before the script")
+    parser.add_argument("--slew-tool", help="command line of a session in sign-off's timer (OpenROAD's), before the "
+                        "script: slew facts, and with --facts-in-signoff-timer the timing facts too")
+    parser.add_argument("--facts-in-signoff-timer", action="store_true",
+                        help="time every session again in sign-off's timer, on the layout tool's SPEF, and decide on those")
     parser.add_argument("--slew-share", type=float, default=0.9)
     parser.add_argument("--slew-limit-ps", type=float, default=320.0)
     parser.add_argument("--setup-ps", type=float, required=True)
@@ -55,6 +58,8 @@ def main():
     spef_session = next(((m, c, s) for m, c, s, _ in sessions if s == "max" and c == "SS"), None)
     if args.slew_tool and spef_session is None:
         sys.exit("port eco: the slew session needs a setup session at SS")
+    if args.facts_in_signoff_timer and not args.slew_tool:
+        sys.exit("port eco: --facts-in-signoff-timer needs --slew-tool, the sign-off timer's command line")
     folder = Path(args.dir)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
@@ -73,12 +78,33 @@ def main():
             log = round_folder / f"{name}.log"
             ok = run(f"{args.facts_tool} -log {log} flow/top/port_facts.tcl", env, round_folder / f"{name}.out")
             return name, ok
+
+        def again(session):
+            mode, corner, side, window = session
+            name = f"{mode}_{corner}_{side}"
+            env = {"TOP_MODE": mode, "TOP_CORNER_NAME": corner, "TOP_LIBS": libs[corner], "TOP_FACT_SIDE": side,
+                   "TOP_FACT_WINDOW_PS": window, "TOP_FACT_DEF": str(database.with_suffix(".def")),
+                   "TOP_FACT_SPEF_IN": str(round_folder / "slow.spef"),
+                   "TOP_FACT_FILE": str(round_folder / f"{name}.signoff.tsv")}
+            ok = run(f"{args.slew_tool} flow/top/port_facts.tcl", env, round_folder / f"{name}.signoff.log")
+            return name, ok
+
+        # the layout tool's sessions; with the sign-off timer, only the one
+        # that writes the SPEF
+        chosen = [s for s in sessions if not args.facts_in_signoff_timer or tuple(s[:3]) == spef_session]
         with ThreadPoolExecutor(args.jobs) as pool:
-            results = list(pool.map(one, sessions))
+            results = list(pool.map(one, chosen))
         failed = [name for name, ok in results if not ok]
         if failed:
             sys.exit(f"port eco: the sessions {', '.join(failed)} failed; see {round_folder}")
-        return [round_folder / f"{name}.tsv" for name, _ in results]
+        if not args.facts_in_signoff_timer:
+            return [round_folder / f"{name}.tsv" for name, _ in results]
+        with ThreadPoolExecutor(args.jobs) as pool:
+            results = list(pool.map(again, sessions))
+        failed = [name for name, ok in results if not ok]
+        if failed:
+            sys.exit(f"port eco: the sessions {', '.join(failed)} in sign-off's timer failed; see {round_folder}")
+        return [round_folder / f"{name}.signoff.tsv" for name, _ in results]
 
     for number in range(1, args.rounds + 1):
         round_folder = folder / f"round_{number}"

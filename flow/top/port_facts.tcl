@@ -8,17 +8,37 @@
 #   path ENDPOINT SLACK STARTPOINT
 #   cell ENDPOINT INSTANCE MASTER DELAY
 # Nothing is changed or saved.
-source $::env(TOP_FLOW)/load.tcl
-source tools/layout.tcl
-quiet_tied_view_pins
-extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
-if {$mode eq "flow"} {
-  error "port facts need TOP_MODE set to one of the sign-off modes"
-}
-read_routed_constraints constraints/bittern_eap.$mode.sdc
-# the extracted wires, for the slew session in the sign-off's timer
-if {[info exists ::env(TOP_FACT_SPEF)] && $::env(TOP_FACT_SPEF) ne ""} {
-  write_spef $::env(TOP_FACT_SPEF)
+#
+# Two ways in. In the layout tool: the stage's database, extracted here, and
+# with TOP_FACT_SPEF set the extracted wires are written out. In OpenROAD's
+# timer, which sign-off uses (TOP_FACT_DEF set): the stage's DEF and that SPEF
+# (TOP_FACT_SPEF_IN), with the LEFs of TOP_LEFS; the layout tool's timer read
+# a shift-mode hold path of the register bridge 8 ps better than sign-off did.
+if {[info exists ::env(TOP_FACT_DEF)] && $::env(TOP_FACT_DEF) ne ""} {
+  foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
+  }
+  foreach lef $::env(TOP_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(TOP_FACT_DEF)
+  read_spef $::env(TOP_FACT_SPEF_IN)
+  set mode $::env(TOP_MODE)
+  set ::clock_tree_built 1
+  read_sdc constraints/bittern_eap.$mode.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(TOP_FLOW)/load.tcl
+  source tools/layout.tcl
+  quiet_tied_view_pins
+  extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
+  if {$mode eq "flow"} {
+    error "port facts need TOP_MODE set to one of the sign-off modes"
+  }
+  read_routed_constraints constraints/bittern_eap.$mode.sdc
+  if {[info exists ::env(TOP_FACT_SPEF)] && $::env(TOP_FACT_SPEF) ne ""} {
+    write_spef $::env(TOP_FACT_SPEF)
+  }
 }
 
 set side $::env(TOP_FACT_SIDE)
@@ -33,17 +53,19 @@ foreach path [find_timing_paths -path_delay $side -slack_max $window -group_path
   set previous {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
+    set name [get_full_name $pin]
     set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"} {
-      lassign $previous in_pin in_arrival
-      set inst [get_property $pin instance]
-      if {$inst ne "" && [get_property $in_pin instance] ne ""
-          && [get_full_name [get_property $in_pin instance]] eq [get_full_name $inst]} {
-        puts $out [format "cell\t%s\t%s\t%s\t%.2f" $end [get_full_name $inst] \
-          [get_property $inst ref_name] [expr {$arrival - $in_arrival}]]
+    set slash [string last / $name]
+    set inst [expr {$slash > 0 ? [string range $name 0 [expr {$slash - 1}]] : ""}]
+    if {$previous ne "" && $inst ne "" && [lindex $previous 0] eq $inst
+        && [get_property $pin direction] eq "output"} {
+      if {![info exists master($inst)]} {
+        set master($inst) [get_property [get_cells [string map {[ \\[ ] \\]} $inst]] ref_name]
       }
+      puts $out [format "cell\t%s\t%s\t%s\t%.2f" $end $inst $master($inst) \
+        [expr {$arrival - [lindex $previous 1]}]]
     }
-    set previous [list $pin $arrival]
+    set previous [list $inst $arrival]
   }
   incr count
 }

@@ -251,10 +251,12 @@ TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:
 TOP_PORT_JOBS ?= 3
 TOP_PORT_THREADS ?= 2
 TOP_PORT_DIR = $(TOP_BUILD)/port_eco
-# Each round also times slew in OpenROAD's timer, which sign-off uses
-# (slew_facts.tcl), and puts a repeater halfway along each net with a pin over
-# TOP_PORT_SLEW_SHARE of the kit's 320 ps limit: the layout tool's timer read
-# 210 ps at the end of a 173 um net where sign-off read 329 ps.
+# The sessions time the stage in OpenROAD's timer, which sign-off uses, on the
+# layout tool's extraction: the layout tool's own timer read a shift-mode hold
+# path of the register bridge 8 ps better than sign-off did. Each round also
+# times slew there (slew_facts.tcl) and puts a repeater halfway along each net
+# with a pin over TOP_PORT_SLEW_SHARE of the kit's 320 ps limit: the layout
+# tool's timer read 210 ps at the end of a 173 um net where sign-off read 329.
 TOP_PORT_SLEW_SHARE ?= 0.9
 TOP_PORT_SLEW_LIMIT_PS ?= 320
 $(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl scripts/port_eco.py scripts/port_eco_rounds.py \
@@ -263,7 +265,7 @@ $(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tc
 $(TOP_BUILD)/11_ports.odb: $(TOP_BUILD)/11_ports.stamp
 	python3 scripts/port_eco_rounds.py --input $(TOP_BUILD)/11_trim.odb --output $@ --dir $(TOP_PORT_DIR) \
 	  --facts-tool "$(subst -threads $(TOP_THREADS),-threads $(TOP_PORT_THREADS),$(TOP_LAYOUT_TOOL))" \
-	  --edit-tool "$(TOP_LAYOUT_TOOL)" --slew-tool "$(TOP_SLEW_TOOL)" --slew-share $(TOP_PORT_SLEW_SHARE) \
+	  --edit-tool "$(TOP_LAYOUT_TOOL)" --slew-tool "$(TOP_SLEW_TOOL)" --facts-in-signoff-timer --slew-share $(TOP_PORT_SLEW_SHARE) \
 	  --slew-limit-ps $(TOP_PORT_SLEW_LIMIT_PS) --rounds $(TOP_PORT_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
 	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_corner_libs,$(corner))") \
 	  --setup-ps $(TOP_PORT_SETUP_PS) --hold-ps $(TOP_PORT_HOLD_PS) || { rm -f $<; exit 1; }
