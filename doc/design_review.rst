@@ -2,7 +2,7 @@
 Bittern-EAP design review
 =========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Findings 17 to 20 came up in later work on the contract, the protocol models and the first synthesis, and findings 21 to 24 in the layout of the top. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification).
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Findings 17 to 20 came up in later work on the contract, the protocol models and the first synthesis, and findings 21 to 25 in the layout of the top. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification).
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,8 @@ The plan was reviewed before any design work by working concrete cases through i
      - serious
      - The partition takes 45 ps of that skew on its context ports (hold budget: an input may change 45 ps before its registers' mean arrival, an output holds until 45 ps after it), where it has room for the delay cells; the context inputs' budget came back to 640 ps. The cause, a clock trunk to the group 0 mux that runs 80 um from a weak buffer, stays: evening out the routed tree changed nothing, and a tree with buffers every 40 um overflowed.
      - the fast-corner hold of the whole sign-off run; the partition's sign-off
+   * - 25
+     - The engine-response inputs missed setup at the slow corner (-3.9 ps) and held too little at the fast one (+3.0 ps) on the routed top, although their capturing registers lie within 16 ps of the registers' mean clock arrival at both corners. A port's delay counts from the reference register's late arrival while the capturing register takes its early one, and a port path gets no reconvergence credit, so the 5% derates alone take about 50 ps of the engines' 350 ps at the slow corner and 28 ps of hold at the fast one; the delay cells that hold asks for then cost 2.2 to 2.5 times as much at the slow corner. The layout's repair and ECO, timed with both corners loaded in one session, count the budgets from another register than sign-off's sessions of one corner, and misjudged the window by up to 18 ps.
+     - serious
+     - A port ECO stage on the routed top (Bittern-EAP specification, Port paths after routing) times each mode and corner in a session of its own, as sign-off does, and swaps, takes out or adds delay cells on the port paths until setup holds +15 ps and hold +9 ps in every session; it also times slew in sign-off's timer and puts repeaters on the nets near the limit. The trim stage no longer takes out port buffers. The partition's 45 ps context hold budget (24) stays: trials with 15 to 25 ps brought its shares within the specification, but the top's tree then spread to 75 to 92 ps and left the engine inputs no window.
+     - ``make top-corners``; the slack and electrical checks of the top's sign-off

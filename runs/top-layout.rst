@@ -225,3 +225,50 @@ shift FF hold                   +5.9            -3.2 (4 endpoints)
 =============================== =============== ===============
 
 The shift round's two-corner view read +6.1 ps at FF where the one-corner session reads -3.2 ps: with both corners loaded the reference register of the port budgets is chosen for both at once, as the second whole sign-off run had shown for func. The ECO still times its rounds with both corners loaded; timing them one corner a session, as sign-off does, is the next change.
+
+Port ECO one corner a session (11_ports), on the routed top of b787ec9
+----------------------------------------------------------------------
+
+Where the window of the engine-response inputs goes. A probe timed the routed top of b787ec9 at SS and at FF, each corner in a session of its own on extracted wires, and read every top register's clock arrival midway between early and late: 20,890 registers, 480.9 to 520.4 ps (mean 499.2) at SS and 260.0 to 290.4 ps (mean 277.5) at FF. The capturing registers of the worst paths lie 16 ps before the mean at SS (``input_tag[24]``) and 4 ps before it at FF (``input_data[21]``), not 74 and 33 ps as the reports' arrivals suggested. The rest is the 5% derates: a port's delay counts from the reference register's late arrival, the capturing register's clock takes its early one, and a port path gets no reconvergence credit, so setup at SS pays about 50 ps (5% of 500 ps twice) and hold at FF about 28 ps. The engines' 350 ps then leave about 230 ps of data delay at SS for the input buffer and the delay cells that hold at FF asks for, and the delay cells cost 2.2 (HB1) to 2.5 (HB2 to HB4) times at SS what they give at FF: a window, but a narrow one, which the repair's session with both corners loaded does not see right (it read -22.0 ps of setup at SS where the sessions of one corner read -3.9).
+
+The new stage times the routed top in one session for each of func setup at SS and func and shift hold at SS, TT and FF (each about 20 s), lists every endpoint under a window with the cells of its worst path, and lets ``scripts/port_eco.py`` choose the edits: on paths short of setup, the cells that hold repair put there are swapped for smaller delay cells or taken out while every hold session keeps its target; before each endpoint short of hold, one delay cell, the one that costs least at SS. An edit session reroutes the touched nets (about a minute, 0 markers each round), and rounds repeat until nothing is left.
+
+``make top-corners`` (ps) on the routed top of b787ec9, from its trim stage:
+
+=================== ============ ==================== ==================== ==========
+Mode, corner        before       ECO targets 12 / 7   ECO targets 15 / 9   margin
+=================== ============ ==================== ==================== ==========
+func SS setup       -3.9         +12.2                +12.2                +10
+func FF hold        +3.0         +5.2                 +7.2                 +5
+shift TT hold       +2.3         +14.0                +14.0                +5
+shift FF hold       -3.2         +6.8                 +8.8                 +5
+=================== ============ ==================== ==================== ==========
+
+capture and bist equal func; every other mode and corner holds the margins. With targets 12 / 7 the stage took three rounds (173, 50 and 2 edits; about five minutes); with 15 / 9, four rounds (397, 53, 6 and no edits; four minutes). Setup stops at +12.2 ps on an internal path of the request crossbar (``counter_arbiter_index[30]``), which has no hold cell to take. The final stage's fill took 1.8 ps of hold from the ECO's last view, and sign-off's own extraction read 1.7 ps less setup than ``make top-corners`` on b787ec9's layout (-5.6 against -3.9 ps), so the stage aims at +15 and +9 ps.
+
+The whole sign-off run on b787ec9's layout also showed that the trim stage had taken out the buffers of two input ports (``counter0_req_credit``, ``lookup0_req_credit``) after hold repair had made them delay cells: its electrical check failed on them. The trim stage now leaves port buffers in place, and the port ECO only touches cells that hold repair or itself put in.
+
+Slew in sign-off's timer. Sign-off's electrical check failed on one pin of b787ec9's layout: 329 ps at ``load_slew130227/A``, the end of a 173 um net driven by a BUFx3, against the 320 ps limit. The layout tool's timer, on sign-off's own SPEF, reads 210 ps there; OpenROAD's timer, on the same SPEF and DEF, reads 329 ps, as sign-off does (the two agree on short nets: 308 ps both at ``stage_wdata[55]``). Each round of the port ECO now times slew in OpenROAD's timer too (``flow/top/slew_facts.tcl``, about a minute) and puts a repeater halfway along each net with a cell pin over 90% of the limit: 7, 6, 3 and 4 nets in the four rounds on b787ec9's routed top (new nets come near the bound as the rounds reroute their neighbours).
+
+Final state of this build (``make final-top`` stages 11_trim to 12_final on b787ec9's routed top, with the flow of commit bdfe541; four rounds of 404, 185, 80 and 249 edits, eight minutes): ``make top-corners`` +12.2 ps setup at SS in func, capture and bist, +9.1 ps hold at FF in func, capture and bist, +6.4 ps shift hold at FF, every mode and corner within the margins. The number of hold edits from round to round moves with the reference register: each round's rerouting moves clock wires by a picosecond or two, and the register nearest the registers' mean, from which every port budget counts, changes with them, so that a few hundred port paths near the target cross it either way.
+
+Trials not adopted: the partition's context hold budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To bring the partition's hold-buffer share under 8% and its utilization back to 52% +- 0.5 (``make shares`` fails at 9.49% and 53.55% with the 45 ps budget), the partition was rebuilt from its clock tree with smaller context hold budgets (``make final-partition`` with a trial copy of its functional SDC), and the top on two of them:
+
+========================== ========== =========== ============= ======================================================================
+Partition trial            Hold share Utilization Tree (SS, ps) Top
+========================== ========== =========== ============= ======================================================================
+45 ps (commit 0acccd5)     9.49%      53.55%      225.6-230.7   as built (b787ec9)
+25 ps                      7.21%      52.61%      225.6-230.7   --
+23 ps                      7.67%      52.91%      253.2-261.4   --
+22 ps                      7.78%      52.72%      238.4-241.6   --
+20 ps                      6.76%      52.45%      253.2-261.4   clk spread 75 ps after global route; -23.6 ps setup on engine inputs
+15 ps                      --         --          --            detailed route stopped on one gcell of overflow
+20 ps, tree without timing 7.00%      52.46%      219.3-231.2   clk spread 92 ps after global route; 315 endpoints left short of setup
+25 ps, tree without timing 7.34%      52.72%      219.3-231.2   --
+15 ps, tree without timing 6.52%      52.32%      219.3-231.2   --
+========================== ========== =========== ============= ======================================================================
+
+The partition's tree builder, which weighs timing, gave trees 28 ps apart in latency for budgets 2 ps apart, and the shares moved by up to 0.3% between neighbouring budgets. Built without timing, the tree stayed the same from 20 to 25 ps. On both partitions of 20 ps, the top's tree spread to 75 and 92 ps at global route (32 ps on b787ec9's) and evening it out changed nothing on clk, even with rounds judged by skew alone; the engine-response inputs then had no window left. The partition therefore keeps its 45 ps budget for now and the shares stay open.

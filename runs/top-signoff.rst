@@ -1,6 +1,42 @@
 Top sign-off runs
 =================
 
+Third whole run: ended in 2 hours 8 minutes, on commit e46771c
+----------------------------------------------------------------
+
+The layout of commit b787ec9 (``make final-top``, L16 in ``top-layout.rst``: long wires planned, 82,589 cells without fill and taps, 200 MB routed DEF) with the partition and abstract of commit 0acccd5 and its passing sign-off run: ``signoff run signoff/bittern_eap.toml -j 12 --record``, started at 05:15 on commit e46771c's files, on signoff 1.6d, with ``patience = 6``. It ended after 7,674 s (2 h 8 min): **SIGNOFF FAIL**, 27 checks passed, electrical failed, slack open (pending row), and the record written.
+
+With ``-j 12`` the command's pool held all ten timing sessions at once, so the four constraint audits (one for each mode) ran side by side from 05:31, each in one thread and about 2.4 GB; with ``-j 8`` at most three had run together, since the other sessions took the pool's threads. Each audit searched from every one of the 11,053 ports twice, before and after the exceptions: about 60 minutes a pass at 2.4 to 4 ports a second. Every other check had ended by 40 minutes.
+
+====================== ============ ============================================================
+Check                  Ended at (s) Verdict, figure
+====================== ============ ============================================================
+lock, size, design     0 to 49      pass
+structure, placement   50, 64       pass (60 listed lockup latches; taps)
+bench, coverage, equiv 78 to 126    pass (20 of 20; 100% / 100%; 6 of 6)
+crossings, rtl         156, 293     pass (14 of 14; 6 of 6)
+grid, macros           416, 723     pass
+gatesim                941          pass, 24 of 24
+parasitics, corners    959, 967     pass
+electrical             965          FAIL: one pin over the slew limit (``load_slew130227/A``, 329.4 ps against 320) in each mode at SS; two input ports with no buffer (``counter0_req_credit``, ``lookup0_req_credit``)
+slack                  968          open: setup -5.6 ps at SS in func, capture and bist (8 endpoints, ``lookup1_rsp_data[114]``); hold -3.0 ps at FF in shift (5 endpoints, ``lookup0_rsp_data[21]``); 92 of 96 items pass
+power, lvs             982, 1,009   pass (94.1 mW)
+ir                     1,563        pass
+mutants                1,826        pass (96.7% / 100%)
+routing, drc           2,412, 2,414 pass (267 of 1,334 windows; no judged marker)
+exceptions, clocks     7,646        pass (3 of 3; 29 of 29)
+constrained, sdc       7,647, 7,662 pass (33 of 33; 43 of 43)
+levels, goals          7,662        pass
+record                 7,662        19 figures written to ``runs/signoff.csv``
+====================== ============ ============================================================
+
+What it decided:
+
+- The 'tool:' rows for sdc, constrained, exceptions, clocks, levels and record are removed: each of these checks ended and passed within the run, which now ends well inside the 5-hour target.
+- Both electrical faults come from the layout flow. The trim stage had taken out the two ports' buffers after hold repair made them delay cells; it now leaves port buffers alone. The slew is one that the layout tool's timer reads at 210 ps where OpenROAD's timer, as sign-off, reads 329 ps; the port ECO now times slew in OpenROAD's timer (``top-layout.rst``).
+- The slack misses are those of ``make top-corners`` on the same layout (-3.9 ps setup, -3.2 ps shift hold), 1.7 ps worse in setup and 0.2 ps better in hold in sign-off's own extraction. The port ECO stage now closes them (``top-layout.rst``).
+- The exceptions check notes that the multicycle paths of the functional constraints to and from the scan ports need the project's proof or assertion: the chain trace of ``make scan-shift-top`` is that proof.
+
 Second whole run: all but the constraint audits, on commit 2ec7c2f
 ------------------------------------------------------------------
 
