@@ -3,15 +3,39 @@
 # first, then the mode's constraints read behind the built tree, so that the
 # register from which the port budgets count is chosen on the real wires at
 # this corner alone. Nothing is changed or saved.
-source $::env(TOP_FLOW)/load.tcl
-source tools/layout.tcl
-# Each mode's case analysis ties pins of the partitions' timing views.
-quiet_tied_view_pins
-extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
-if {$mode eq "flow"} {
-  error "corner timing needs TOP_MODE set to one of the sign-off modes"
+#
+# Two ways in, as for the port ECO's facts: in the layout tool, on the stage's
+# database, extracted here (with TOP_CORNER_SPEF_OUT set it writes the SPEF
+# and stops); or in OpenROAD's timer, which sign-off uses (TOP_CORNER_DEF
+# set), on the stage's DEF and that SPEF (TOP_CORNER_SPEF), with TOP_LEFS.
+if {[info exists ::env(TOP_CORNER_DEF)] && $::env(TOP_CORNER_DEF) ne ""} {
+  foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
+  }
+  foreach lef $::env(TOP_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(TOP_CORNER_DEF)
+  read_spef $::env(TOP_CORNER_SPEF)
+  set mode $::env(TOP_MODE)
+  set ::clock_tree_built 1
+  read_sdc constraints/bittern_eap.$mode.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(TOP_FLOW)/load.tcl
+  source tools/layout.tcl
+  # Each mode's case analysis ties pins of the partitions' timing views.
+  quiet_tied_view_pins
+  extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
+  if {[info exists ::env(TOP_CORNER_SPEF_OUT)] && $::env(TOP_CORNER_SPEF_OUT) ne ""} {
+    write_spef $::env(TOP_CORNER_SPEF_OUT)
+    exit
+  }
+  if {$mode eq "flow"} {
+    error "corner timing needs TOP_MODE set to one of the sign-off modes"
+  }
+  read_routed_constraints constraints/bittern_eap.$mode.sdc
 }
-read_routed_constraints constraints/bittern_eap.$mode.sdc
 
 set report $::env(TOP_CORNER_REPORT)
 set channel [open $report.txt w]

@@ -314,9 +314,11 @@ top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 	$(TOP_FLOW)/mode_timing.tcl >/dev/null && ) true
 
 # Timing of a routed stage as sign-off times it: each mode at each corner in a
-# session of its own (corner_timing.tcl), TOP_CORNER_JOBS at a time, then the
+# session of its own (corner_timing.tcl), in OpenROAD's timer, which sign-off
+# uses, on the layout tool's extraction of the stage (written first), then the
 # judgement against the closing margins: every mode and corner at least
-# TOP_JUDGE_SETUP_PS of setup and TOP_JUDGE_HOLD_PS of hold.
+# TOP_JUDGE_SETUP_PS of setup and TOP_JUDGE_HOLD_PS of hold. The layout tool's
+# own timer read shift hold at FF 8 ps better than sign-off on one path.
 TOP_TIMING_STAGE ?= 12_final
 TOP_CORNER_DIR ?= $(TOP_BUILD)/corners
 TOP_CORNER_MODES ?= func shift capture bist
@@ -326,15 +328,19 @@ TOP_CORNER_THREADS ?= 3
 TOP_JUDGE_SETUP_PS ?= 10
 TOP_JUDGE_HOLD_PS ?= 5
 top_corner_command = TOP_MODE=$(1) TOP_CORNER_NAME=$(2) TOP_LIBS="$(call top_corner_libs,$(2))" \
-	TOP_CORNER_REPORT=$(TOP_CORNER_DIR)/$(1)_$(2) REPORTS_DIR=$(TOP_CORNER_DIR) \
-	TOP_INPUT_DB=$(TOP_BUILD)/$(TOP_TIMING_STAGE).odb TOP_OUTPUT_DB= TOP_THREADS=$(TOP_CORNER_THREADS) \
-	$(subst -threads $(TOP_THREADS),-threads $(TOP_CORNER_THREADS),$(TOP_LAYOUT_TOOL)) \
-	-log $(TOP_CORNER_DIR)/$(1)_$(2).log $(TOP_FLOW)/corner_timing.tcl >/dev/null
+	TOP_CORNER_REPORT=$(TOP_CORNER_DIR)/$(1)_$(2) TOP_CORNER_DEF=$(TOP_BUILD)/$(TOP_TIMING_STAGE).def \
+	TOP_CORNER_SPEF=$(TOP_CORNER_DIR)/extracted.spef \
+	$(TOP_SLEW_TOOL) $(TOP_FLOW)/corner_timing.tcl > $(TOP_CORNER_DIR)/$(1)_$(2).log 2>&1
 TOP_CORNER_JUDGE = python3 scripts/judge_corners.py --setup-ps $(TOP_JUDGE_SETUP_PS) --hold-ps $(TOP_JUDGE_HOLD_PS) \
 	--modes "$(TOP_CORNER_MODES)" --corners "$(TOP_CORNER_CORNERS)"
 .PHONY: top-corners top-corners-selftest
 top-corners: $(TOP_BUILD)/$(TOP_TIMING_STAGE).odb
 	rm -rf $(TOP_CORNER_DIR) && mkdir -p $(TOP_CORNER_DIR)
+	TOP_MODE=func TOP_LIBS="$(call top_corner_libs,SS)" TOP_CORNER_SPEF_OUT=$(TOP_CORNER_DIR)/extracted.spef \
+	  REPORTS_DIR=$(TOP_CORNER_DIR) TOP_INPUT_DB=$< TOP_OUTPUT_DB= TOP_THREADS=$(TOP_CORNER_THREADS) \
+	  $(subst -threads $(TOP_THREADS),-threads $(TOP_CORNER_THREADS),$(TOP_LAYOUT_TOOL)) \
+	  -log $(TOP_CORNER_DIR)/extract.log $(TOP_FLOW)/corner_timing.tcl >/dev/null
+	test -s $(TOP_CORNER_DIR)/extracted.spef
 	$(foreach mode,$(TOP_CORNER_MODES),$(foreach corner,$(TOP_CORNER_CORNERS),\
 	echo '$(call top_corner_command,$(mode),$(corner)) || { echo "$(mode) $(corner) failed: $(TOP_CORNER_DIR)/$(mode)_$(corner).log"; exit 1; }' \
 	  >> $(TOP_CORNER_DIR)/commands.sh$(newline)))
