@@ -244,7 +244,9 @@ $(eval $(call top_layout_stage,11_trim,11_shift,$(TOP_FLOW)/trim_hold.tcl tools/
 # top-corners: the fill of the final stage took 1.8 ps of hold from the
 # ECO's last view, and sign-off's own extraction read 1.7 ps less setup than
 # make top-corners on the layout of b787ec9.
-TOP_PORT_ROUNDS ?= 4
+# up to six rounds: with four, the last round's edits went untimed and left
+# one shift-mode hold path at +4.0 ps against the +5 ps margin
+TOP_PORT_ROUNDS ?= 6
 TOP_PORT_SETUP_PS ?= 15
 TOP_PORT_HOLD_PS ?= 9
 TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:120 shift:TT:min:60 shift:FF:min:40
