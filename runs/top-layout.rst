@@ -250,7 +250,23 @@ The whole sign-off run on b787ec9's layout also showed that the trim stage had t
 
 Slew in sign-off's timer. Sign-off's electrical check failed on one pin of b787ec9's layout: 329 ps at ``load_slew130227/A``, the end of a 173 um net driven by a BUFx3, against the 320 ps limit. The layout tool's timer, on sign-off's own SPEF, reads 210 ps there; OpenROAD's timer, on the same SPEF and DEF, reads 329 ps, as sign-off does (the two agree on short nets: 308 ps both at ``stage_wdata[55]``). Each round of the port ECO now times slew in OpenROAD's timer too (``flow/top/slew_facts.tcl``, about a minute) and puts a repeater halfway along each net with a cell pin over 90% of the limit: 7, 6, 3 and 4 nets in the four rounds on b787ec9's routed top (new nets come near the bound as the rounds reroute their neighbours).
 
-Final state of this build (``make final-top`` stages 11_trim to 12_final on b787ec9's routed top, with the flow of commit bdfe541; four rounds of 404, 185, 80 and 249 edits, eight minutes): ``make top-corners`` +12.2 ps setup at SS in func, capture and bist, +9.1 ps hold at FF in func, capture and bist, +6.4 ps shift hold at FF, every mode and corner within the margins. The number of hold edits from round to round moves with the reference register: each round's rerouting moves clock wires by a picosecond or two, and the register nearest the registers' mean, from which every port budget counts, changes with them, so that a few hundred port paths near the target cross it either way.
+Sessions in sign-off's timer. On that build the whole sign-off run's timer read one shift-mode hold path of the register bridge (``captured_addr[15]`` to ``access_addr[15]``, ``signoff run --only slack,electrical``) at -0.3 ps where the ECO's own sessions had read more than +7.6 ps, and it listed 7,973 endpoints under 40 ps of shift hold at FF against the layout tool's 22,204. The ECO now writes the layout tool's extraction once a round and times every session again in OpenROAD's timer on the stage's DEF and that SPEF (about a minute and a half a session, which reproduced sign-off's -0.32 ps on that path), and ``make top-corners`` judges there too.
+
+Final state (flow of commit 2c25e70, stages 11_ports and 12_final on the routed top of b787ec9, whose stages up to the trim ECO the flow rebuilt bit for bit in a fresh folder (equal DEF hashes); four rounds of 522, 109, 34 and 23 edits, 25 minutes; ``signoff run --only slack,electrical`` on the build before these sessions: electrical 25 of 25, setup +17.1 ps):
+
+=================== =========================== =============================
+Mode, corner        ``make top-corners`` (ps)   margin asked
+=================== =========================== =============================
+func SS setup       +13.3                       +10
+func SS hold        +13.9                       +5
+func TT hold        +14.1                       +5
+func FF hold        +8.6                        +5
+shift SS hold       +20.0                       +5
+shift TT hold       +17.1                       +5
+shift FF hold       +4.0 (FAIL)                 +5
+=================== =========================== =============================
+
+capture and bist equal func. The shift miss of the margin is an engine-response input (``lookup1_rsp_data[5]``); the fourth round's edits were the last and no session timed them, so the stage now runs up to six rounds. The number of hold edits from round to round also moves with the reference register: each round's rerouting moves clock wires by a picosecond or two, and the register nearest the registers' mean, from which every port budget counts, changes with them, so that port paths near the target cross it either way.
 
 Trials not adopted: the partition's context hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
