@@ -42,7 +42,7 @@ def main():
     parser.add_argument("--slew-tool", help="command line of a session in sign-off's timer (OpenROAD's), before the "
                         "script: slew facts, and with --facts-in-signoff-timer the timing facts too")
     parser.add_argument("--facts-in-signoff-timer", action="store_true",
-                        help="time every session again in sign-off's timer, on the layout tool's SPEF, and decide on those")
+                        help="extract with sign-off's extractor and time every session in sign-off's timer (OpenROAD's)")
     parser.add_argument("--slew-share", type=float, default=0.9)
     parser.add_argument("--slew-limit-ps", type=float, default=320.0)
     parser.add_argument("--setup-ps", type=float, required=True)
@@ -65,7 +65,7 @@ def main():
     folder.mkdir(parents=True)
     current = Path(args.input)
 
-    def facts(round_folder, database):
+    def facts(round_folder, database, number):
         def one(session):
             mode, corner, side, window = session
             name = f"{mode}_{corner}_{side}"
@@ -89,16 +89,18 @@ def main():
             ok = run(f"{args.slew_tool} flow/top/port_facts.tcl", env, round_folder / f"{name}.signoff.log")
             return name, ok
 
-        # the layout tool's sessions; with the sign-off timer, only the one
-        # that writes the SPEF
-        chosen = [s for s in sessions if not args.facts_in_signoff_timer or tuple(s[:3]) == spef_session]
-        with ThreadPoolExecutor(args.jobs) as pool:
-            results = list(pool.map(one, chosen))
-        failed = [name for name, ok in results if not ok]
-        if failed:
-            sys.exit(f"port eco: the sessions {', '.join(failed)} failed; see {round_folder}")
         if not args.facts_in_signoff_timer:
+            with ThreadPoolExecutor(args.jobs) as pool:
+                results = list(pool.map(one, sessions))
+            failed = [name for name, ok in results if not ok]
+            if failed:
+                sys.exit(f"port eco: the sessions {', '.join(failed)} failed; see {round_folder}")
             return [round_folder / f"{name}.tsv" for name, _ in results]
+        # sign-off's extractor and timer: one extraction of the stage, then
+        # every session on it
+        env = {"TOP_EXTRACT_DEF": str(database.with_suffix(".def")), "TOP_EXTRACT_SPEF": str(round_folder / "slow.spef")}
+        if not run(f"{args.slew_tool} flow/top/extract_spef.tcl", env, round_folder / "extract.log"):
+            sys.exit(f"port eco: the extraction of round {number} failed; see {round_folder / 'extract.log'}")
         with ThreadPoolExecutor(args.jobs) as pool:
             results = list(pool.map(again, sessions))
         failed = [name for name, ok in results if not ok]
@@ -109,7 +111,7 @@ def main():
     for number in range(1, args.rounds + 1):
         round_folder = folder / f"round_{number}"
         round_folder.mkdir()
-        files = facts(round_folder, current)
+        files = facts(round_folder, current, number)
         slew = []
         if args.slew_tool:
             env = {"TOP_LIBS": libs["SS"], "TOP_SLEW_DEF": str(current.with_suffix(".def")),

@@ -5,9 +5,9 @@
 # this corner alone. Nothing is changed or saved.
 #
 # Two ways in, as for the port ECO's facts: in the layout tool, on the stage's
-# database, extracted here (with TOP_CORNER_SPEF_OUT set it writes the SPEF
-# and stops); or in OpenROAD's timer, which sign-off uses (TOP_CORNER_DEF
-# set), on the stage's DEF and that SPEF (TOP_CORNER_SPEF), with TOP_LEFS.
+# database, extracted here; or in OpenROAD's timer, which sign-off uses
+# (TOP_CORNER_DEF set), on the stage's DEF and the SPEF of OpenROAD's
+# extractor (TOP_CORNER_SPEF, extract_spef.tcl), with TOP_LEFS.
 if {[info exists ::env(TOP_CORNER_DEF)] && $::env(TOP_CORNER_DEF) ne ""} {
   foreach lib $::env(TOP_LIBS) {
     read_liberty $lib
@@ -27,10 +27,6 @@ if {[info exists ::env(TOP_CORNER_DEF)] && $::env(TOP_CORNER_DEF) ne ""} {
   # Each mode's case analysis ties pins of the partitions' timing views.
   quiet_tied_view_pins
   extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
-  if {[info exists ::env(TOP_CORNER_SPEF_OUT)] && $::env(TOP_CORNER_SPEF_OUT) ne ""} {
-    write_spef $::env(TOP_CORNER_SPEF_OUT)
-    exit
-  }
   if {$mode eq "flow"} {
     error "corner timing needs TOP_MODE set to one of the sign-off modes"
   }

@@ -11,9 +11,10 @@
 #
 # Two ways in. In the layout tool: the stage's database, extracted here, and
 # with TOP_FACT_SPEF set the extracted wires are written out. In OpenROAD's
-# timer, which sign-off uses (TOP_FACT_DEF set): the stage's DEF and that SPEF
-# (TOP_FACT_SPEF_IN), with the LEFs of TOP_LEFS; the layout tool's timer read
-# a shift-mode hold path of the register bridge 8 ps better than sign-off did.
+# timer, which sign-off uses (TOP_FACT_DEF set): the stage's DEF and the SPEF
+# of OpenROAD's extractor (TOP_FACT_SPEF_IN, extract_spef.tcl), with the LEFs
+# of TOP_LEFS; the layout tool's extraction and timer read a shift-mode hold
+# path of the register bridge 10.6 ps better than sign-off did.
 if {[info exists ::env(TOP_FACT_DEF)] && $::env(TOP_FACT_DEF) ne ""} {
   foreach lib $::env(TOP_LIBS) {
     read_liberty $lib

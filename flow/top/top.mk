@@ -253,15 +253,17 @@ TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:
 TOP_PORT_JOBS ?= 3
 TOP_PORT_THREADS ?= 2
 TOP_PORT_DIR = $(TOP_BUILD)/port_eco
-# The sessions time the stage in OpenROAD's timer, which sign-off uses, on the
-# layout tool's extraction: the layout tool's own timer read a shift-mode hold
-# path of the register bridge 8 ps better than sign-off did. Each round also
+# The sessions extract and time the stage with OpenROAD's extractor and timer,
+# which sign-off uses (extract_spef.tcl, port_facts.tcl): the layout tool's
+# extraction has no coupling capacitance, and with it a shift-mode hold path
+# of the register bridge read 10.6 ps where sign-off read -0.28 ps. Each round also
 # times slew there (slew_facts.tcl) and puts a repeater halfway along each net
 # with a pin over TOP_PORT_SLEW_SHARE of the kit's 320 ps limit: the layout
 # tool's timer read 210 ps at the end of a 173 um net where sign-off read 329.
 TOP_PORT_SLEW_SHARE ?= 0.9
 TOP_PORT_SLEW_LIMIT_PS ?= 320
-$(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl scripts/port_eco.py scripts/port_eco_rounds.py \
+$(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl $(TOP_FLOW)/extract_spef.tcl \
+  scripts/port_eco.py scripts/port_eco_rounds.py \
   tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_trim.odb FORCE
 	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_PORT_ROUNDS) $(TOP_PORT_SETUP_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS) $(TOP_PORT_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS))
 $(TOP_BUILD)/11_ports.odb: $(TOP_BUILD)/11_ports.stamp
@@ -315,12 +317,13 @@ top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 	$(TOP_LAYOUT_TOOL) -log $(TOP_BUILD)/reports/$(TOP_MODE_STAGE)_$(subst :,_,$(run)).log \
 	$(TOP_FLOW)/mode_timing.tcl >/dev/null && ) true
 
-# Timing of a routed stage as sign-off times it: each mode at each corner in a
-# session of its own (corner_timing.tcl), in OpenROAD's timer, which sign-off
-# uses, on the layout tool's extraction of the stage (written first), then the
-# judgement against the closing margins: every mode and corner at least
-# TOP_JUDGE_SETUP_PS of setup and TOP_JUDGE_HOLD_PS of hold. The layout tool's
-# own timer read shift hold at FF 8 ps better than sign-off on one path.
+# Timing of a routed stage as sign-off times it: the stage extracted by
+# OpenROAD's extractor (extract_spef.tcl), each mode at each corner in a
+# session of its own in OpenROAD's timer (corner_timing.tcl), both of which
+# sign-off uses, then the judgement against the closing margins: every mode
+# and corner at least TOP_JUDGE_SETUP_PS of setup and TOP_JUDGE_HOLD_PS of
+# hold. The layout tool's extraction and timer read a shift hold path at FF
+# 10.6 ps better than sign-off; these read it as sign-off did.
 TOP_TIMING_STAGE ?= 12_final
 TOP_CORNER_DIR ?= $(TOP_BUILD)/corners
 TOP_CORNER_MODES ?= func shift capture bist
@@ -338,10 +341,8 @@ TOP_CORNER_JUDGE = python3 scripts/judge_corners.py --setup-ps $(TOP_JUDGE_SETUP
 .PHONY: top-corners top-corners-selftest
 top-corners: $(TOP_BUILD)/$(TOP_TIMING_STAGE).odb
 	rm -rf $(TOP_CORNER_DIR) && mkdir -p $(TOP_CORNER_DIR)
-	TOP_MODE=func TOP_LIBS="$(call top_corner_libs,SS)" TOP_CORNER_SPEF_OUT=$(TOP_CORNER_DIR)/extracted.spef \
-	  REPORTS_DIR=$(TOP_CORNER_DIR) TOP_INPUT_DB=$< TOP_OUTPUT_DB= TOP_THREADS=$(TOP_CORNER_THREADS) \
-	  $(subst -threads $(TOP_THREADS),-threads $(TOP_CORNER_THREADS),$(TOP_LAYOUT_TOOL)) \
-	  -log $(TOP_CORNER_DIR)/extract.log $(TOP_FLOW)/corner_timing.tcl >/dev/null
+	TOP_EXTRACT_DEF=$(TOP_BUILD)/$(TOP_TIMING_STAGE).def TOP_EXTRACT_SPEF=$(TOP_CORNER_DIR)/extracted.spef \
+	  $(TOP_SLEW_TOOL) $(TOP_FLOW)/extract_spef.tcl > $(TOP_CORNER_DIR)/extract.log 2>&1
 	test -s $(TOP_CORNER_DIR)/extracted.spef
 	$(foreach mode,$(TOP_CORNER_MODES),$(foreach corner,$(TOP_CORNER_CORNERS),\
 	echo '$(call top_corner_command,$(mode),$(corner)) || { echo "$(mode) $(corner) failed: $(TOP_CORNER_DIR)/$(mode)_$(corner).log"; exit 1; }' \
