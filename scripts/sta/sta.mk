@@ -30,7 +30,7 @@ ifeq ($(STA_VARIANT),final)
 STA_OUT := $(STA_BUILD)/flat
 STA_TOP_MODULE := bittern_eap
 STA_NETLISTS := $(STA_PARTITION_SIGNOFF)/layout/final.v $(STA_TOP_SIGNOFF)/layout/final.v
-sta_top_spef = . $(STA_TOP_SIGNOFF)/parasitics/$(1).spef
+sta_top_spef = . $(STA_SPEF)/top.spef
 sta_sdc = constraints/bittern_eap.$(1).sdc
 STA_LEVELS := $(STA_PARTITION_COPIES)
 STA_UNANNOTATED := none
@@ -46,7 +46,7 @@ else ifeq ($(STA_VARIANT),partition)
 STA_OUT := $(STA_BUILD)/flat_partition
 STA_TOP_MODULE := eap_partition
 STA_NETLISTS := $(STA_PARTITION_SIGNOFF)/layout/final.v
-sta_top_spef = . $(STA_PARTITION_SIGNOFF)/parasitics/$(1).spef
+sta_top_spef = . $(STA_SPEF)/partition.spef
 STA_PARTITION_COPIES :=
 sta_sdc = constraints/eap_partition.$(1).sdc
 STA_LEVELS :=
@@ -55,8 +55,21 @@ else
 $(error STA_VARIANT is final, placed or partition)
 endif
 
-# Parasitics of a corner: the top's, then each copy's under its instance
-sta_copy_spef = $(foreach copy,$(2),$(copy) $(STA_PARTITION_SIGNOFF)/parasitics/$(1).spef)
+# Parasitics of a corner: the top's, then each copy's under its instance. The
+# sign-off command no longer keeps its SPEF files once a run ends, so each
+# level's exported layout is extracted here as sign-off extracts it
+# (flow/top/extract_spef.tcl: OpenROAD's extractor, the platform's via
+# resistances, one set of rules for every corner, as sign-off notes).
+STA_SPEF := $(STA_BUILD)/spef
+sta_copy_spef = $(foreach copy,$(2),$(copy) $(STA_SPEF)/partition.spef)
+$(STA_SPEF)/top.spef: $(STA_TOP_SIGNOFF)/layout/final.def flow/top/extract_spef.tcl
+	mkdir -p $(dir $@)
+	TOP_LEFS="$(STA_LEFS)" TOP_EXTRACT_DEF=$< TOP_EXTRACT_SPEF=$@ $(TOP_SLEW_TOOL) flow/top/extract_spef.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+$(STA_SPEF)/partition.spef: $(STA_PARTITION_SIGNOFF)/layout/final.def flow/top/extract_spef.tcl
+	mkdir -p $(dir $@)
+	TOP_LEFS="$(STA_LEFS)" TOP_EXTRACT_DEF=$< TOP_EXTRACT_SPEF=$@ $(TOP_SLEW_TOOL) flow/top/extract_spef.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
 sta_spef = $(call sta_top_spef,$(1)) $(call sta_copy_spef,$(1),$(STA_PARTITION_COPIES))
 
 .PHONY: flat-timing shift-hold shares flat-timing-selftest flat-timing-selftest-copies shift-hold-selftest \
