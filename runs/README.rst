@@ -397,6 +397,42 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - three audits side by side; each stopped by the 60-minute time-out; 131 min in all
+   * - e46771c, ``signoff run signoff/bittern_eap.toml -j 12 --record``
+     - top, whole sign-off run (layout of b787ec9)
+     - -5.6 (func, capture, bist SS)
+     - -0.028 ns in all
+     - -3.0 (shift FF, 5 endpoints)
+     - --
+     - 0 judged markers
+     - 13,331.1 (top cells)
+     - SIGNOFF FAIL in 2 h 8 min: 27 passed, electrical failed (one slew, two port buffers), slack open; every constraint audit passed
+   * - 2c25e70's flow, ``make final-top`` (port ECO, four rounds)
+     - top, port ECO on b787ec9's routed top
+     - +17.9 (func, capture, bist SS)
+     - 0
+     - +3.6 (func FF); shift -0.3 (FF, 1 endpoint)
+     - 0
+     - 0 router markers
+     - 13,369.2 (top cells)
+     - figures of ``make top-corners`` of ca3cf69 (sign-off's extractor and timer), equal to the whole run's
+   * - e630631, ``signoff run signoff/bittern_eap.toml -j 12 --record``
+     - top, whole sign-off run (port ECO layout)
+     - +17.9 (func, capture, bist SS)
+     - 0
+     - -0.28 (shift FF, 1 endpoint)
+     - --
+     - 0 judged markers
+     - --
+     - not ended at the record: 23 checks passed, electrical 25 of 25, slack open; the audits ran slowly beside other work
+   * - 2c25e70's flow, own checks on the port ECO layout
+     - top, project scripts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - scan shift 144 chains pass, reset pass, BIST 24 of 24, shift IR 0.142% / 0.193%, budgets 11 of 11, shares fail (partition 9.49%, 53.55%)
 
 Records
 -------
@@ -408,7 +444,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view (``top-layout.rst``)
-- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, and the audits alone on the new top (``top-signoff.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets (``top-layout.rst``)
+- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, and the fourth on the port ECO's layout (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

@@ -1,6 +1,18 @@
 Top sign-off runs
 =================
 
+Fourth whole run: the port ECO's layout, on commit e630631
+----------------------------------------------------------
+
+The layout of the flow of commit 2c25e70 (``make final-top``: the earlier stages of b787ec9's layout, rebuilt bit for bit, then the port ECO in four rounds with sessions in OpenROAD's timer on the layout tool's extraction, and the final stage) with the partition of commit 0acccd5: ``signoff run signoff/bittern_eap.toml -j 12 --record``, started at 08:10 on commit e630631's files. When this was written, at 09:40, every check but the four constraint audits and the three that wait on them had ended; the audits, started at 08:36, ran at about half the speed of the third run's beside other work on the machine (layout trials, flat timing and CI), so the run was not expected to end within the session.
+
+- 23 checks passed: lock, size, design, structure, bench, coverage, placement, equiv, crossings, rtl, grid, macros, parasitics, electrical (25 of 25: the slew and the two port buffers of the third run are mended), corners, power, gatesim (24 of 24), lvs, ir, mutants, routing and drc.
+- slack: open, 95 of 96 items. Setup +17.9 ps at SS in func, capture and bist (+169.6 ps in shift); hold +3.6 ps at FF in func and capture, +11.7 ps at TT, and -0.28 ps at FF in shift on one endpoint, a path of the register bridge (``captured_addr[15]`` to ``access_addr[15]``), which both clocks reach through different muxes while shifting.
+
+Worst slack by session (ns; setup, then hold): func SS +0.0179 / +0.0138, func FF +0.1731 / +0.0036; shift SS +0.1696 / +0.0138, TT +0.4231 / +0.0117, FF +0.5559 / -0.0003; capture SS +0.0179 / +0.0138, TT +0.1200 / +0.0117, FF +0.1731 / +0.0036; bist TT +0.1200 / +0.0117.
+
+What it decided: the ECO's sessions had timed that path at +10.6 ps, on the layout tool's extraction, which has no coupling capacitance; in OpenROAD's timer on OpenROAD's own extraction it reads -0.28 ps, as sign-off does. The port ECO and ``make top-corners`` now extract with OpenROAD's extractor (commit ca3cf69), and ``make top-corners`` on this layout reads exactly the run's figures (+17.9, +3.6 and -0.3 ps).
+
 Third whole run: ended in 2 hours 8 minutes, on commit e46771c
 ----------------------------------------------------------------
 
