@@ -288,3 +288,25 @@ Partition trial            Hold share Utilization Tree (SS, ps) Top
 ========================== ========== =========== ============= ======================================================================
 
 The partition's tree builder, which weighs timing, gave trees 28 ps apart in latency for budgets 2 ps apart, and the shares moved by up to 0.3% between neighbouring budgets. Built without timing, the tree stayed the same from 20 to 25 ps. On both partitions of 20 ps, the top's tree spread to 75 and 92 ps at global route (32 ps on b787ec9's) and evening it out changed nothing on clk, even with rounds judged by skew alone; the engine-response inputs then had no window left. The partition therefore keeps its 45 ps budget for now and the shares stay open.
+
+Port ECO in sign-off's extractor and timer (flow of commit ca3cf69)
+-------------------------------------------------------------------
+
+The same routed top of b787ec9 from its trim stage, through the port ECO with OpenROAD's extraction (``extract_spef.tcl``, about two minutes a round) and OpenROAD's timer for every session, six rounds at most, then the final stage (``make final-top`` stages 11_ports and 12_final in a trial folder, 62 minutes beside other work on the machine). Rounds of 1,106, 245, 343, 108, 404 and 14 edits; each routed with 0 router markers and 0 wiring faults. The first round's sessions read what the whole run of e630631 had found on the previous layout's kind: the layout tool's extraction had left every port path a few picoseconds optimistic in hold (563 endpoints under the +9 ps target at FF in func, 430 in shift).
+
+``make top-corners`` of ca3cf69 (sign-off's extractor and timer) on this layout:
+
+=================== ================ ==========
+Mode, corner        ps               margin
+=================== ================ ==========
+func SS setup       +14.0            +10
+func SS hold        +13.8            +5
+func TT hold        +11.7            +5
+func FF hold        +9.1             +5
+shift SS setup      +158.6           +10
+shift SS hold       +18.2            +5
+shift TT hold       +15.7            +5
+shift FF hold       +7.3             +5
+=================== ================ ==========
+
+capture and bist equal func; every mode and corner is within the margins. On the previous layout the same judgement read exactly what the whole sign-off run read (+17.9, +3.6 and -0.3 ps), so this layout is the next whole run's.
