@@ -24,7 +24,7 @@ include scripts/integration/integration.mk
 .PHONY: all ci ci-partition synth-partition floorplan-partition pdn-partition scan-partition \
   gpl-partition place-partition cts-partition route-partition eco-partition final-partition \
   clocks-partition equivalence-partition early-partition check-floorplan \
-  check-floorplan-selftest abstract-partition \
+  check-floorplan-selftest check-floorplan-final abstract-partition \
   picture-partition offsets-partition model FORCE
 # Both levels to GDS: the partition, its abstract, then the top
 all: final-partition
@@ -112,6 +112,10 @@ check-floorplan: $(PLACED)
 	$(LAYOUT_ENV) CHECK_DB=$(PLACED) $(call layout,scripts/check_floorplan.tcl,$(P)/logs/check_floorplan.log) \
 	  || { grep -h "^check\|rror" $(P)/logs/check_floorplan.log; exit 1; }
 	grep "^check\|floorplan check" $(P)/logs/check_floorplan.log
+
+# The same rules on the routed partition, for make signoff
+check-floorplan-final:
+	$(MAKE) check-floorplan PLACED=$(P)/9_final.odb
 
 # The same check on a copy with a turned macro and a pin on the wrong edge must fail,
 # on those two rules.
@@ -206,7 +210,7 @@ SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top scan-shift-selftest \
   bist-gates-partition bist-gates-top bist-gates-selftest \
   shift-ir-partition shift-ir-top shift-ir-selftest \
   check-budgets check-budgets-selftest check-bumps check-bumps-selftest \
-  flat-timing shift-hold shares sta-selftest
+  flat-timing shift-hold shares sta-selftest check-floorplan-final
 .PHONY: signoff
 signoff:
 	SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash scripts/signoff.sh
