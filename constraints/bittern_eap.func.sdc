@@ -71,10 +71,17 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 set_load 4 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the block's registers. A flat
+# session across both levels (scripts/sta/flat_timing.tcl) names the register
+# from the top's own registers, as this block's sign-off sees them.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set register [at_mean_arrival reg_clk]
+if {[llength [info procs ::flat_port_reference]]} {
+  set core [flat_port_reference clk]
+  set register [flat_port_reference reg_clk]
+} else {
+  set core [at_mean_arrival clk]
+  set register [at_mean_arrival reg_clk]
+}
 
 # Engine ports (north edge)
 set_input_delay {*}$core -max 650 $engine_inputs

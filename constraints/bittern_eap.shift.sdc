@@ -36,10 +36,16 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 set_load 4 [all_outputs]
 
+# Budgets count from the mean clock arrival at the block's registers; a flat
+# session names it from the top's own registers (bittern_eap.func.sdc).
 source /opt/signoff/sdc.tcl
 set group_clocks {}
 for {set group 0} {$group < 4} {incr group} {
-  lappend group_clocks [at_mean_arrival scan_clk$group]
+  if {[llength [info procs ::flat_port_reference]]} {
+    lappend group_clocks [flat_port_reference scan_clk$group]
+  } else {
+    lappend group_clocks [at_mean_arrival scan_clk$group]
+  }
 }
 
 # Mode pins

@@ -887,7 +887,7 @@ The project's own scripts cover what sign-off does not measure:
    * - four-state reset
      - no control output unknown after reset
    * - flat timing
-     - setup and hold across the hierarchy with both levels' parasitics
+     - setup and hold across the hierarchy with both levels' parasitics, the top's port budgets counted from the top's own registers
    * - BIST on netlists
      - a BIST pass on each macro on the final netlists
    * - IR in shift
@@ -902,3 +902,5 @@ The project's own scripts cover what sign-off does not measure:
      - skew between the top's flops and the partition flops they exchange data with
    * - floorplan rules
      - utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design
+
+Flat timing reads both levels' final netlists, each level extracted as sign-off extracts it, and the top's mode files. The top's port budgets count from the mean clock arrival of the top's own registers, as in the top's sign-off, where each partition is a timing view with no register; the partitions' registers stand behind their own port budgets, which the budget check holds. Over the flat netlist the sign-off command's ``at_mean_arrival`` would take every partition's registers into the mean (at the fast corner the partitions' registers reach 5 to 51 ps after the top's on the layout of commit e630631, and the mean moved by 15 ps), so the flat session names the reference register itself, the one nearest the mean of the top's registers, and prints it. A clock that reaches no register of the top (``scan_clk3``) counts from its edge at the port, as in the top's sign-off.

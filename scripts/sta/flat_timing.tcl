@@ -165,6 +165,59 @@ if {[llength $missing]} {
   stop "[llength $missing] drivers have no parasitics, first: [lindex $missing 0]"
 }
 
+# The block's port budgets count from its own registers' mean clock arrival,
+# as the top's sign-off counts them, where each partition is a timing view
+# with no register; the partitions' registers stand behind their own port
+# budgets. The constraints ask this proc for the reference register when a
+# flat session defines it, and the sign-off command's at_mean_arrival
+# otherwise, which over the flat netlist would take every partition's
+# registers into the mean. The register nearest the mean of the registers
+# outside the lower levels is taken.
+proc flat_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    stop "$clock reaches no register through a built tree"
+  }
+  set times {}
+  set own {}
+  dict for {pin corners} $pins {
+    if {[level_of [get_full_name $pin]] eq $::flat::top} {
+      dict set own $pin $corners
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+  }
+  if {![dict size $own]} {
+    # As in the top's sign-off, where such a clock reaches no register: the
+    # budgets count from the clock's edge at the port
+    out "reference $name none: the clock reaches no register of $::flat::top ([dict size $pins] below it)"
+    return [list -clock $name]
+  }
+  set own_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    stop "$clock reaches every register of $::flat::top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {corner mean} $own_means {
+    out "reference $name $corner $label: [ps [expr {$off * 1e12}]] ps from the mean of [dict size $own] registers of\
+      $::flat::top ([ps [expr {$mean * 1e12}]] ps); all [dict size $pins] registers' mean [ps [expr {[dict get $means $corner] * 1e12}]] ps"
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Constraints of the mode, with the tree built: port budgets count from the
 # registers' mean clock arrival, which the constraints measure themselves.
 set ::clock_tree_built 1

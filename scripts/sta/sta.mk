@@ -138,9 +138,9 @@ endef
 STA_SELFTEST := $(STA_BUILD)/selftest
 STA_SELFTEST_RUN = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) sta-selftest-session
 STA_SELFTEST_FUNC = STA_VARIANT=partition STA_SELFTEST_MODE=func
-flat-timing-selftest: $(STA_PARTITION_SIGNOFF)/layout/final.v $(STA_PARTITION_SIGNOFF)/parasitics/SS.spef
+flat-timing-selftest: $(STA_PARTITION_SIGNOFF)/layout/final.v $(STA_SPEF)/partition.spef
 	rm -rf $(STA_SELFTEST)/flat && mkdir -p $(STA_SELFTEST)/flat
-	awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' $(STA_PARTITION_SIGNOFF)/parasitics/SS.spef \
+	awk '/^\*D_NET/ { nets++ } nets > 2000 { exit } { print }' $(STA_SPEF)/partition.spef \
 	  > $(STA_SELFTEST)/flat/short.spef
 	$(call sta_expect_fail,$(STA_SELFTEST_RUN) $(STA_SELFTEST_FUNC) STA_SELFTEST_CORNER=SS STA_SELFTEST_CHECK=setup \
 	  STA_SELFTEST_EXTRA=scripts/sta/cases/tight_setup.sdc STA_SELFTEST_NAME=flat/tight_setup,$(STA_SELFTEST)/flat/tight_setup.log,flat-timing FAIL func SS setup)
