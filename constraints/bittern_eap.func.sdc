@@ -75,12 +75,11 @@ set_load 4 [all_outputs]
 # session across both levels (scripts/sta/flat_timing.tcl) names the register
 # from the top's own registers, as this block's sign-off sees them.
 source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
 if {[llength [info procs ::flat_port_reference]]} {
   set core [flat_port_reference clk]
   set register [flat_port_reference reg_clk]
-} else {
-  set core [at_mean_arrival clk]
-  set register [at_mean_arrival reg_clk]
 }
 
 # Engine ports (north edge)

@@ -41,11 +41,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set group_clocks {}
 for {set group 0} {$group < 4} {incr group} {
+  set reference [at_mean_arrival scan_clk$group]
   if {[llength [info procs ::flat_port_reference]]} {
-    lappend group_clocks [flat_port_reference scan_clk$group]
-  } else {
-    lappend group_clocks [at_mean_arrival scan_clk$group]
+    set reference [flat_port_reference scan_clk$group]
   }
+  lappend group_clocks $reference
 }
 
 # Mode pins

@@ -150,6 +150,12 @@ class Constraints:
         condition = parts[1][0].strip()
         if condition == "![info exists sdc_mode]":
             holds = state.get("sdc_mode") is None
+        elif condition == "[llength [info procs ::flat_port_reference]]":
+            # Only a flat session across both levels (scripts/sta/flat_timing.tcl)
+            # defines the proc; the body names the ports' reference register
+            # there and may hold no exception.
+            self.forbid(parts[2][0], path, line)
+            holds = False
         elif match := re.fullmatch(r'\$sdc_mode (eq|ne) "?(\w+)"?', condition):
             if state.get("sdc_mode") is None:
                 notes.fail(f"{path} line {line}: sdc_mode is read before it is set")
