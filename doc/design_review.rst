@@ -131,7 +131,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 24
      - After detailed routing, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, while global route's estimate had shown 15 ps. The context inputs' hold checks then missed by up to 47.4 ps, and the ECO's delay cells for some 6,000 of them did not fit in the strip of port buffers.
      - serious
-     - The partition takes 45 ps of that skew on its context ports (hold budget: an input may change 45 ps before its registers' mean arrival, an output holds until 45 ps after it), where it has room for the delay cells; the context inputs' budget came back to 640 ps. The cause, a clock trunk to the group 0 mux that runs 80 um from a weak buffer, stays: evening out the routed tree changed nothing, and a tree with buffers every 40 um overflowed.
+     - The partition takes 45 ps of that skew on its context ports (hold budget: an input may change 45 ps before its registers' mean arrival, an output holds until 45 ps after it), where it has room for the delay cells; the context inputs' budget came back to 640 ps. The cause stays. On the final layout of the flow of commit ca3cf69 the partitions' registers reach their clock 1 to 51 ps after the top's at FF and 15 to 55 ps at SS, the two end groups latest: their trunks to the group muxes are 117 and 131 um of wire, and sign-off's extraction gives the clock layers 1.4 to 1.9 times the resistance of the platform's values that the tree builder balances on. Evening out the routed tree changed nothing, a tree with buffers every 40 um overflowed, and a tree built on the fitted values balanced the partitions among themselves at SS but not across the corners (runs, top layout). Budgets of 15 to 25 ps need a tree that keeps every partition within about 15 ps of the top's registers at FF; 0 ps on the outputs alone left the partition at 8.05% and 53.25%.
      - the fast-corner hold of the whole sign-off run; the partition's sign-off
    * - 25
      - The engine-response inputs missed setup at the slow corner (-3.9 ps) and held too little at the fast one (+3.0 ps) on the routed top, although their capturing registers lie within 16 ps of the registers' mean clock arrival at both corners. A port's delay counts from the reference register's late arrival while the capturing register takes its early one, and a port path gets no reconvergence credit, so the 5% derates alone take about 50 ps of the engines' 350 ps at the slow corner and 28 ps of hold at the fast one; the delay cells that hold asks for then cost 2.2 to 2.5 times as much at the slow corner. The layout's repair and ECO, timed with both corners loaded in one session, count the budgets from another register than sign-off's sessions of one corner, and misjudged the window by up to 18 ps.

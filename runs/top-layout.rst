@@ -310,3 +310,41 @@ shift FF hold       +7.3             +5
 =================== ================ ==========
 
 capture and bist equal func; every mode and corner is within the margins. On the previous layout the same judgement read exactly what the whole sign-off run read (+17.9, +3.6 and -0.3 ps), so this layout is the next whole run's.
+
+The partitions' clock after routing, and the context hold budget (trials, not adopted)
+--------------------------------------------------------------------------------------
+
+The partition's 45 ps context hold budget (review finding 24) stands in for how late the partitions' registers reach their clock against the top's own registers at the fast corner, and it is what holds the partition's hold-buffer share (9.49%) and utilization (53.55%) over the specification's bounds. On the routed top of the flow of commit ca3cf69 (the layout that ``make signoff`` rebuilds), a diagnostic session in OpenROAD's timer (OpenROAD's extraction, one corner a session, late arrivals) walked the clock from ``clk`` to each partition's pin. With the partition's own insertion from its pin to its registers' mean (93 ps at FF, 164 ps at SS), each partition's registers against the top's registers' mean:
+
+========== ============== ============== ==============================================================
+Partition  FF (ps)        SS (ps)        Way from the root buffer (FF arrivals)
+========== ============== ============== ==============================================================
+0          +35.6 (+45.5)  +41.2 (+51.6)  BUFx10 at x = 187 um, 117 um of wire (36 ps) to the group 0 mux
+1          +30.4 (+37.3)  +37.2 (+44.4)  as partition 0
+2          +15.2 (+18.0)  +36.8 (+36.1)  BUFx6f, 19 ps of wire; a BUFx3 after the mux
+3          +3.3 (+5.2)    +22.1 (+21.5)  as partition 2
+4          +12.3 (+18.0)  +29.9 (+36.0)  BUFx10 beside the group 2 mux; a BUFx3 after it
+5          +0.5 (+4.9)    +15.2 (+20.9)  as partition 4
+6          +47.5 (+51.2)  +54.0 (+55.4)  131 um of wire (42 ps) to a BUFx2 before the group 3 mux
+7          +38.3 (+39.7)  +42.1 (+39.3)  as partition 6
+========== ============== ============== ==============================================================
+
+The first figures are at detailed route, those in brackets on the final layout. Each AO22x2 mux takes 34 to 37 ps at FF and 70 to 75 ps at SS behind the slow edges of these wires. At the clock tree stage, on the layout's estimates, the same tree had the partitions' pins within 9 ps of each other at SS and 25 ps at FF.
+
+Sign-off's extraction gives the wires more resistance than the platform's layer values that every estimate of the layout uses. A least-squares fit over the 18,738 routed nets longer than 20 um of that layout, extracted resistance and capacitance against the platform's values by layer: M4 1.39 and 1.11, M5 1.40 and 1.02, M6 1.88 and 1.26, M7 1.46 and 1.17. The clock trunks, kept on M5 to M7, run mostly on M6, whose wire delay is thus about 2.4 times the estimate.
+
+Trials, each from synthesis to detailed route in a folder of its own with the partition of commit 0acccd5, measured as above at detailed route:
+
+=================================================================== ================ ================ ============================
+Trial                                                               FF, spread (ps)  SS, spread (ps)  Other
+=================================================================== ================ ================ ============================
+flow of ca3cf69 (as built)                                          +0.5 to +47.5    +15.2 to +54.0   --
+every estimate on the fitted layer values                           --               --               top flops' spread 70.5 ps at global route (22 before); setup -28.2 ps at SS; stopped there
+clock wires set to the fitted M6 values (``set_wire_rc -clock``),    +6.8 to +42.0    +18.1 to +69.3   the tree builder gave the same tree as without them
+  no evening of the tree at global route
+fitted layer values for the tree builder alone, no evening          +25.6 to +57.8   +57.4 to +72.9   0 router markers
+=================================================================== ================ ================ ============================
+
+Fed the fitted values, the tree builder balanced the partitions within 15.5 ps of each other at SS, but all of them about 64 ps after the top's registers, and at FF they spread over 32 ps, group 0 latest: the west branch is mostly wire, whose delay does not scale with the corner, the middle ones mostly cells. The tree builder does not read ``set_wire_rc -clock``. None of the trials brings every partition within about 15 ps of the top's registers at FF, which a context hold budget of 15 to 20 ps would need.
+
+The partition was also rebuilt with the context outputs' hold budget at 0 ps and the inputs' at 45 ps, since on the final layout no partition reaches its registers before the top's at either corner: hold buffers 8.05% of cell area and utilization 53.25%, still over both bounds. With 20 ps on both (its tree built with timing, as the flow builds it), 7.27% and 52.80%. The 45 ps budget therefore stays, and the shares stay open. What the trials point to for the next layout: branches to the four group muxes that are alike in wire and cells, so that they track across corners, with balance cells at the muxes sized from the routed tree's extraction at both corners.

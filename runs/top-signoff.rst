@@ -172,3 +172,40 @@ Constraint audits on the routed database of the new top (trial build L12)
 - Memory in use stayed under 17 GB of 47.
 
 So the smaller database lets the audits run side by side, but each audit needs more than an hour on the top's 11,053 ports. ``signoff/bittern_eap.toml`` now sets ``patience = 6``. With three audits at a time, the four modes take two rounds of the longest audit, on top of the other checks (about two hours on commit 2ec7c2f). A whole run of the new top is still to be made and timed.
+
+Flat timing: the port budgets' reference register
+-------------------------------------------------
+
+``make flat-timing`` on the layouts of the fourth whole run (commit e630631's top, 0acccd5's partition), each level extracted by ``flow/top/extract_spef.tcl``, first with the files of commit 8c89492 and then of commit 936ef24 (8 sessions, 3 at a time, 3 threads each, about 4.5 minutes a session).
+
+Before (8c89492): -4.3 ps of setup at SS in func, capture and bist (17 engine-response inputs) and -11.0 ps of shift hold at FF (278 engine-response inputs). The paths across the two levels met. The top's mode files count every port budget from the register nearest the registers' mean clock arrival (the sign-off command's ``at_mean_arrival``). In the top's sign-off each partition is a timing view with no register, so the mean is the top's own registers'; over the flat netlist it took in every partition's registers as well. The sessions printed the two means, and a diagnostic session printed each level's:
+
+=============== ========== ========== ============================
+Registers       FF (ps)    SS (ps)    against the top's mean, FF
+=============== ========== ========== ============================
+top (20,950)    278.1      498.5      --
+partition 0     323.6      550.1      +45.5
+partition 1     315.4      542.9      +37.3
+partition 2     296.1      534.6      +18.0
+partition 3     283.3      520.0      +5.2
+partition 4     296.1      534.5      +18.0
+partition 5     283.0      519.4      +4.9
+partition 6     329.3      553.9      +51.2
+partition 7     317.8      537.8      +39.7
+all (47,702)    293.5      519.9      +15.4
+=============== ========== ========== ============================
+
+The flat session now names the reference register itself, nearest the mean of the top's registers, and the top's mode files take it where the session defines it (``flat_port_reference``); elsewhere they still call ``at_mean_arrival``. A clock that reaches no register of the top (``scan_clk3``) counts from its edge at the port, as in the top's sign-off. Top synthesis with the new mode file gave a netlist identical to the old one.
+
+After (936ef24), on the same layouts:
+
+======= ====== ====== ========== ============ =====================================================================
+Mode    Corner Check  Worst ps   Failing      Worst path
+======= ====== ====== ========== ============ =====================================================================
+func    SS     setup  +17.9      0            ``lookup*_rsp_data`` into the return crossbar (as the whole run read)
+func    FF     hold   +1.8       0            ``ctx6_in_data[104]`` into partition 6, across the levels
+shift   SS     setup  +86.1      0            ``rst_n`` into partition 0
+shift   FF     hold   -0.3       1            the register bridge's ``captured_addr[15]`` to ``access_addr[15]``
+======= ====== ====== ========== ============ =====================================================================
+
+capture and bist equal func. The flat run now reads what the whole sign-off run of that layout read (+17.9 ps setup, -0.28 ps shift hold on the same path); the one miss is the top's own, which the port ECO of commit ca3cf69 mends (``make top-corners``: +7.3 ps shift hold at FF on its layout). The worst path across the levels is a context input of partition 6 at +1.8 ps: that partition's registers reach their clock 51 ps after the top's at the fast corner, and its 45 ps context hold budget covers all but that.
