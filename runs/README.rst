@@ -433,6 +433,33 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - scan shift 144 chains pass, reset pass, BIST 24 of 24, shift IR 0.142% / 0.193%, budgets 11 of 11, shares fail (partition 9.49%, 53.55%)
+   * - 8c89492 and 936ef24, ``make flat-timing``
+     - both levels flat, layouts of e630631 and 0acccd5
+     - +17.9 (func, capture, bist SS)
+     - --
+     - +1.8 (func FF); shift -0.3 (FF, 1 endpoint)
+     - --
+     - --
+     - --
+     - 936ef24 counts the top's port budgets from the top's registers: the flat run reads what that layout's whole sign-off run read (8c89492: -4.3 setup, -11.0 shift hold)
+   * - ca3cf69's flow, trials to detailed route (``TOP_BUILD`` of their own)
+     - top, the clock tree on fitted wire values
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - --
+     - partitions' registers against the top's at FF: +0.5 to +47.5 ps as built, +6.8 to +42.0 and +25.6 to +57.8 in the trials; not adopted (``top-layout.rst``)
+   * - b0cef13, partition with 0 ps context output hold budget (trial copy of its mode file)
+     - partition, ``make final-partition``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,813.3 (cells)
+     - hold buffers 8.05%, utilization 53.25%; not adopted
 
 Records
 -------
@@ -444,7 +471,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets (``top-layout.rst``)
-- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, and the fourth on the port ECO's layout (``top-signoff.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values (``top-layout.rst``)
+- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, and flat timing against the top's registers (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)
