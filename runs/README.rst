@@ -460,6 +460,33 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - 2,813.3 (cells)
      - hold buffers 8.05%, utilization 53.25%; not adopted
+   * - b0cef13, ``make signoff`` (clean checkout, ``signoff run ... -j 12 --record``)
+     - both levels, layout and whole sign-off
+     - partition +10.2 (SS)
+     - 0
+     - partition +8.4 (FF)
+     - 0
+     - 0 judged markers (partition)
+     - 2,833.7 (partition cells)
+     - top layout 82 min, byte for byte the flow of ca3cf69's; partition SIGNOFF PASS (28 checks); the top's run stopped after its slack check failed only on the stale pending row
+   * - 0ce6d12, ``make signoff`` (same build, stages up to date by content)
+     - both levels, whole sign-off
+     - top +14.0 (func, capture, bist SS)
+     - 0
+     - top +9.1 (func FF), +5.7 (shift FF)
+     - --
+     - 0 judged markers
+     - 13,485.2 (top cells)
+     - partition SIGNOFF PASS again (12 min); top not ended at the stop: 22 checks passed, slack 96 of 96, the four constraint audits two thirds through after 2 h
+   * - a493426, own checks apart on 0ce6d12's layouts
+     - both levels, project scripts
+     - +14.0 flat (SS)
+     - --
+     - +5.4 flat (FF); shift +6.4
+     - --
+     - --
+     - --
+     - flat timing and shift hold pass; reset and BIST on the top's netlist pass; shares fail (partition 9.49%, 53.55%); scan shift passes (b0cef13)
 
 Records
 -------

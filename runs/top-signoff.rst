@@ -209,3 +209,65 @@ shift   FF     hold   -0.3       1            the register bridge's ``captured_a
 ======= ====== ====== ========== ============ =====================================================================
 
 capture and bist equal func. The flat run now reads what the whole sign-off run of that layout read (+17.9 ps setup, -0.28 ps shift hold on the same path); the one miss is the top's own, which the port ECO of commit ca3cf69 mends (``make top-corners``: +7.3 ps shift hold at FF on its layout). The worst path across the levels is a context input of partition 6 at +1.8 ps: that partition's registers reach their clock 51 ps after the top's at the fast corner, and its 45 ps context hold budget covers all but that.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` in a fresh clone of commit b0cef13 with an empty build folder, started at 10:38 (``SIGNOFF_CORES`` 12).
+
+- Partition layout: 41 s. Top layout: 82 minutes (detailed route 14, the port ECO's six rounds most of the rest). The top's detailed route, ECO and final stages came out byte for byte as the flow of commit ca3cf69 had built them (``cmp`` of their DEF files and of the final netlist), so every figure of that layout (``make top-corners``: +14.0 ps setup, +9.1 and +7.3 ps hold) applies.
+- Partition sign-off: **SIGNOFF PASS**, 28 checks, 15.5 minutes; setup +10.2 ps (SS), hold +8.4 ps (FF), the recorded figures unchanged.
+- Top sign-off: its slack check passed every item but failed on the pending row ``bittern_eap:slack``, under which nothing failed any more ("nothing fails under the pending row bittern_eap:slack: remove the row"), so the run could only end in SIGNOFF FAIL. It was stopped at 12:40, 23 minutes in, with 18 checks passed (lvs and gatesim among them) and slack failed on that row alone.
+
+The row was removed (commit 0ce6d12, which changes nothing else), the clone was moved to that commit, and ``make signoff`` started again at 12:41 on the same build folder: the layout steps found every stage up to date by content (9 s and 2 s), the partition's sign-off passed again (SIGNOFF PASS, 28 checks, 12 minutes), and the top's whole run started at 12:54.
+
+=================== ======== ===================================================================================
+Check               Ended    Result
+=================== ======== ===================================================================================
+lock to rtl         4 min    pass (lock, size, structure, design, placement, bench 20 of 20, coverage, equiv, crossings 14 of 14, rtl)
+grid                16 min   pass
+parasitics          16 min   pass
+electrical          16 min   pass, 25 of 25
+corners             16 min   pass, 17 of 17
+slack               16 min   pass, 96 of 96
+power, macros       19 min   pass
+gatesim             25 min   pass, 24 of 24
+ir                  30 min   pass
+mutants             47 min   pass
+routing             49 min   pass
+drc                 54 min   pass (786,933 markers in 17 rules that stock blocks break too, not judged)
+=================== ======== ===================================================================================
+
+Worst slack in the slack check's timing reports (ps):
+
+======= ====== ====== ====== ====== ====== ======
+Mode    SS set SS hld TT set TT hld FF set FF hld
+======= ====== ====== ====== ====== ====== ======
+func    +14.0  +13.8  +118.2 +11.7  +171.9 +9.1
+shift   +158.6 +13.8  +407.7 +11.7  +545.1 +5.7
+capture +14.0  +13.8  +118.2 +11.7  +171.9 +9.1
+bist    +14.0  +13.8  +118.2 +11.7  +171.9 +9.1
+======= ====== ====== ====== ====== ====== ======
+
+The shift hold figure at FF is ``lookup1_rsp_valid`` into the return crossbar (+5.7 ps, within the +5 ps closing margin).
+
+The four constraint audits (func, shift, capture, bist) started together at 13:10 to 13:17, one session each. At 15:19 they had walked 6,579 to 7,549 of the 11,053 ports after applying the mode files, at 93 to 168 ports a minute, where the third run's audits (layout before the port ECO) had walked all of them in about an hour; the fourth run, on the previous port ECO layout, had also been slow. The cause is not yet found. The project's own checks of ``make signoff`` had not started at the stop; see below for those run apart on the same layout.
+
+Own checks run apart on the same layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the top's run went on, the project's checks ran on the layouts of that build: the flat ones on the exports of the two sign-off runs (copied out, each level extracted by ``flow/top/extract_spef.tcl``), the others in the development build, whose top and partition stages are byte for byte the same.
+
+============================ ================ ==================================================================
+Check (commit of its files)  Result           Figures
+============================ ================ ==================================================================
+flat timing (a493426)        pass             setup +14.0 ps (SS), hold +5.4 ps (FF), shift hold +6.4 ps (FF), shift setup +83.9 ps (SS); capture and bist equal func
+shift hold (a493426)         pass             +49.2 to +57.0 ps into the lockup latches, 120 of 120 timed
+scan shift, top (b0cef13)    pass             144 chains of 166 to 475 flops
+four-state reset (a493426)   pass             52 of 52 judged outputs
+BIST, top (a493426)          pass             24 of 24; each planted fault flags its own macro
+shares (a493426)             fail             partition 9.49% and 53.55%; top 4.62% (84,702 cells); chip 7.67%; no SLVT
+views (b0cef13)              pass             read back; the top's Liberty within 3.64 ps of a timing run (tolerance 5 ps)
+============================ ================ ==================================================================
+
+The make signoff run's own flat timing step would have run the files of commit 0ce6d12, which count the port budgets from every register's mean.
