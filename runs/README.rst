@@ -486,7 +486,7 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - --
-     - flat timing and shift hold pass; reset and BIST on the top's netlist pass; shares fail (partition 9.49%, 53.55%); scan shift passes (b0cef13)
+     - flat timing and shift hold pass; reset, BIST and shift IR (0.142% / 0.193%) on the top pass; shares fail (partition 9.49%, 53.55%); scan shift passes (b0cef13)
 
 Records
 -------

@@ -268,6 +268,7 @@ four-state reset (a493426)   pass             52 of 52 judged outputs
 BIST, top (a493426)          pass             24 of 24; each planted fault flags its own macro
 shares (a493426)             fail             partition 9.49% and 53.55%; top 4.62% (84,702 cells); chip 7.67%; no SLVT
 views (b0cef13)              pass             read back; the top's Liberty within 3.64 ps of a timing run (tolerance 5 ps)
+shift IR, top (a493426)      pass             0.142% top, 0.193% with the partition (worst rail, 1.25x)
 ============================ ================ ==================================================================
 
 The make signoff run's own flat timing step would have run the files of commit 0ce6d12, which count the port budgets from every register's mean.

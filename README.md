@@ -27,7 +27,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Top whole sign-off run's time | 5 h | not ended on this layout (over 2 h 20 min at the stop, the audits about two thirds through); 2 h 8 min on the layout before the port ECO | 0ce6d12's `make signoff`; e46771c, `signoff run ... -j 12 --record` |
 | Partition port budgets held by the top | every group | 11 of 11, 40 to 140 ps to spare | flow of 2c25e70, `make check-budgets` |
 | `rst_n` to the farthest partition pin | 500 ps (the top's share of one cycle) | 389.7 ps (686 ps at 2ec7c2f) | flow of 2c25e70, `make check-budgets` |
-| Static IR drop in shift at 1.25x (random fill, 0.1 mW a macro) | 0.5% partition, 2.5% top, 3% in all | 0.055% / 0.142% / 0.193% (worst rail) | flow of 2c25e70 and 0acccd5, `make shift-ir-top` |
+| Static IR drop in shift at 1.25x (random fill, 0.1 mW a macro) | 0.5% partition, 2.5% top, 3% in all | 0.055% / 0.142% / 0.193% (worst rail) | layout of 0ce6d12's `make signoff`, `make shift-ir-top` of a493426 |
 | SLVT share of cells | 25% at most | 0% at both levels | flow of 2c25e70 and 0acccd5, `make shares` |
 | Hold buffers, share of cell area | under 8% | partition 9.49% (over), top 4.62%, chip 7.67% | layout of 0ce6d12's `make signoff`, `make shares` of a493426 |
 | Scan chains, simulated with the staggered clocks | 500 flops at most, every chain shifts | top 144 chains of 166-475 flops, all pass (trace: each scan input and output on its chain's first and last flop alone) | layout of 0ce6d12's `make signoff` (built bit for bit by ca3cf69's flow), `make scan-shift-top` of b0cef13 |
@@ -45,7 +45,7 @@ Closed: the specification (`doc/`, with the long-wire plan, the port budgets and
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - The top's whole sign-off run on the port ECO layout has not ended: 22 checks passed, but its four constraint audits walk the top's ports far more slowly than the third run's on the layout before the port ECO (6,774 to 7,707 of 11,053 ports after two hours, against all of them in about an hour) (`runs/top-signoff.rst`). Why the port ECO's layout slows them is not yet found. At that speed the top's run takes four hours or more, and `make signoff` as a whole more than a working session allows; the top's SIGNOFF PASS waits for a run that ends.
-- The project's own checks of `make signoff` did not run within this session; those above were run apart on the same layout. `make check-budgets`, the shift IR and the bump check were last run on the previous port ECO layout (commit e630631's).
+- The project's own checks of `make signoff` did not run within this session; those above were run apart on the same layout. `make check-budgets` and the bump check were last run on the previous port ECO layout (commit e630631's).
 - The partition pays for its 45 ps context hold budget with delay cells: hold buffers 9.49% of its cell area (under 8% asked) and 53.55% utilization (52% asked), so `make shares` and the floorplan rules on the routed partition fail; the chip as a whole stands at 7.67%. The budget stands in for how late the partitions' registers reach their clock against the top's (1 to 51 ps at the fast corner); smaller budgets, and three clock tree trials on wire values fitted to sign-off's extraction, did not bring both within the bounds (`runs/top-layout.rst`).
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
 
