@@ -269,6 +269,8 @@ BIST, top (a493426)          pass             24 of 24; each planted fault flags
 shares (a493426)             fail             partition 9.49% and 53.55%; top 4.62% (84,702 cells); chip 7.67%; no SLVT
 views (b0cef13)              pass             read back; the top's Liberty within 3.64 ps of a timing run (tolerance 5 ps)
 shift IR, top (a493426)      pass             0.142% top, 0.193% with the partition (worst rail, 1.25x)
+bumps (a493426)              pass             60 bumps at 50 um, checkerboard, 1,440 feed points
+floorplan, routed partition  fail             utilization 53.5% (band 44% to 52%); outline, macros, halos, pins, layers, scan pass
 ============================ ================ ==================================================================
 
 The make signoff run's own flat timing step would have run the files of commit 0ce6d12, which count the port budgets from every register's mean.

@@ -45,8 +45,8 @@ Closed: the specification (`doc/`, with the long-wire plan, the port budgets and
 
 Open (each stands in `signoff/pending` or in `runs/` with its figure):
 - The top's whole sign-off run on the port ECO layout has not ended: 22 checks passed, but its four constraint audits walk the top's ports far more slowly than the third run's on the layout before the port ECO (6,774 to 7,707 of 11,053 ports after two hours, against all of them in about an hour) (`runs/top-signoff.rst`). Why the port ECO's layout slows them is not yet found. At that speed the top's run takes four hours or more, and `make signoff` as a whole more than a working session allows; the top's SIGNOFF PASS waits for a run that ends.
-- The project's own checks of `make signoff` did not run within this session; those above were run apart on the same layout. `make check-budgets` and the bump check were last run on the previous port ECO layout (commit e630631's).
-- The partition pays for its 45 ps context hold budget with delay cells: hold buffers 9.49% of its cell area (under 8% asked) and 53.55% utilization (52% asked), so `make shares` and the floorplan rules on the routed partition fail; the chip as a whole stands at 7.67%. The budget stands in for how late the partitions' registers reach their clock against the top's (1 to 51 ps at the fast corner); smaller budgets, and three clock tree trials on wire values fitted to sign-off's extraction, did not bring both within the bounds (`runs/top-layout.rst`).
+- The project's own checks of `make signoff` did not run within this session; those above were run apart on the same layout. `make check-budgets` was last run on the previous port ECO layout (commit e630631's); the bump check passes on this one.
+- The partition pays for its 45 ps context hold budget with delay cells: hold buffers 9.49% of its cell area (under 8% asked) and 53.55% utilization (52% asked), so `make shares` and the floorplan rules held to the routed partition (`make check-floorplan-final`: utilization 53.5% over the 44% to 52% band, every other rule passes) fail; the chip as a whole stands at 7.67%. The budget stands in for how late the partitions' registers reach their clock against the top's (1 to 51 ps at the fast corner); smaller budgets, and three clock tree trials on wire values fitted to sign-off's extraction, did not bring both within the bounds (`runs/top-layout.rst`).
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
 
 ## Test command
