@@ -477,7 +477,7 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - 0 judged markers
      - 13,485.2 (top cells)
-     - partition SIGNOFF PASS again (12 min); top not ended at the stop: 22 checks passed, slack 96 of 96, the four constraint audits two thirds through after 2 h
+     - partition SIGNOFF PASS again (12 min); top **SIGNOFF PASS** (29 checks) in 3 h 6 min, slack 96 of 96, IR 0.354%, mutants 96.7% / 100%, coverage 100% / 100%; own checks not ended at the stop
    * - a493426, own checks apart on 0ce6d12's layouts
      - both levels, project scripts
      - +14.0 flat (SS)

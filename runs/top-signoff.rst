@@ -251,7 +251,18 @@ bist    +14.0  +13.8  +118.2 +11.7  +171.9 +9.1
 
 The shift hold figure at FF is ``lookup1_rsp_valid`` into the return crossbar (+5.7 ps, within the +5 ps closing margin).
 
-The four constraint audits (func, shift, capture, bist) started together at 13:10 to 13:17, one session each. At 15:19 they had walked 6,579 to 7,549 of the 11,053 ports after applying the mode files, at 93 to 168 ports a minute, where the third run's audits (layout before the port ECO) had walked all of them in about an hour; the fourth run, on the previous port ECO layout, had also been slow. The cause is not yet found. The project's own checks of ``make signoff`` had not started at the stop; see below for those run apart on the same layout.
+The four constraint audits (func, shift, capture, bist) started together at 13:10 to 13:17, one session each. At 15:19 they had walked 6,579 to 7,549 of the 11,053 ports after applying the mode files, at 50 to 180 ports a minute depending on the port group, where the third run's audits (layout before the port ECO) had walked all of them in about an hour; the fourth run, on the previous port ECO layout, had also been slow. The cause is not yet found. They ended at about 15:58, and the run with them:
+
+::
+
+   PASS  clocks       29 of 29 items passed, 11141 s
+   PASS  constrained  33 of 33 items passed, 11144 s
+   PASS  sdc          43 of 43 items passed, 11171 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS bittern_eap: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The step took 11,186 s (3 h 6 min), within the 5 h target; the exceptions and lvs checks passed as well. Figures recorded: setup +14.0 ps, hold +5.7 ps, cell area 13,485.2 um2, 94.2 mW, IR 0.354% (limit 2%), mutants 29 of 30 and 20 of 20, coverage 100% and 100%, 218,890 timed endpoints. The project's own checks of the run then started and had not ended at the stop.
 
 Own checks run apart on the same layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
