@@ -203,17 +203,22 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off: both levels rebuilt to GDS, the sign-off command on the partition
-# and then on the top, and the project's own checks with their self-tests
-# (scripts/signoff.sh). Outside CI; its failures are the next work.
-SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top scan-shift-selftest \
-  reset-sim-partition reset-sim-top reset-sim-selftest \
-  bist-gates-partition bist-gates-top bist-gates-selftest \
-  shift-ir-partition shift-ir-top shift-ir-selftest \
-  check-budgets check-budgets-selftest check-bumps check-bumps-selftest \
-  flat-timing shift-hold shares sta-selftest check-floorplan-final
+# and on the top, and the project's own checks with their self-tests
+# (scripts/signoff.sh): the partition's run and own checks beside the top's
+# layout, the top's own checks beside the top's run. SIGNOFF_FLAGS is
+# --record, or --release for a release run. Outside CI; its failures are the
+# next work.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_PARTITION_CHECKS := scan-shift-partition reset-sim-partition \
+  bist-gates-partition shift-ir-partition check-floorplan-final
+SIGNOFF_TOP_CHECKS := scan-shift-top scan-shift-selftest \
+  reset-sim-top reset-sim-selftest bist-gates-top bist-gates-selftest \
+  shift-ir-top shift-ir-selftest check-budgets check-budgets-selftest \
+  check-bumps check-bumps-selftest flat-timing shift-hold shares sta-selftest
 .PHONY: signoff
 signoff:
-	SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash scripts/signoff.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_PARTITION_CHECKS="$(SIGNOFF_PARTITION_CHECKS)" \
+	  SIGNOFF_TOP_CHECKS="$(SIGNOFF_TOP_CHECKS)" bash scripts/signoff.sh
 
 # Protocol models
 -include model/model.mk
