@@ -348,3 +348,22 @@ fitted layer values for the tree builder alone, no evening          +25.6 to +57
 Fed the fitted values, the tree builder balanced the partitions within 15.5 ps of each other at SS, but all of them about 64 ps after the top's registers, and at FF they spread over 32 ps, group 0 latest: the west branch is mostly wire, whose delay does not scale with the corner, the middle ones mostly cells. The tree builder does not read ``set_wire_rc -clock``. None of the trials brings every partition within about 15 ps of the top's registers at FF, which a context hold budget of 15 to 20 ps would need.
 
 The partition was also rebuilt with the context outputs' hold budget at 0 ps and the inputs' at 45 ps, since on the final layout no partition reaches its registers before the top's at either corner: hold buffers 8.05% of cell area and utilization 53.25%, still over both bounds. With 20 ps on both (its tree built with timing, as the flow builds it), 7.27% and 52.80%. The 45 ps budget therefore stays, and the shares stay open. What the trials point to for the next layout: branches to the four group muxes that are alike in wire and cells, so that they track across corners, with balance cells at the muxes sized from the routed tree's extraction at both corners.
+
+Where the partition's area goes, and useful skew at its context registers (trial, not adopted)
+-------------------------------------------------------------------------------------------------
+
+The partition of ``make signoff`` (commit 5ce2dbf, 8 threads), stage by stage from its reports (cells without fill and taps; the core is 6,865.6 um2 and the macros take 842.7 um2, so 52.5% utilization leaves 2,761.7 um2 for cells):
+
+============= ============== =========== ==========================
+Stage         Cell area, um2 Utilization Hold buffers (hold*), um2
+============= ============== =========== ==========================
+scan swap     2,360.1        46.6%       --
+placement     2,592.9        50.0%       --
+clock tree    2,801.1        53.1%       183.0 (2,068 cells)
+global route  2,822.9        53.4%       210.1 (2,513 cells)
+ECO, final    2,833.7        53.5%       223.9 (2,752 cells)
+============= ============== =========== ==========================
+
+The share check also counts the port buffers that hold repair resized to delay cells, 269 um2 in all (9.49%). Traced from each input port through its buffers and delay cells, the context inputs carry 2.6 (``ctx_in_data``) and 2.5 (``ctx_delayed_data``) delay cells a port, the engine returns 0.9 to 1.3: the context ports' 45 ps budget with the 8 ps hold uncertainty and the 10 ps repair margin asks about 63 ps of delay at FF of each. The 3,095 inverters behind the scan flops, whose only output is QN, take 145.7 um2. The same partition built with 4 threads had the same cells and area at the clock tree stage.
+
+Trial, with the flow of commit 5ce2dbf and 4 threads: a latency of -40 ps on the clock pins of the 779 registers that the context inputs reach, built into the tree by the tree builder's latency-as-skew option, so that these registers are clocked early and the context inputs need less delay. The tree clocked them up to 31 ps before the registers' mean at SS and 18.5 ps at FF. At the clock tree stage the hold buffers took 183.2 um2 against 183.0 um2 without it (2,355 cells against 2,068), and the tree 73 more buffers: the paths from those registers into the rest of the partition took the delay that their inputs were spared. Global route then overflowed on 2 edges. The trial was not taken further; the budget's cause lies in the top's tree.
