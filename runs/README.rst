@@ -487,6 +487,24 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - flat timing and shift hold pass; reset, BIST and shift IR (0.142% / 0.193%) on the top pass; shares fail (partition 9.49%, 53.55%); scan shift passes (b0cef13)
+   * - 5ce2dbf, partition with useful skew at its context registers (trial, 4 threads)
+     - partition, clock tree
+     - +0.7
+     - 0
+     - +10.0 (FF)
+     - 2 at global route
+     - --
+     - 2,810.3
+     - hold buffers 183.2 um2 against 183.0 without (2,355 cells against 2,068), 73 more clock buffers; not adopted
+   * - 5ce2dbf, ``make signoff SIGNOFF_FLAGS=--release`` (release run, clean checkout)
+     - both levels, whole sign-off and project scripts
+     - top +14.0 (SS); partition +10.2 (SS); flat +14.0
+     - 0
+     - top +9.1 (func FF), +5.7 (shift FF); partition +8.4 (FF); flat +5.4
+     - 0
+     - 0 judged markers
+     - 13,485.2 (top cells); 2,833.7 (partition)
+     - partition **SIGNOFF PASS** (29 checks, 24.6 min) and top **SIGNOFF PASS** (30 checks, 3 h 8 min), both with the release bars, record within 2%; own checks 19 of 21 pass (shares and the floorplan rules on the routed partition fail); ``make signoff`` 4 h 51 min
 
 Records
 -------
@@ -498,7 +516,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values (``top-layout.rst``)
-- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, and flat timing against the top's registers (``top-signoff.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, and a useful-skew trial at its context registers (``top-layout.rst``)
+- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, and the release run of release 1.0 (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

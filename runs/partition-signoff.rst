@@ -1,6 +1,11 @@
 Partition sign-off
 ==================
 
+Release 1.0: the release run
+----------------------------
+
+Commit 5ce2dbf, in the release run of ``make signoff`` (``SIGNOFF_FLAGS=--release``, a fresh clone with an empty build folder; ``runs/top-signoff.rst``): ``make final-partition abstract-partition`` from synthesis (8 threads, 42 s), then ``signoff run signoff/eap_partition.toml -j 8 --release`` beside the top's layout (24 min 34 s): **SIGNOFF PASS eap_partition**, 29 checks passed, record among them (20 of 20 figures within 2% of those recorded by commit 0ce6d12's run); frozen, antenna, rebuilt, levels and faults do not apply. The layout is byte for byte that of 0ce6d12's run, and every figure repeats: setup +10.2 ps (SS), hold +8.4 ps (FF), cell area 2,833.7 um2, 8.55 mW, IR 0.268%, mutants 100% and 100%, coverage 100% and 100%, 29,644 timed endpoints.
+
 With a hold budget on the context ports
 ---------------------------------------
 

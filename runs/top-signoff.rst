@@ -285,3 +285,38 @@ floorplan, routed partition  fail             utilization 53.5% (band 44% to 52%
 ============================ ================ ==================================================================
 
 The make signoff run's own flat timing step would have run the files of commit 0ce6d12, which count the port budgets from every register's mean.
+
+Release 1.0: make signoff with the release bars (commit 5ce2dbf)
+------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 5ce2dbf with an empty build folder, started at 16:46 on 2026-12-21. Both levels' figures had been recorded by the runs of commit 0ce6d12's ``make signoff`` (``runs/signoff.csv``), and the release bars compare each run with them. From this commit on, ``make signoff`` runs the partition's sign-off run and the own checks that need only the partition beside the top's layout, and the own checks that need the top beside the top's sign-off run (``scripts/signoff.sh``). Beside the layouts, CI ran once in another clone (19.5 minutes) and two partition trials ran with 4 threads (``runs/top-layout.rst``); beside the top's sign-off run, only its own checks.
+
+- Partition layout from synthesis: 42 s. Top layout: 100 minutes (82 alone in the earlier run). The top's detailed route and final layout, and the partition's final layout, came out byte for byte as in 0ce6d12's run (``cmp`` of the DEF files and the final netlists), so its recorded figures stand for this layout.
+- Partition sign-off with the release bars: **SIGNOFF PASS eap_partition**, 29 checks (record: 20 of 20 figures within 2%), 24 min 34 s with 8 cores beside the top's layout.
+- Top sign-off with the release bars: **SIGNOFF PASS bittern_eap**, 30 checks (record: 21 of 21 figures within 2%), 3 h 8 min (11,308 s) with 12 cores. LVS ended after 22 minutes (3 h 4 min in the earlier run). The four constraint audits ran side by side from 18:49 and set the run's length: their walk over the ports before the mode files are applied had ended by about 20:10, and the walk after them went at about 85 to 150 ports a minute, until about 21:36. Setup +14.0 ps (SS), hold +5.7 ps (FF, shift), IR 0.354% at 94.2 mW, cell area 13,485.2 um2, mutants 96.7% and 100%, coverage 100% and 100%, 218,890 timed endpoints; the slack check's timing reports are byte for byte those of the earlier run.
+- ``make signoff`` ended at 21:37, after 4 h 51 min: 23 of 25 steps passed, the two that fail being the open item of ``signoff/pending``.
+
+Own checks of the run (``build/make-signoff/*.log``):
+
+============================ ======== ==================================================================
+Check                        Result   Figures
+============================ ======== ==================================================================
+scan shift, partition        pass     20 chains of 166 to 167 flops; the trace finds each scan port on its chain's first or last flop alone
+reset, partition             pass     15 of 15 judged outputs known once their rule holds
+BIST, partition              pass     3 of 3 macros pass; a stuck bit planted in each flags its own macro
+shift IR, partition          pass     0.051% VDD, 0.055% VSS at 1.25x
+floorplan, routed partition  fail     utilization 53.5% (band 44% to 52%); 20 chains of 166 to 167 flops, every other rule passes
+scan shift, top              pass     144 chains of 166 to 475 flops, 4 shift clocks, 0 failed
+scan shift self-test         pass     each broken copy fails on its own fault
+reset, top                   pass     52 of 52 judged outputs; self-test fails on each stuck control flop
+BIST, top                    pass     24 of 24; each planted stuck bit flags its own macro
+shift IR, top                pass     0.142% top, 0.193% with the partition (worst rail, 1.25x); self-test fails
+budgets                      pass     11 of 11 groups, 40 to 145 ps to spare; ``rst_n`` 389.7 ps of 500; self-test fails
+bumps                        pass     self-test fails on each broken rule
+flat timing                  pass     setup +14.0 ps (SS), hold +5.4 ps (FF, ``ctx6_in_data[265]`` into partition 6), shift hold +6.4 ps (FF), shift setup +83.9 ps (SS); capture and bist equal func; 260 to 324 s a session
+shift hold                   pass     +49.2 to +57.0 ps into the lockup latches, 120 of 120 timed
+shares                       fail     partition 9.49% hold buffers, 53.55% utilization; top 4.62% (84,702 cells); chip 7.67%; no SLVT
+timing self-tests            pass     flat timing, its copies, shift hold and shares each fail on a broken input
+============================ ======== ==================================================================
+
+The own checks took 80 minutes beside the top's run; 19 of 21 passed. The two that fail are the open item of ``signoff/pending`` (the partition's context hold budget).
