@@ -56,6 +56,21 @@ module eap_partition
     .rst_n_out(reset_n)
   );
 
+  // BIST mode. The pin's path is timed over ten cycles and may be caught while
+  // it changes, so it passes two registers, and every register behind them sees
+  // one value in one cycle: the return judgement, the merge read and the BIST
+  // take it from bist_mode. The slot store's write port follows it one cycle
+  // later, with the judgement whose write it carries.
+  logic mode_sample;
+  logic bist_mode;
+  logic bist_write_mode;
+
+  always_ff @(posedge clk) begin
+    mode_sample <= mbist_mode;
+    bist_mode <= mode_sample;
+    bist_write_mode <= bist_mode;
+  end
+
   // Registers
   logic lookup_enable;
   logic [1:0] lookup_port;
@@ -162,7 +177,7 @@ module eap_partition
   slot_tracker tracker (
     .clk                (clk),
     .reset_n              (reset_n),
-    .mbist_mode         (mbist_mode),
+    .mbist_mode         (bist_mode),
     .count              (count),
     .issue_valid        (issue_valid),
     .issue_lookup       (issue_lookup),
@@ -205,7 +220,8 @@ module eap_partition
   slot_store store (
     .clk               (clk),
     .scan_en           (scan_en),
-    .mbist_mode        (mbist_mode),
+    .mbist_mode        (bist_mode),
+    .mbist_write_mode  (bist_write_mode),
     .lookup_rsp_data   (lookup_rsp_data),
     .counter_rsp_data  (counter_rsp_data),
     .lookup_write      (lookup_write),
@@ -227,7 +243,7 @@ module eap_partition
   mbist_controller bist (
     .clk               (clk),
     .reset_n             (reset_n),
-    .mbist_mode        (mbist_mode),
+    .mbist_mode        (bist_mode),
     .mbist_start       (mbist_start),
     .start_write       (start_write),
     .bist_read         (bist_read),

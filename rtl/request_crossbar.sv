@@ -1,9 +1,10 @@
 // Request crossbar from the partitions to the engine ports.
 // Each partition has a lookup and a counter/meter queue at mid-spine, and each
 // engine port picks round-robin among the fresh queue heads that name it while
-// it holds a request credit. A head that has waited longer than MAX_WAIT is
-// dropped (lookup) or moved to its port's stale queue (counter/meter), which
-// sends only in a cycle when no fresh head wants the port. A counter/meter
+// it holds a request credit. A head that is not granted in the cycle in which
+// its wait reaches MAX_WAIT is dropped (lookup) or moved to its port's stale
+// queue (counter/meter) at the end of that cycle, one move per port and cycle;
+// the stale queue sends only in a cycle when no fresh head wants the port. A counter/meter
 // request whose wait since it entered its partition queue exceeds STALE_LIMIT
 // is dropped at either queue head, so that its result can never come back late
 // enough to alias a newer context.
@@ -52,6 +53,7 @@ module request_crossbar
   // Stamps measure waits up to STALE_LIMIT + 1 without wrapping.
   localparam int TIME_BITS = $clog2(STALE_LIMIT + 2);
   localparam int WAIT_BITS = 4;
+  localparam int FRESH = 0;
   localparam int LIVE = 1;
   localparam int CREDIT_BITS = $clog2(CREDIT_DEPTH + 1);
   localparam int LOOKUP_ENTRY_BITS = LOOKUP_PORT_BITS + TAG_BITS + KEY_BITS;
@@ -117,9 +119,9 @@ module request_crossbar
   logic [PARTITIONS-1:0]                         lookup_full;
   logic [PARTITIONS-1:0]                         lookup_head_valid;
   logic [PARTITIONS-1:0]                         lookup_head_fresh;
-  // lookups need neither their stamp nor next cycle's flag outside the queue
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTITIONS-1:0]                         lookup_fresh_next;
+  // lookups need no stamp outside the queue
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTITIONS-1:0][TIME_BITS-1:0]          lookup_head_stamp;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PARTITIONS-1:0][LOOKUP_ENTRY_BITS-1:0]  lookup_head;
@@ -131,9 +133,7 @@ module request_crossbar
   logic [PARTITIONS-1:0]                         counter_head_valid;
   logic [PARTITIONS-1:0]                         counter_head_fresh;
   logic [PARTITIONS-1:0]                         counter_head_live;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTITIONS-1:0][1:0]                    counter_within_next;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [PARTITIONS-1:0][TIME_BITS-1:0]          counter_head_stamp;
   logic [PARTITIONS-1:0][COUNTER_ENTRY_BITS-1:0] counter_head;
   logic [PARTITIONS-1:0][COUNTER_PORT_BITS-1:0]  counter_head_port;
@@ -249,7 +249,8 @@ module request_crossbar
   logic [PARTITIONS-1:0]                    lookup_expired;
   logic [PARTITIONS-1:0]                    lookup_granted;
 
-  assign lookup_expired = lookup_head_valid & ~lookup_head_fresh;
+  // A head leaves ungranted at the end of its last cycle within MAX_WAIT.
+  assign lookup_expired = lookup_head_valid & ~lookup_fresh_next & ~lookup_granted;
 
   for (genvar i = 0; i < LOOKUP_PORTS; i++) begin : g_lookup_port
     for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
@@ -257,7 +258,7 @@ module request_crossbar
       assign named = lookup_head_port[p] == LOOKUP_PORT_BITS'(i);
       assign lookup_request[i][p] = lookup_ready[i] & lookup_head_valid[p] & lookup_head_fresh[p] & named;
       assign lookup_age_drop[i][p] = lookup_expired[p] & named;
-      assign lookup_full_drop[i][p] = lookup_spine_valid[p] & lookup_full[p] & (lookup_spine_port[p] == LOOKUP_PORT_BITS'(i));
+      assign lookup_full_drop[i][p] = lookup_spine_valid[p] & lookup_full[p] & ~lookup_pop[p] & (lookup_spine_port[p] == LOOKUP_PORT_BITS'(i));
     end
 
     round_robin_arbiter #(
@@ -292,6 +293,7 @@ module request_crossbar
   logic [COUNTER_PORTS-1:0]                       stale_move;
   logic [COUNTER_PORTS-1:0]                       stale_drop;
   logic [COUNTER_PORTS-1:0]                       stale_send;
+  logic [COUNTER_PORTS-1:0]                       stale_pop;
   logic [COUNTER_PORTS-1:0]                       stale_overdue;
   logic [COUNTER_PORTS-1:0]                       stale_head_valid;
   logic [COUNTER_PORTS-1:0]                       stale_head_live;
@@ -313,9 +315,10 @@ module request_crossbar
       logic named;
       assign named = counter_head_port[p] == COUNTER_PORT_BITS'(j);
       assign counter_request[j][p] = counter_ready[j] & counter_head_valid[p] & counter_head_fresh[p] & named;
-      assign counter_expired[j][p] = counter_head_valid[p] & ~counter_head_fresh[p] & counter_head_live[p] & named;
+      // an ungranted head in its last cycle within MAX_WAIT, or one still waiting to move
+      assign counter_expired[j][p] = counter_head_valid[p] & ~counter_within_next[p][FRESH] & counter_head_live[p] & named & ~counter_grant[j][p];
       assign counter_overdue_drop[j][p] = counter_overdue[p] & named;
-      assign counter_full_drop[j][p] = counter_spine_valid[p] & counter_full[p] & (counter_spine_port[p] == COUNTER_PORT_BITS'(j));
+      assign counter_full_drop[j][p] = counter_spine_valid[p] & counter_full[p] & ~counter_pop[p] & (counter_spine_port[p] == COUNTER_PORT_BITS'(j));
     end
 
     round_robin_arbiter #(
@@ -337,10 +340,12 @@ module request_crossbar
       .grant  (counter_expiry_grant[j])
     );
 
-    assign stale_move[j] = |counter_expiry_grant[j] & ~stale_full[j];
-    assign stale_drop[j] = |counter_expiry_grant[j] & stale_full[j];
+    // a full stale queue takes a move in a cycle in which its head leaves
+    assign stale_move[j] = |counter_expiry_grant[j] & (~stale_full[j] | stale_pop[j]);
+    assign stale_drop[j] = |counter_expiry_grant[j] & stale_full[j] & ~stale_pop[j];
     assign stale_send[j] = counter_ready[j] & stale_head_valid[j] & stale_head_live[j] & ~|counter_request[j];
     assign stale_overdue[j] = stale_head_valid[j] & ~stale_head_live[j];
+    assign stale_pop[j] = stale_send[j] | stale_overdue[j];
 
     // A moved request keeps its original stamp and next cycle's flag.
     request_queue #(
@@ -357,7 +362,7 @@ module request_crossbar
       .push_data       (stale_push_entry[j]),
       .push_stamp      (stale_push_stamp[j]),
       .push_within     (stale_push_live[j]),
-      .pop             (stale_send[j] | stale_overdue[j]),
+      .pop             (stale_pop[j]),
       .full            (stale_full[j]),
       .head_valid      (stale_head_valid[j]),
       .head_within     (stale_head_live[j]),

@@ -2,8 +2,10 @@
 // Every entry carries a stamp, the top's count in its first cycle in the
 // queue, and one flag per wait limit that says whether its wait is still
 // within that limit. The flags are worked out one cycle ahead, so the arbiters
-// see registered flags. A flag never comes back once it has dropped, so the
-// stamp may wrap while an entry waits behind an expired head.
+// see registered flags, and the head's next flags say whether it is in its
+// last cycle within a limit. A flag never comes back once it has dropped, so
+// the stamp may wrap while an entry waits behind an expired head. A full queue
+// takes a push in a cycle in which its head leaves.
 module request_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
@@ -39,7 +41,7 @@ module request_queue #(
   logic                            write_enable;
   logic                            read_enable;
 
-  assign write_enable = push & ~full;
+  assign write_enable = push & (~full | read_enable);
   assign read_enable = pop & head_valid;
 
   assign full = count == (POINTER_BITS + 1)'(DEPTH);

@@ -5,6 +5,7 @@ module slot_store
   input  logic                         clk,
   input  logic                         scan_en,
   input  logic                         mbist_mode,
+  input  logic                         mbist_write_mode,
   input  logic [LOOKUP_DATA_BITS-1:0]  lookup_rsp_data,
   input  logic [COUNTER_DATA_BITS-1:0] counter_rsp_data,
   input  logic                         lookup_write,
@@ -37,7 +38,8 @@ module slot_store
     counter_write_data <= counter_data_q;
   end
 
-  // Macro ports, taken over by the BIST in its mode
+  // Macro ports, taken over by the BIST in its mode. The write port follows the
+  // mode one cycle later, as each functional write follows its judgement.
   logic lookup_read_enable;
   logic counter_read_enable;
   logic [SLOT_BITS-1:0] read_address;
@@ -51,12 +53,12 @@ module slot_store
   assign lookup_read_enable = mbist_mode ? bist_read : lookup_read;
   assign counter_read_enable = mbist_mode ? bist_read : counter_read;
   assign read_address = mbist_mode ? bist_read_address : read_slot;
-  assign lookup_write_enable = mbist_mode ? bist_write : lookup_write;
-  assign lookup_write_address = mbist_mode ? bist_write_address : lookup_write_slot;
-  assign counter_write_enable = mbist_mode ? bist_write : counter_write;
-  assign counter_write_address = mbist_mode ? bist_write_address : counter_write_slot;
-  assign lookup_macro_data = mbist_mode ? {2{bist_write_data}} : lookup_write_data;
-  assign counter_macro_data = mbist_mode ? bist_write_data : counter_write_data;
+  assign lookup_write_enable = mbist_write_mode ? bist_write : lookup_write;
+  assign lookup_write_address = mbist_write_mode ? bist_write_address : lookup_write_slot;
+  assign counter_write_enable = mbist_write_mode ? bist_write : counter_write;
+  assign counter_write_address = mbist_write_mode ? bist_write_address : counter_write_slot;
+  assign lookup_macro_data = mbist_write_mode ? {2{bist_write_data}} : lookup_write_data;
+  assign counter_macro_data = mbist_write_mode ? bist_write_data : counter_write_data;
 
   // Macros
   logic [LOOKUP_DATA_BITS-1:0] lookup_read_data;

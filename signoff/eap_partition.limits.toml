@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 7250
+
+# Static IR in func: the requirements take 1.5 mW for each macro at full load
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
