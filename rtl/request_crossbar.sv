@@ -156,11 +156,12 @@ module request_crossbar
       .push_data       ({lookup_spine_port[p], lookup_spine_tag[p], lookup_spine_key[p]}),
       .push_stamp      (stamp_next),
       .push_within     (1'b1),
+      .push_stays      (max_wait != '0),
       .pop             (lookup_pop[p]),
       .full            (lookup_full[p]),
       .head_valid      (lookup_head_valid[p]),
       .head_within     (lookup_head_fresh[p]),
-      .head_within_next(lookup_fresh_next[p]),
+      .head_stays      (lookup_fresh_next[p]),
       .head_stamp      (lookup_head_stamp[p]),
       .head_data       (lookup_head[p])
     );
@@ -179,11 +180,12 @@ module request_crossbar
       .push_data       ({counter_spine_port[p], counter_spine_tag[p], counter_spine_index[p]}),
       .push_stamp      (stamp_next),
       .push_within     (2'b11),
+      .push_stays      ({1'b1, max_wait != '0}),
       .pop             (counter_pop[p]),
       .full            (counter_full[p]),
       .head_valid      (counter_head_valid[p]),
       .head_within     ({counter_head_live[p], counter_head_fresh[p]}),
-      .head_within_next(counter_within_next[p]),
+      .head_stays      (counter_within_next[p]),
       .head_stamp      (counter_head_stamp[p]),
       .head_data       (counter_head[p])
     );
@@ -362,11 +364,12 @@ module request_crossbar
       .push_data       (stale_push_entry[j]),
       .push_stamp      (stale_push_stamp[j]),
       .push_within     (stale_push_live[j]),
+      .push_stays      (1'b0),
       .pop             (stale_pop[j]),
       .full            (stale_full[j]),
       .head_valid      (stale_head_valid[j]),
       .head_within     (stale_head_live[j]),
-      .head_within_next(stale_live_next[j]),
+      .head_stays      (stale_live_next[j]),
       .head_stamp      (stale_head_stamp[j]),
       .head_data       (stale_head[j])
     );

@@ -1,11 +1,12 @@
 // Request queue that also tracks how long each entry has waited.
 // Every entry carries a stamp, the top's count in its first cycle in the
-// queue, and one flag per wait limit that says whether its wait is still
-// within that limit. The flags are worked out one cycle ahead, so the arbiters
-// see registered flags, and the head's next flags say whether it is in its
-// last cycle within a limit. A flag never comes back once it has dropped, so
-// the stamp may wrap while an entry waits behind an expired head. A full queue
-// takes a push in a cycle in which its head leaves.
+// queue, and two flags per wait limit: whether its wait is within that limit
+// in this cycle, and whether it will still be in the next. Both are worked out
+// one cycle ahead, so the arbiters and the queue's pop see registered flags; a
+// head whose second flag is low is in its last cycle within the limit. A flag
+// never comes back once it has dropped, so the stamp may wrap while an entry
+// waits behind an expired head. A full queue takes a push in a cycle in which
+// its head leaves.
 module request_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
@@ -20,11 +21,12 @@ module request_queue #(
   input  logic [WIDTH-1:0]                  push_data,
   input  logic [TIME_BITS-1:0]              push_stamp,
   input  logic [LIMITS-1:0]                 push_within,
+  input  logic [LIMITS-1:0]                 push_stays,
   input  logic                              pop,
   output logic                              full,
   output logic                              head_valid,
   output logic [LIMITS-1:0]                 head_within,
-  output logic [LIMITS-1:0]                 head_within_next,
+  output logic [LIMITS-1:0]                 head_stays,
   output logic [TIME_BITS-1:0]              head_stamp,
   output logic [WIDTH-1:0]                  head_data
 );
@@ -35,6 +37,8 @@ module request_queue #(
   logic [DEPTH-1:0][TIME_BITS-1:0] stamps;
   logic [DEPTH-1:0][LIMITS-1:0]    in_limit;
   logic [DEPTH-1:0][LIMITS-1:0]    in_limit_next;
+  logic [DEPTH-1:0][LIMITS-1:0]    stays;
+  logic [DEPTH-1:0][LIMITS-1:0]    stays_next;
   logic [POINTER_BITS-1:0]         write_pointer;
   logic [POINTER_BITS-1:0]         read_pointer;
   logic [POINTER_BITS:0]           count;
@@ -47,20 +51,23 @@ module request_queue #(
   assign full = count == (POINTER_BITS + 1)'(DEPTH);
   assign head_valid = count != '0;
   assign head_within = in_limit[read_pointer];
-  assign head_within_next = in_limit_next[read_pointer];
+  assign head_stays = stays[read_pointer];
   assign head_stamp = stamps[read_pointer];
   assign head_data = entries[read_pointer];
 
   // entries and their wait
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic [TIME_BITS-1:0] waited;
+    logic [TIME_BITS:0]   waited_next;
     logic                 written;
 
     assign waited = time_now - stamps[entry];
+    assign waited_next = {1'b0, waited} + 1'b1;
     assign written = write_enable & (write_pointer == POINTER_BITS'(entry));
 
     for (genvar n = 0; n < LIMITS; n++) begin : g_limit
       assign in_limit_next[entry][n] = in_limit[entry][n] & (waited < limit[n]);
+      assign stays_next[entry][n] = in_limit_next[entry][n] & (waited_next < {1'b0, limit[n]});
     end
 
     always_ff @(posedge clk) begin
@@ -68,8 +75,10 @@ module request_queue #(
         entries[entry] <= push_data;
         stamps[entry] <= push_stamp;
         in_limit[entry] <= push_within;
+        stays[entry] <= push_stays;
       end else begin
         in_limit[entry] <= in_limit_next[entry];
+        stays[entry] <= stays_next[entry];
       end
     end
   end
