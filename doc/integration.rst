@@ -62,7 +62,7 @@ A core reset clears every configuration register, including the enables, so no r
 Modes
 =====
 
-The mode pins are static. ``test_mode`` and ``scan_en`` should change only while ``clk`` and the shift clocks are stopped low, because the group clock muxes are built from plain gates and would pass a glitch. The clocks that a mode does not use are held low.
+``test_mode`` and ``scan_en`` are static and should change only while ``clk`` and the shift clocks are stopped low, because the group clock muxes are built from plain gates and would pass a glitch. The clocks that a mode does not use are held low. ``mbist_mode`` may change while ``clk`` runs and traffic flows, and the Bittern-EAP interface, Test and BIST, gives the cycle from which a change applies.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ Both directions run on credits with an agreed depth of 8. The request credit loo
 Engine delay and ``MAX_WAIT``
 -----------------------------
 
-Without contention a request is on its engine port in cycle t0+7, and a result is on time when it is back on its port by t0+102 and does not wait in the return crossbar. Returns wait there only when several ports return to one partition, which happens only after a port mapping was changed with requests in flight. With an engine round trip of D cycles and a wait of w cycles in the request crossbar, the condition is D + w at most 95. The top drops a lookup request whose wait exceeds ``MAX_WAIT``, so ``MAX_WAIT`` should be 95 - D.
+Without contention a request is on its engine port in cycle t0+7, and a result is on time when it is back on its port by t0+102 and does not wait in the return crossbar. Returns wait there only when several ports return to one partition, which happens only after a port mapping was changed with requests in flight. With an engine round trip of D cycles and a wait of w cycles in the request crossbar, the condition is D + w at most 95. The top sends a lookup request only while its wait is at most ``MAX_WAIT`` and drops it at the end of the cycle in which its wait reaches ``MAX_WAIT`` ungranted, so ``MAX_WAIT`` should be 95 - D.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ Without contention a request is on its engine port in cycle t0+7, and a result i
    * - more than 95
      - no result can be on time
 
-A queue holds 4 entries, so a ``MAX_WAIT`` above 3 helps only when requests do not arrive every cycle. Requests that find their queue full are dropped and counted.
+A queue holds 4 entries, so a ``MAX_WAIT`` above 3 helps only when requests do not arrive every cycle. A request that finds its queue full is dropped and counted, unless the queue's head leaves in that cycle.
 
 Longest tolerated delay
 -----------------------

@@ -64,7 +64,7 @@ Modes
      - 1
      - ``clk``, ``reg_clk``
 
-The mode pins are static. While ``test_mode`` is 1 both reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` act directly.
+``test_mode`` and ``scan_en`` are static. ``mbist_mode`` may change while traffic runs (see Test and BIST). While ``test_mode`` is 1 both reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` act directly.
 
 Context ports
 =============
@@ -155,14 +155,14 @@ Four lookup ports (i = 0 to 3) and two counter/meter ports (j = 0, 1) sit on the
      - out
      - One pulse grants the engine one return credit.
 
-The tag is {partition[2:0], generation[2:0], slot[6:0]}. The engine returns each request's result once, with the request's tag, in any order.
+The tag is {partition[2:0], generation[2:0], slot[6:0]}. Its low 10 bits are the partition's count in the cycle in which the context is on ``ctx<p>_in``. The partition's count is 0 in cycle k+2 and advances by one every cycle. The engine returns each request's result once, with the request's tag, in any order.
 
 Credits
 -------
 
 Each side starts from the agreed depth of 8 credits and sends no initial pulses. The block sends a request only while it holds a request credit, and the engine sends a return only while it holds a return credit. The block pulses ``*_rsp_credit`` once for each entry freed in its return buffer for that port. A credit pulse counts in the cycle it is sampled.
 
-After reset (``rst_n`` first sampled high at the end of cycle k) the block sends no request and no credit pulse before cycle k+16, and accepts request credits and returns from cycle k+2. Lookups of contexts in cycles k+2 to k+5 therefore always wait past ``MAX_WAIT`` at its reset value and are dropped. Every engine output is zero from the first ``clk`` edge after ``rst_n`` asserts. Engines must leave reset by cycle k+15, must not send before they leave reset, and must restart from 8 credits in both directions.
+After reset (``rst_n`` first sampled high at the end of cycle k) the block sends no request and no credit pulse before cycle k+16, and accepts request credits and returns from cycle k+2. Lookups of contexts in cycles k+2 to k+5 therefore reach ``MAX_WAIT`` at its reset value ungranted and are dropped. Every engine output is zero from the first ``clk`` edge after ``rst_n`` asserts. Engines must leave reset by cycle k+15, must not send before they leave reset, and must restart from 8 credits in both directions.
 
 Latencies
 ---------
@@ -172,9 +172,9 @@ Without contention, a request for a context on ``ctx<p>_in`` in cycle t0 is on i
 Request crossbar
 ----------------
 
-Each partition has one lookup queue and one counter/meter queue of 4 entries in the top. A request that finds its queue full is dropped and counted. Each engine port serves the queue heads that name it, round-robin over the partitions, one request per cycle while it holds a credit. Round-robin means that after each grant the partitions above the one granted come first, in rising order, then those from 0 up to it. The return crossbar serves ports the same way. Several partitions may name one port; their order is round-robin and otherwise free.
+Each partition has one lookup queue and one counter/meter queue of 4 entries in the top. A queue takes a request in a cycle in which its head leaves. Otherwise a request that finds its queue full is dropped and counted. Each engine port serves the queue heads that name it, round-robin over the partitions, one request per cycle while it holds a credit. Round-robin means that after each grant the partitions above the one granted come first, in rising order, then those from 0 up to it. The return crossbar serves ports the same way. Several partitions may name one port; their order is round-robin and otherwise free.
 
-A request's wait is counted in the top's own cycles from its entry into the queue. A lookup request whose wait exceeds ``MAX_WAIT`` is dropped at the queue head and counted, because its result can no longer be on time. A counter/meter request is never dropped for age: it moves to its port's stale queue (8 entries), at most one request per port and cycle, and is sent when the port has a credit and no other request to send, so the packet is still counted or metered. Its result comes back late and is dropped in the partition. A counter/meter request that finds the stale queue full, or whose wait since it entered its partition's queue exceeds 20 cycles wherever it is, is dropped and counted apart. The second bound keeps its result from returning so late that its tag aliases a newer context. A request that passes the bound inside the stale queue is dropped when it reaches the queue's head, so it is never sent, though it is counted only then.
+A request's wait is counted in the top's own cycles from its entry into the queue. A head that is not granted in the cycle in which its wait reaches ``MAX_WAIT`` is dropped (lookup) or moves to the stale queue (counter/meter) at the end of that cycle. A dropped lookup is counted, because its result can no longer be on time. A counter/meter request is not dropped for ``MAX_WAIT``. It moves to its port's stale queue (8 entries), at most one request per port and cycle (see Requests that meet), and is sent when the port has a credit and no other request to send, so the packet is still counted or metered. A stale send leaves the round-robin order unchanged. The result of a stale request comes back late and is dropped in the partition. A full stale queue takes a move in a cycle in which its head is sent or dropped. In any other cycle a request that finds it full is dropped and counted apart, and so is a counter/meter request whose wait since it entered its partition's queue exceeds 20 cycles, wherever it is. The 20-cycle bound keeps its result from returning so late that its tag aliases a newer context. A request that passes the bound inside the stale queue is dropped when it reaches the queue's head, so it is never sent, though it is counted only then.
 
 Return crossbar
 ---------------
@@ -208,9 +208,9 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high.
 
-The requester raises ``reg_req``, the block carries out the access and raises ``reg_ack``, the requester lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_ack`` rises at the fourth or fifth rising edge of ``reg_clk`` after ``reg_req`` rises, depending on the phase of ``clk``.
+The requester raises ``reg_req``, the block carries out the access and raises ``reg_ack``, the requester lowers ``reg_req`` and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. ``reg_ack`` rises at the fourth or fifth rising edge of ``reg_clk`` after ``reg_req`` rises, depending on the phase of ``clk``. ``reg_ack`` falls at the fourth rising edge of ``reg_clk`` after ``reg_req`` falls.
 
-``reg_addr[15:12]`` selects partition 0 to 7 or the top (8). Other values and unlisted addresses read 0, ignore writes, and are acknowledged. ``reg_addr[11:0]`` is the word address in the target. Bits 11 and 10 are ignored in a partition and must be 0 for the top.
+``reg_addr[15:12]`` selects partition 0 to 7 or the top (8). Other values and unlisted addresses read 0, ignore writes, and are acknowledged. ``reg_addr[11:0]`` is the word address in the target. Bits 11 and 10 are ignored in a partition. For the top, an address with bit 11 or 10 set is unlisted. Bits not listed in a register read 0 and ignore writes.
 
 Partition registers
 -------------------
@@ -274,7 +274,7 @@ Partition registers
      - 0
      - Contexts that left with status bit 1.
 
-Counters saturate at 0xFFFF, and any write clears one; a write wins over an event in the same cycle. Writes to read-only fields are ignored. ``ALIGN_ERRORS`` counts both kinds of disagreement. In ``bist`` mode returns are neither written nor counted.
+Counters saturate at 0xFFFF, and any write clears one; a write wins over an event in the same cycle. A read or a clearing write takes effect in one ``clk`` cycle between ``reg_req`` rising and ``reg_ack`` rising. Writes to read-only fields are ignored. ``ALIGN_ERRORS`` counts both kinds of disagreement. In ``bist`` mode returns are neither written nor counted.
 
 Top registers
 -------------
@@ -301,7 +301,7 @@ Top registers
      - ``LOOKUP_FULL_DROPS<i>``
      - [15:0]
      - 0
-     - Lookup requests for port i that found their queue full.
+     - Lookup requests for port i refused by their full queue.
    * - 0x8018 + j
      - ``COUNTER_STALE<j>``
      - [15:0]
@@ -316,7 +316,7 @@ Top registers
      - ``COUNTER_FULL_DROPS<j>``
      - [15:0]
      - 0
-     - Counter/meter requests for port j that found their queue full.
+     - Counter/meter requests for port j refused by their full queue.
 
 The top's counters behave as the partitions' do: they saturate at 0xFFFF, and any write clears one.
 
@@ -382,7 +382,9 @@ Test and BIST
 
 Scan chains 0 to 19 run through segment c of partition 0, chains 20 to 39 through segment c of partition 1 and then of partition 2, with a lockup latch between them, chains 40 to 59 likewise through partitions 3 and 4, 60 to 79 through partitions 5 and 6, and 80 to 99 through partition 7. Chains 100 to 143 run through the top's own flops. No chain has more than 500 flops. Each partition shifts on its group's clock (partitions 2g and 2g+1 on ``scan_clk<g>``), and the top on ``scan_clk0``. While ``test_mode`` is 1 the outputs other than ``scan_out`` follow whatever the chains hold, ``reg_ack`` included, and carry no protocol. ``scan_in`` is taken and ``scan_out`` is strobed only while shifting, on the shift clocks; in every other mode ``scan_out`` follows the last register of its chain and is not read. Shifting leaves every register in an arbitrary state, the register port's handshake too, so both ``rst_n`` and ``reg_rst_n`` are asserted before ``func``.
 
-BIST runs March C- over all 128 words of the three macros of every partition in parallel, once with a solid and once with a checkerboard background. It starts on a rising edge of ``mbist_start`` or on a write of 1 to ``MBIST_CTRL`` bit 0, in either case only while ``mbist_mode`` is 1 and the partition's BIST is not running. A ``mbist_start`` that is already high when the core leaves reset counts as a rising edge. A full run takes 1,538 cycles. When ``mbist_start`` is first high in cycle C (raised just after the edge that starts C), ``mbist_done`` is first high in cycle C+1544 (synchronizer, start register, run, the partition's output register and the top's two status registers), and every partition is done at once. A start in ``func`` mode is ignored. ``done`` stays set until the next start or a core reset, and ``fail`` is sticky likewise. The slot store holds test patterns afterwards, so a core reset is needed before returning to ``func``. Leaving ``bist`` mode without a BIST run needs no reset: results that came back while ``mbist_mode`` was 1 were not written, so their contexts leave late.
+BIST runs March C- over all 128 words of the three macros of every partition in parallel, once with a solid and once with a checkerboard background. It starts on a rising edge of ``mbist_start`` or on a write of 1 to ``MBIST_CTRL`` bit 0, in either case only while ``mbist_mode`` is 1 and the partition's BIST is not running. A full run takes 1,538 cycles. When ``mbist_start`` is first high in cycle C (raised just after the edge that starts C), ``mbist_done`` is first high in cycle C+1544 (synchronizer, start register, run, the partition's output register and the top's two status registers), and every partition is done at once. A ``mbist_start`` that is already high when the core leaves reset counts as a rising edge in cycle k+2, so ``mbist_done`` is first high in cycle k+1546. A start in ``func`` mode is ignored. ``done`` stays set until the next start or a core reset, and ``fail`` is sticky likewise. The slot store holds test patterns afterwards, so a core reset is needed before returning to ``func``. Leaving ``bist`` mode without a BIST run needs no reset: results that came back while ``mbist_mode`` was 1 were not written, so their contexts leave late.
+
+``mbist_mode`` may change while traffic runs. When the pin first has its new value in cycle m, the change applies in simulation from cycle m+2. Its path is timed as a ten-cycle multicycle path (Bittern-EAP integration notes, Timing exceptions), so in silicon the change applies in each partition from one cycle between m+2 and m+11. From that cycle the new value applies to the judgement of a return in cycle P+5 (P being its cycle on its engine port) and to the merge read in cycle t0+109. Within that window either outcome may occur for a return or a merge, and each result that was asked for is written into its field or reported late, never neither.
 
 Requests that meet
 ==================
@@ -398,12 +400,16 @@ Requests that meet
      - The counter/meter result wins on the overlapping bytes.
    * - Several partitions on one engine port
      - Round-robin; the order of simultaneous requests is free.
+   * - Several counter/meter heads due to move to one port's stale queue in one cycle
+     - One moves per cycle, in an order that is free. The others stay at their queue heads until they move, so those queues can fill.
    * - Two returns for one partition and kind in one cycle
      - One is written, the other waits one cycle in the return crossbar.
    * - A duplicate return
      - The first is written, the second is stray.
    * - Register access while ``rst_n`` is asserted
      - Waits, and is carried out after the core leaves reset.
+   * - A register write in flight when ``rst_n`` asserts
+     - The access is acknowledged. Whether it was carried out before the reset, which then clears it, or after the reset is free.
    * - Register access while ``reg_rst_n`` is asserted
      - Not accepted, not acknowledged.
    * - Register access just after either reset

@@ -87,7 +87,7 @@ While ``test_mode`` is 1 both synchronizers are bypassed, so the tester drives t
 Modes
 -----
 
-The mode pins are static (Bittern-EAP interface, Modes). In ``func`` and ``capture`` every group runs on ``clk``. In ``shift`` each group runs on its own shift clock, every flop takes its scan input, and the macro clocks are stopped. In ``bist`` the BIST controllers own the macros, the SRAM wrappers block functional writes, and the merger marks every requested result late because the partition cannot stall its traffic.
+``test_mode`` and ``scan_en`` are static (Bittern-EAP interface, Modes). ``mbist_mode`` may change while traffic runs. Each partition passes it through two registers, and the return judgement, the merge read and the BIST take the second register's value. The slot store's write port follows that value one cycle later, together with the judgement whose write it carries, so a return judged under one mode is written under the same mode. In ``func`` and ``capture`` every group runs on ``clk``. In ``shift`` each group runs on its own shift clock, every flop takes its scan input, and the macro clocks are stopped. In ``bist`` the BIST controllers own the macros, the SRAM wrappers block functional writes, and the merger marks every requested result late because the partition cannot stall its traffic.
 
 Partition
 =========
@@ -222,7 +222,7 @@ Top
 Request crossbar
 ----------------
 
-Each request enters its partition's queue (4 entries) at mid-spine, stamped with the top's own cycle count. The queue entry follows the top's spine register by one cycle. Each engine port has a round-robin arbiter over the eight queue heads that name it and grants in the same cycle that a head is present, while the port holds a request credit. A head's wait is the top's count minus its stamp. A lookup head whose wait exceeds ``MAX_WAIT`` is dropped and counted, because its result can no longer be on time. A counter/meter head in that state moves to its port's stale queue (8 entries), which the port serves only in a cycle in which it has a credit and no other request. The engine then still counts or meters the packet. Only the result is lost, because it normally comes back late and is dropped in the partition. A request that finds its queue full, or a stale request that finds the stale queue full, is dropped and counted apart.
+Each request enters its partition's queue (4 entries) at mid-spine, stamped with the top's own cycle count. The queue entry follows the top's spine register by one cycle. Each engine port has a round-robin arbiter over the eight queue heads that name it and grants in the same cycle that a head is present, while the port holds a request credit. A head's wait is the top's count minus its stamp. A head that is not granted in the cycle in which its wait reaches ``MAX_WAIT`` is dropped (lookup) or moves to the stale queue (counter/meter) at the end of that cycle. A dropped lookup is counted, because its result can no longer be on time. One counter/meter head moves to a port's stale queue (8 entries) per cycle, chosen by a second round-robin arbiter, and the others stay at their heads until they move. The port serves its stale queue only in a cycle in which it has a credit and no other request, and a stale send leaves the round-robin order unchanged, because the arbiter moves on only after a grant. The engine then still counts or meters the packet. Only the result is lost, because it normally comes back late and is dropped in the partition. A queue, partition queue or stale queue, takes a request in a cycle in which its head leaves. Otherwise a request that finds its queue full, or a stale request that finds the stale queue full, is dropped and counted apart. The full-drop counters therefore count only refused requests.
 
 A counter/meter request whose wait since it entered its partition's queue exceeds 20 cycles is dropped and counted in ``COUNTER_STALE_DROPS<j>``, wherever it is. The stale queue keeps each entry's stamp, and an entry that passes the bound inside the queue is dropped when it reaches the head, so it is never sent. The bound keeps the tag from aliasing (see Slots and ages). The messages model showed that it is needed. Without it, a stale request held for 100 cycles and then delayed 930 cycles by its engine returns with an age of 1,041, which reads as 17 modulo 1,024, inside the window, and its result is written into a newer context of the same slot.
 
@@ -365,7 +365,7 @@ A credit granted in cycle G puts the request on the port in G+2. The engine can 
 
 A return buffer entry freed in cycle P+2 sends its credit through the credit register (P+3) and the port output register to the pin in P+4. The engine can send a return in P+5, which is in the buffer from P+7. The return credit loop is therefore 5 cycles, or about 6 with one engine cycle.
 
-Eight credits in each direction cover either loop at one transfer per cycle with two to spare, and the return buffer has 8 entries because the engine can never hold more return credits than that. A request waits at most ``MAX_WAIT`` = 3 cycles, and one partition adds at most one request of a kind per cycle, so a queue holds at most 4 entries (waits 0 to 3) at the reset value. A larger ``MAX_WAIT`` can fill the queue, and the extra requests are then dropped and counted.
+Eight credits in each direction cover either loop at one transfer per cycle with two to spare, and the return buffer has 8 entries because the engine can never hold more return credits than that. A head leaves by the end of the cycle in which its wait reaches ``MAX_WAIT`` = 3, a queue takes a request in a cycle in which its head leaves, and one partition adds at most one request of a kind per cycle, so a queue holds at most 4 entries (waits 0 to 3) at the reset value, unless several counter/meter heads wait to move to one stale queue. A larger ``MAX_WAIT`` can fill the queue, and the extra requests are then dropped and counted.
 
 Floorplan
 =========
