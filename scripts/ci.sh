@@ -33,8 +33,8 @@ top_start=$SECONDS
 ( make top-synth && make early-top ) > "$logs/top-synthesis-and-early.log" 2>&1 &
 top_job=$!
 
-step lock-design-bench-top signoff run signoff/bittern_eap.toml --only lock,design,bench,mutants --out build/ci/signoff/bittern_eap
-step lock-design-bench-partition signoff run signoff/eap_partition.toml --only lock,design,bench,mutants --out build/ci/signoff/eap_partition
+step lock-design-bench-coverage-mutants-top signoff run signoff/bittern_eap.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/bittern_eap
+step lock-design-bench-coverage-mutants-partition signoff run signoff/eap_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eap_partition
 step reset-skew bash tests/run_reset_skew.sh
 step partition-through-global-placement make gpl-partition
 step partition-equivalence make equivalence-partition

@@ -53,7 +53,7 @@ Open (each stands in `signoff/pending` with its figure):
 
     make ci
 
-This is what `.ci/run` calls. It runs the bench and the mutation check at both levels, the reset-skew test, the partition through global placement with its equivalence check and early sign-off, the floorplan and scan rules with their self-test, and the top's synthesis and early sign-off. It ends with a line `N passed, N failed`.
+This is what `.ci/run` calls. At both levels it runs the sign-off command's lock, design, bench, coverage and mutants checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`). It then runs the reset-skew test, the partition through global placement with its equivalence check and early sign-off, the floorplan and scan rules with their self-test, and the top's synthesis and early sign-off. It ends with a line `N passed, N failed`.
 
 `make` builds both levels to GDS. `make signoff` rebuilds them from a clean checkout, runs the sign-off command on the partition and on the top, and the project's own checks with their self-tests; it ends with a summary of every step and `N passed, N failed` (outside CI). The partition's sign-off run and the own checks that need only the partition run beside the top's layout, and those that need the top beside the top's sign-off run, one sign-off run at a time; `SIGNOFF_FLAGS` is `--record` by default and `--release` for a release run. In the release run the partition's layout took 42 s and its sign-off run 24.6 minutes (8 cores, beside the top's layout), the top's layout 100 minutes (82 alone; the port ECO's six rounds most of it), the top's sign-off run 3 h 8 min with 12 cores, where the four constraint audits set the length, and the own checks beside it about 80 minutes. `make top-corners` times the routed top as sign-off does, extracted by OpenROAD's extractor and timed in OpenROAD's timer, each mode at each corner in a session of its own, and judges it against the closing margins (+10 ps setup, +5 ps hold). Other targets: `make final-partition`, `make abstract-partition`, `make final-top`, `make top-corners`, `make views` (the hand-off views with their read-back and Liberty comparison), `make integration-notes` (the generated tables of the integration notes), `make long-wires` (the specification's long-wire tables), the own checks by name (`scan-shift-top`, `reset-sim-top`, `bist-gates-top`, `shift-ir-top`, `check-budgets`, each with a `-selftest`), `make model` (protocol models, outside CI; needs the `rumur` package), `make picture-partition`, `make top-pictures TOP_PICTURE_STAGE=12_final`.
 
