@@ -253,6 +253,8 @@ module bittern_eap_tb;
   int valid_percent = 100;
   int sparse_period = 40;
   int burst_period = 40;
+  // partitions that send a lookup in every cycle in TRAFFIC_LOOKUPS
+  logic [PARTITIONS-1:0] lookup_partitions = '1;
   bit garbage_when_invalid = 1'b0;
   bit exact_latency = 1'b0;
   int no_late_from = NEVER;
@@ -273,6 +275,10 @@ module bittern_eap_tb;
   bit allow_collisions = 1'b0;
   int stall_from [ENGINES];
   int stall_to [ENGINES];
+  // cycles from a request to its credit pulse, and the cycles of requests not yet credited
+  int credit_delay [ENGINES];
+  int taken_cycle [ENGINES][16];
+  int taken_total [ENGINES];
   // planned returns by plan_key: port cycle and the return crossbar wait
   int plan_due [int];
   int plan_wait [int];
@@ -304,6 +310,7 @@ module bittern_eap_tb;
   logic [63:0] h_counter_result [PARTITIONS][HISTORY];
   bit h_lookup_written [PARTITIONS][HISTORY];
   bit h_counter_written [PARTITIONS][HISTORY];
+  int h_counter_arrival [PARTITIONS][HISTORY];
 
   // what the stage returned, by cycle on ctx_delayed
   int d_cycle [PARTITIONS][HISTORY];
@@ -325,6 +332,14 @@ module bittern_eap_tb;
   int accepted [ENGINES];
   int accepted_stale [ENGINES];
   bit drops_unknown;
+
+  // A lookup port held to sending whenever it has a credit and a request within MAX_WAIT:
+  // requests and credit pulses on its pins from busy_from, summed through cycle c at c % 16
+  int busy_port = -1;
+  int busy_from = NEVER;
+  int busy_requests [16];
+  int busy_pulses [16];
+  int busy_idle = 0;
 
   // workload figures
   int window_from = NEVER;
@@ -382,7 +397,7 @@ module bittern_eap_tb;
   int expect_writes [PARTITIONS][2];
   int read_tolerance [PARTITIONS][2];
   int write_tolerance [PARTITIONS][2];
-  // mbist_mode by cycle, as the merge read saw it
+  // mbist_mode on the pin, by cycle
   bit mbist_history [HISTORY];
 
   // configuration history: entries take effect between request and acknowledge
@@ -606,7 +621,7 @@ module bittern_eap_tb;
         end
       end
       TRAFFIC_LOOKUPS: begin
-        valid = 1'b1;
+        valid = lookup_partitions[p];
         lookup = 1'b1;
       end
       default: begin
@@ -652,6 +667,7 @@ module bittern_eap_tb;
     h_counter_return_max[p][i] = -1;
     h_lookup_written[p][i] = 1'b0;
     h_counter_written[p][i] = 1'b0;
+    h_counter_arrival[p][i] = -1;
     h_max_wait[p][i] = 0;
     if (!valid || h_ignored[p][i]) begin
       return;
@@ -751,6 +767,7 @@ module bittern_eap_tb;
       h_lookup_seen[p][i] = 1'b1;
     end else begin
       h_counter_seen[p][i] = 1'b1;
+      h_counter_arrival[p][i] = arrival;
       if (trace > 0 && arrival - t > REQUEST_LATENCY) begin
         $display("trace %0d counter/meter request of partition %0d from cycle %0d on engine %0d waited %0d", arrival, p, t, e,
                  arrival - t - REQUEST_LATENCY);
@@ -802,6 +819,8 @@ module bittern_eap_tb;
     end else begin
       engine_block_credits[e]--;
     end
+    taken_cycle[e][taken_total[e] % 16] = arrival;
+    taken_total[e]++;
     engine_uncredited[e]++;
     request = '{engine: e, partition: p, tag: tag, payload: payload, arrival: arrival};
     if (!count_known[p]) begin
@@ -893,12 +912,19 @@ module bittern_eap_tb;
     end
   endtask
 
-  // The partition judges a return in the cycle after it arrives, with mbist_mode of that cycle
+  // The partition judges a return in the cycle after it arrives, with the pin's mode of MODE_SAMPLING cycles before
   function automatic bit bist_when_judged(int port_cycle);
+    int sampled;
+    sampled = port_cycle + RETURN_TO_PARTITION + 1 - MODE_SAMPLING;
     if (bist_window_from != NEVER) begin
-      return port_cycle + RETURN_TO_PARTITION + 1 >= bist_window_from && port_cycle + RETURN_TO_PARTITION + 1 < bist_window_to;
+      return sampled >= bist_window_from && sampled < bist_window_to;
     end
     return mbist_mode;
+  endfunction
+
+  // Mode of the merge read for the context from cycle t
+  function automatic bit bist_at_merge(int t);
+    return mbist_history[(t + DELAYED_OFFSET - 1 - MODE_SAMPLING) % HISTORY];
   endfunction
 
   // Late or stray, as the partition counts it on arrival
@@ -1114,7 +1140,8 @@ module bittern_eap_tb;
                  pending_count[e], engine_return_credits[e], engine_uncredited[e]);
       end
       if (!engine_in_reset[e]) begin
-        if (engine_uncredited[e] > 0 && !(c >= stall_from[e] && c < stall_to[e])) begin
+        if (engine_uncredited[e] > 0 && !(c >= stall_from[e] && c < stall_to[e])
+            && c >= taken_cycle[e][(taken_total[e] - engine_uncredited[e]) % 16] + credit_delay[e]) begin
           credit = 1'b1;
           engine_uncredited[e]--;
           engine_block_credits[e]++;
@@ -1219,6 +1246,44 @@ module bittern_eap_tb;
     end
   endtask
 
+  // The credits the port's arbiter holds in the cycle whose grant would be on the pin in
+  // cycle c, from the pins alone; each waiting request entered its queue
+  // REQUEST_LATENCY - GRANT_TO_PORT cycles after its context
+  task automatic check_port_busy(int c);
+    int e;
+    int credits;
+    int entry;
+    int i;
+    bit sent;
+    e = busy_port;
+    if (e < 0 || c < busy_from) begin
+      return;
+    end
+    sent = lookup_req_valid[e];
+    busy_requests[c % 16] = ((c == busy_from) ? 0 : busy_requests[(c - 1) % 16]) + int'(sent);
+    busy_pulses[c % 16] = ((c == busy_from) ? 0 : busy_pulses[(c - 1) % 16]) + int'(lookup_req_credit[e]);
+    if (sent || c < busy_from + CREDIT_TO_GRANT + GRANT_TO_PORT) begin
+      return;
+    end
+    credits = CREDITS - busy_requests[(c - 1) % 16] + busy_pulses[(c - CREDIT_TO_GRANT - GRANT_TO_PORT) % 16];
+    if (credits <= 0) begin
+      return;
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      for (int t = c - REQUEST_LATENCY - 15; t <= c - REQUEST_LATENCY; t++) begin
+        i = t % HISTORY;
+        entry = t + REQUEST_LATENCY - GRANT_TO_PORT;
+        if (t < busy_from || h_cycle[p][i] != t || !h_valid[p][i] || h_ignored[p][i]) continue;
+        if (!h_lookup_yes[p][i] || h_lookup_no[p][i] || !h_lookup_ports[p][i][e] || h_lookup_seen[p][i]) continue;
+        if (c - GRANT_TO_PORT - entry > h_max_wait[p][i]) continue;
+        busy_idle++;
+        fail($sformatf("lookup port %0d sent nothing with %0d request credits while the lookup of partition %0d from cycle %0d had waited %0d cycles in its queue (MAX_WAIT %0d)",
+                       e, credits, p, t, c - GRANT_TO_PORT - entry, h_max_wait[p][i]));
+        return;
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------- merged contexts
 
   task automatic check_output(int p, int c);
@@ -1310,7 +1375,7 @@ module bittern_eap_tb;
         fail($sformatf("ctx%0d_out valid although ctx%0d_delayed_valid was low", p, p));
       end
       // the slot is read for the merge all the same
-      if (!mbist_history[(t + DELAYED_OFFSET - 1) % HISTORY]) begin
+      if (!bist_at_merge(t)) begin
         expect_reads[p][0] += h_lookup_written[p][i];
         expect_reads[p][1] += h_counter_written[p][i];
       end
@@ -1384,7 +1449,7 @@ module bittern_eap_tb;
     if (asked == 1 && !yes) return 1'b0;
     if (asked == 0 && (!no || seen)) return 1'b0;
     if (asked == 0) return written == 0;
-    if (mbist_history[(t + DELAYED_OFFSET - 1) % HISTORY]) return written == 0;
+    if (bist_at_merge(t)) return written == 0;
     if (returned < 0 || returned > t + LAST_ON_TIME) return written == 0;
     if (returned_max <= t + LAST_ON_TIME) return written == 1;
     return 1'b1;
@@ -1433,6 +1498,7 @@ module bittern_eap_tb;
     // outputs of this cycle
     if (c > 2) begin
       watch_engine_ports(c);
+      check_port_busy(c);
       for (int p = 0; p < partition_count; p++) begin
         check_output(p, c);
       end
@@ -1990,6 +2056,149 @@ module bittern_eap_tb;
     check_counters(1'b1);
   endtask
 
+  // MAX_WAIT at its reset value, partitions 0 and 1 send a lookup to port 0 in every
+  // cycle, and the engine returns each credit in the cycle after the request. The port
+  // takes one request a cycle, so both queues back up and their heads are dropped for
+  // age. A queue then holds at most four requests and takes a new one in the cycle its
+  // head leaves, so no request finds a queue full.
+  task automatic lookup_age_backlog();
+    logic [31:0] full [2];
+    logic [31:0] age [2];
+    for (int p = 0; p < 2; p++) begin
+      planned[config_id(p, 0)] = 32'h001;
+      write_register(partition_address(p, LOOKUP_CTRL), 32'h001);
+    end
+    wait_cycles(20);
+    read_register(LOOKUP_FULL_DROPS, full[0]);
+    read_register(LOOKUP_AGE_DROPS, age[0]);
+    lookup_partitions = 8'h03;
+    traffic = TRAFFIC_LOOKUPS;
+    wait_cycles(300);
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(150);
+    read_register(LOOKUP_FULL_DROPS, full[1]);
+    read_register(LOOKUP_AGE_DROPS, age[1]);
+    $display("lookups from partitions 0 and 1 to port 0 in every cycle: LOOKUP_AGE_DROPS0 +%0d, LOOKUP_FULL_DROPS0 +%0d",
+             age[1][15:0] - age[0][15:0], full[1][15:0] - full[0][15:0]);
+    if (full[1][15:0] != full[0][15:0]) begin
+      fail($sformatf("lookups from partitions 0 and 1 to port 0 in every cycle with MAX_WAIT 3: LOOKUP_FULL_DROPS0 +%0d, expected +0",
+                     full[1][15:0] - full[0][15:0]));
+    end
+    if (age[1][15:0] == age[0][15:0]) begin
+      fail("lookups from partitions 0 and 1 to port 0 in every cycle: no lookup dropped for age, so the queues never backed up");
+    end
+  endtask
+
+  // Partition 0 alone sends a lookup to port 0 in every cycle, and the engine returns
+  // each request credit 8 cycles after the request. A credit then comes round in
+  // 8 + CREDIT_TO_GRANT + GRANT_TO_PORT = 12 cycles, so the 8 credits carry 8 requests
+  // in 12 cycles. The port must send in every cycle in which it holds a credit and the
+  // queue holds a request within MAX_WAIT, which check_port_busy() judges from the pins.
+  task automatic lookup_credit_loop();
+    localparam int WINDOW = 1000;
+    logic [31:0] full [2];
+    int loop;
+    int first;
+    int sent;
+    drain(50);
+    read_register(LOOKUP_FULL_DROPS, full[0]);
+    if (engine_block_credits[0] != CREDITS || engine_uncredited[0] != 0) begin
+      fail($sformatf("lookup port 0 not idle before the credit loop run: %0d request credits with the block", engine_block_credits[0]));
+    end
+    credit_delay[0] = 8;
+    loop = credit_delay[0] + CREDIT_TO_GRANT + GRANT_TO_PORT;
+    busy_idle = 0;
+    busy_port = 0;
+    busy_from = cycle + 1;
+    lookup_partitions = 8'h01;
+    traffic = TRAFFIC_LOOKUPS;
+    wait_cycles(100);
+    first = taken_total[0];
+    wait_cycles(WINDOW);
+    sent = taken_total[0] - first;
+    traffic = TRAFFIC_IDLE;
+    wait_cycles(20);
+    busy_port = -1;
+    $display("lookup port 0 with credits back 8 cycles after each request: %0d requests in %0d cycles (at least %0d), %0d cycles idle with a credit and a request within MAX_WAIT",
+             sent, WINDOW, CREDITS * (WINDOW / loop), busy_idle);
+    if (sent < CREDITS * (WINDOW / loop)) begin
+      fail($sformatf("lookup port 0 with a %0d-cycle credit loop sent %0d requests in %0d cycles, at least %0d expected",
+                     loop, sent, WINDOW, CREDITS * (WINDOW / loop)));
+    end
+    credit_delay[0] = 1;
+    drain(150);
+    read_register(LOOKUP_FULL_DROPS, full[1]);
+    if (full[1][15:0] != full[0][15:0]) begin
+      fail($sformatf("lookups from partition 0 alone to port 0: LOOKUP_FULL_DROPS0 +%0d, expected +0", full[1][15:0] - full[0][15:0]));
+    end
+  endtask
+
+  // Counter/meter port 0 holds back its credits until the block has none. Heads of
+  // partitions 0 to heads-1, all from one cycle t, reach MAX_WAIT in cycle t + 8 and
+  // are not granted, so one moves to the stale queue at the end of that cycle and the
+  // next at the end of the following one. The first credit comes back for a grant in
+  // t + 9, so the stale sends are on the port in t + 11 and t + 12.
+  task automatic stale_move_timing();
+    logic [31:0] stale [2];
+    logic [31:0] drops [2];
+    int t;
+    int first_send;
+    int expected_sends [2];
+    int seen_sends [2];
+    int swap;
+    logic [31:0] wait0;
+    logic [31:0] wait1;
+    drain(20);
+    traffic = TRAFFIC_DIRECTED;
+    read_register(COUNTER_STALE, stale[0]);
+    read_register(COUNTER_STALE_DROPS, drops[0]);
+    for (int heads = 1; heads <= 2; heads++) begin
+      stall_from[LOOKUP_PORTS] = cycle;
+      stall_to[LOOKUP_PORTS] = NEVER;
+      t = cycle + 2;
+      for (int n = 0; n < CREDITS; n++) begin
+        directed[(t + 2 * n) * PARTITIONS] = 2'b10;
+      end
+      wait_cycles(40);
+      if (engine_block_credits[LOOKUP_PORTS] != 0) begin
+        fail($sformatf("counter/meter port 0 still holds %0d request credits", engine_block_credits[LOOKUP_PORTS]));
+      end
+      t = cycle + 2;
+      for (int p = 0; p < heads; p++) begin
+        directed[t * PARTITIONS + p] = 2'b10;
+      end
+      config_at(MAX_WAIT_ID, t, wait0, wait1);
+      first_send = t + REQUEST_LATENCY + int'(wait0[3:0]) + 1;
+      stall_to[LOOKUP_PORTS] = first_send - GRANT_TO_PORT - CREDIT_TO_GRANT;
+      wait_cycles(40);
+      for (int p = 0; p < 2; p++) begin
+        expected_sends[p] = (p < heads) ? first_send + p : -1;
+        seen_sends[p] = h_counter_arrival[p][t % HISTORY];
+      end
+      if (seen_sends[1] >= 0 && seen_sends[0] > seen_sends[1]) begin
+        swap = seen_sends[0];
+        seen_sends[0] = seen_sends[1];
+        seen_sends[1] = swap;
+      end
+      $display("counter/meter heads at MAX_WAIT in cycle %0d without a credit, %0d of them: sent in cycles %0d and %0d, expected %0d and %0d",
+               t + REQUEST_LATENCY - GRANT_TO_PORT + int'(wait0[3:0]), heads, seen_sends[0], seen_sends[1],
+               expected_sends[0], expected_sends[1]);
+      if (seen_sends[0] != expected_sends[0] || seen_sends[1] != expected_sends[1]) begin
+        fail($sformatf("counter/meter heads of contexts from cycle %0d at MAX_WAIT without a credit, %0d of them: sent from the stale queue in cycles %0d and %0d, expected %0d and %0d (-1: none)",
+                       t, heads, seen_sends[0], seen_sends[1], expected_sends[0], expected_sends[1]));
+      end
+    end
+    stall_from[LOOKUP_PORTS] = NEVER;
+    stall_to[LOOKUP_PORTS] = NEVER;
+    drain(150);
+    read_register(COUNTER_STALE, stale[1]);
+    read_register(COUNTER_STALE_DROPS, drops[1]);
+    if (stale[1][15:0] - stale[0][15:0] != 16'd3 || drops[1][15:0] != drops[0][15:0]) begin
+      fail($sformatf("three counter/meter heads moved to the stale queue: COUNTER_STALE0 +%0d, COUNTER_STALE_DROPS0 +%0d; expected +3 and +0",
+                     stale[1][15:0] - stale[0][15:0], drops[1][15:0] - drops[0][15:0]));
+    end
+  endtask
+
   task automatic run_credit_stall();
     int resume;
     start_up();
@@ -2004,6 +2213,13 @@ module bittern_eap_tb;
     no_late_from = resume + 100;
     wait_cycles(900);
     drain(200);
+    check_counters(1'b1);
+
+    // queue heads at MAX_WAIT
+    no_late_from = NEVER;
+    lookup_age_backlog();
+    lookup_credit_loop();
+    stale_move_timing();
     check_counters(1'b1);
   endtask
 
@@ -2603,6 +2819,34 @@ module bittern_eap_tb;
     check_counters(1'b1);
   endtask
 
+  // Bist mode rises a few cycles after a return is on its port and falls before the
+  // merge read of its context. The partition judges the return with the mode it sampled
+  // MODE_SAMPLING cycles before, so it is written and merged when the mode rises 4 or
+  // more cycles after the return, and reported late otherwise. Partition 1's lookup and
+  // partition 6's counter/meter access each return 40 cycles after their context.
+  task automatic bist_after_return();
+    int t;
+    traffic = TRAFFIC_DIRECTED;
+    exact_latency = 1'b1;
+    wait_cycles(20);
+    for (int rise = 3; rise <= 7; rise++) begin
+      t = cycle + 4;
+      directed[t * PARTITIONS + 1] = 2'b01;
+      directed[t * PARTITIONS + 6] = 2'b10;
+      apply_plan(1, 0, t, t + 40, 0);
+      apply_plan(6, 1, t, t + 40, 0);
+      bist_window_from = t + 40 + rise;
+      bist_window_to = t + 104;
+      while (cycle < t + OUTPUT_OFFSET + 2) begin
+        @(posedge clk);
+      end
+    end
+    bist_window_from = NEVER;
+    bist_window_to = NEVER;
+    drain(150);
+    check_counters(1'b1);
+  endtask
+
   // Bist mode with no run and back, BIST by pin, by register in each partition, and with a faulty macro
   task automatic run_bist();
     logic [31:0] data;
@@ -2634,6 +2878,7 @@ module bittern_eap_tb;
 
     // bist mode entered and left under traffic without a run or a reset
     bist_windows();
+    bist_after_return();
 
     // BIST mode, entered through a core reset, started by the pin under traffic
     assert_core_reset();
@@ -3250,6 +3495,8 @@ module bittern_eap_tb;
     for (int e = 0; e < engine_count; e++) begin
       stall_from[e] = NEVER;
       stall_to[e] = NEVER;
+      credit_delay[e] = 1;
+      taken_total[e] = 0;
     end
     for (int e = 0; e < lookup_port_count; e++) begin
       lookup_req_credit[e] = 1'b0;
@@ -3279,7 +3526,7 @@ module bittern_eap_tb;
       "workload": begin max_cycles = 20000; run_workload(); end
       "contention": begin max_cycles = 20000; run_contention(); end
       "slow_engines": begin max_cycles = 20000; run_slow_engines(); end
-      "credit_stall": begin max_cycles = 20000; run_credit_stall(); end
+      "credit_stall": begin max_cycles = 40000; run_credit_stall(); end
       "core_reset": begin max_cycles = 20000; run_core_reset(); end
       "reg_reset": begin max_cycles = 120000; run_reg_reset(); end
       "reset_phases": begin max_cycles = 40000; run_reset_phases(); end

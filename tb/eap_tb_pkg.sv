@@ -21,11 +21,18 @@ package eap_tb_pkg;
   localparam int DELAYED_OFFSET = 110;
   localparam int OUTPUT_OFFSET = 112;
   localparam int RETURN_TO_PARTITION = 4;
+  // The partition takes mbist_mode through two registers, so the return judgement,
+  // the merge read and BIST in cycle c act on the pin's value of cycle c-2
+  localparam int MODE_SAMPLING = 2;
   localparam int AGE_MIN = 8;
   localparam int AGE_MAX = 106;
   localparam int LINK_IDLE = 16;
   localparam int UNCHECKED_CYCLES = 110;
   localparam int CREDITS = 8;
+  // a credit pulse on the pin in cycle x can be used for a grant in x+2, and a grant
+  // in cycle g puts the request on the pin in g+2
+  localparam int CREDIT_TO_GRANT = 2;
+  localparam int GRANT_TO_PORT = 2;
   // a counter/meter request waiting longer is dropped, never sent
   localparam int STALE_LIMIT = 20;
   // longest engine delay the interface tolerates
