@@ -797,7 +797,7 @@ The two counterexamples are covered by the testbench. ``slow_engines`` sends dup
 RTL freeze
 ==========
 
-The RTL is frozen at commit 976596a: the files under ``rtl/`` as that commit has them. Coverage counts from it (100% of lines and of branches at both levels, with no exclusion). A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with it.
+The RTL is frozen at commit 0675044: the files under ``rtl/`` as that commit has them. The freeze was renewed there from commit 976596a for the release 1.1 repairs (request queues that dropped or moved a head past ``MAX_WAIT`` a cycle late and refused a push as their head left, and a result lost at entry to ``bist`` mode). Coverage counts from it (100% of lines and of branches at both levels, with no exclusion). A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded with it.
 
 The routed outline that the 52% target gives at the freeze, from the final databases of commit ba2226d:
 

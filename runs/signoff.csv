@@ -31,7 +31,7 @@ eap_partition,exceptions,16
 eap_partition,hold_slack_ns,0.008385
 eap_partition,max_delays_ns,1
 eap_partition,period_ns,1
-eap_partition,power_mw,8.55412
+eap_partition,power_mw,13.0081
 eap_partition,setup_slack_ns,0.010226
 eap_partition,synth_cells,14006
 eap_partition,timed_endpoints,29644
