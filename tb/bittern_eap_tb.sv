@@ -2199,6 +2199,101 @@ module bittern_eap_tb;
     end
   endtask
 
+  // MAX_WAIT 15 and counter/meter port 0 without a credit: heads of partitions 0 to 3, 6
+  // and 7, all from one cycle t, reach MAX_WAIT in t + 20 and move to the stale queue one
+  // a cycle, the last at a wait of 20 in t + 25. Credits come back for grants from t + 21,
+  // so the first five are sent as they arrive, on the port in t + 23 to t + 27. The last
+  // has waited 21 cycles in its first cycle in the stale queue, so it is dropped and never
+  // sent. Which head moves last is free; with round-robin moves it is partition 6 once a
+  // lone head of partition 6 has moved, and four rounds put that head in each of its
+  // queue's four entries.
+  task automatic stale_bound_at_move();
+    localparam logic [PARTITIONS-1:0] HEADS = 8'hCF;
+    localparam int HELD_WAIT = 15;
+    logic [31:0] stale [2];
+    logic [31:0] drops [2];
+    logic [PARTITIONS-1:0] senders;
+    int t;
+    int heads;
+    int expected_sent;
+    int first_send;
+    int sent;
+    int earliest;
+    int latest;
+    int arrival;
+    int unsent;
+    write_register(MAX_WAIT, 32'(HELD_WAIT));
+    set_port(6, 1, 0);
+    set_port(7, 1, 0);
+    drain(20);
+    traffic = TRAFFIC_DIRECTED;
+    read_register(COUNTER_STALE, stale[0]);
+    read_register(COUNTER_STALE_DROPS, drops[0]);
+    for (int round = 0; round <= 4; round++) begin
+      stall_from[LOOKUP_PORTS] = cycle;
+      stall_to[LOOKUP_PORTS] = NEVER;
+      t = cycle + 2;
+      for (int n = 0; n < CREDITS; n++) begin
+        directed[(t + 2 * n) * PARTITIONS] = 2'b10;
+      end
+      wait_cycles(40);
+      if (engine_block_credits[LOOKUP_PORTS] != 0) begin
+        fail($sformatf("counter/meter port 0 still holds %0d request credits", engine_block_credits[LOOKUP_PORTS]));
+      end
+
+      // heads from one cycle
+      senders = (round == 0) ? 8'h40 : HEADS;
+      heads = $countones(senders);
+      t = cycle + 2;
+      for (int p = 0; p < partition_count; p++) begin
+        if (senders[p]) begin
+          directed[t * PARTITIONS + p] = 2'b10;
+        end
+      end
+      first_send = t + REQUEST_LATENCY + HELD_WAIT + 1;
+      stall_to[LOOKUP_PORTS] = first_send - GRANT_TO_PORT - CREDIT_TO_GRANT;
+      wait_cycles(40);
+
+      // sends one a cycle from the stale queue while the wait allows
+      expected_sent = (heads < STALE_LIMIT - HELD_WAIT) ? heads : STALE_LIMIT - HELD_WAIT;
+      sent = 0;
+      earliest = NEVER;
+      latest = -1;
+      unsent = -1;
+      for (int p = 0; p < partition_count; p++) begin
+        if (!senders[p]) continue;
+        arrival = h_counter_arrival[p][t % HISTORY];
+        if (arrival < 0) begin
+          unsent = p;
+          continue;
+        end
+        sent++;
+        if (arrival < earliest) earliest = arrival;
+        if (arrival > latest) latest = arrival;
+      end
+      $display("%0d counter/meter heads of contexts from cycle %0d held past MAX_WAIT %0d: %0d sent in cycles %0d to %0d, %s",
+               heads, t, HELD_WAIT, sent, earliest, latest,
+               (unsent < 0) ? "none dropped" : $sformatf("partition %0d's dropped", unsent));
+      if (sent != expected_sent || earliest != first_send || latest != first_send + expected_sent - 1) begin
+        fail($sformatf("%0d counter/meter heads of contexts from cycle %0d held past MAX_WAIT %0d: %0d sent in cycles %0d to %0d, expected %0d in cycles %0d to %0d",
+                       heads, t, HELD_WAIT, sent, earliest, latest, expected_sent, first_send,
+                       first_send + expected_sent - 1));
+      end
+    end
+    stall_from[LOOKUP_PORTS] = NEVER;
+    stall_to[LOOKUP_PORTS] = NEVER;
+    drain(150);
+    read_register(COUNTER_STALE, stale[1]);
+    read_register(COUNTER_STALE_DROPS, drops[1]);
+    if (stale[1][15:0] - stale[0][15:0] != 16'd25 || drops[1][15:0] - drops[0][15:0] != 16'd4) begin
+      fail($sformatf("25 counter/meter heads moved to the stale queue, 4 of them at a wait of 20: COUNTER_STALE0 +%0d, COUNTER_STALE_DROPS0 +%0d; expected +25 and +4",
+                     stale[1][15:0] - stale[0][15:0], drops[1][15:0] - drops[0][15:0]));
+    end
+    set_port(6, 1, 1);
+    set_port(7, 1, 1);
+    write_register(MAX_WAIT, 32'd3);
+  endtask
+
   task automatic run_credit_stall();
     int resume;
     start_up();
@@ -2220,6 +2315,7 @@ module bittern_eap_tb;
     lookup_age_backlog();
     lookup_credit_loop();
     stale_move_timing();
+    stale_bound_at_move();
     check_counters(1'b1);
   endtask
 
