@@ -4,7 +4,7 @@ bittern_eap,bench_late_results,0
 bittern_eap,bench_results_per_kilocycle,6000
 bittern_eap,bench_steady_from_ns,5763
 bittern_eap,bench_steady_to_ns,7763
-bittern_eap,cell_area_um2,13485.2
+bittern_eap,cell_area_um2,13770
 bittern_eap,core_area_um2,129827
 bittern_eap,die_area_um2,130138
 bittern_eap,excepted_endpoints,14090
@@ -15,9 +15,9 @@ bittern_eap,multicycles,19
 bittern_eap,period_ns,1
 bittern_eap,power_mw,94.2246
 bittern_eap,setup_slack_ns,0.014035
-bittern_eap,synth_cells,47258
+bittern_eap,synth_cells,47512
 bittern_eap,timed_endpoints,218890
-bittern_eap,wire_length_um,1.39471e+06
+bittern_eap,wire_length_um,1.43055e+06
 eap_partition,bench_cycles,13073
 eap_partition,bench_late_results,0
 eap_partition,bench_results_per_kilocycle,6000
@@ -35,4 +35,4 @@ eap_partition,power_mw,13.0081
 eap_partition,setup_slack_ns,0.010226
 eap_partition,synth_cells,14006
 eap_partition,timed_endpoints,29644
-eap_partition,wire_length_um,156895
+eap_partition,wire_length_um,160126

@@ -41,11 +41,6 @@ lib = { slow = "$partition/abstract/eap_partition_SS.lib", typical = "$partition
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# Static IR in func: each of the partitions' register files counts 1.5 mW at
-# full load, as the requirements fix and the partition's limits set
-[power]
-macro_mw.fakeregfile_128x64 = 1.5
-
 # RTL-only check of the shift clocks: with clk stopped, each group's partitions
 # move on their own scan clock. Netlists shift scan chains instead, so this
 # bench stays out of the netlist runs.
