@@ -13,7 +13,7 @@ bittern_eap,hold_slack_ns,0.005683
 bittern_eap,max_delays_ns,1
 bittern_eap,multicycles,19
 bittern_eap,period_ns,1
-bittern_eap,power_mw,94.2246
+bittern_eap,power_mw,129.806
 bittern_eap,setup_slack_ns,0.014035
 bittern_eap,synth_cells,47512
 bittern_eap,timed_endpoints,218890

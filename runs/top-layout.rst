@@ -367,3 +367,35 @@ ECO, final    2,833.7        53.5%       223.9 (2,752 cells)
 The share check also counts the port buffers that hold repair resized to delay cells, 269 um2 in all (9.49%). Traced from each input port through its buffers and delay cells, the context inputs carry 2.6 (``ctx_in_data``) and 2.5 (``ctx_delayed_data``) delay cells a port, the engine returns 0.9 to 1.3: the context ports' 45 ps budget with the 8 ps hold uncertainty and the 10 ps repair margin asks about 63 ps of delay at FF of each. The 3,095 inverters behind the scan flops, whose only output is QN, take 145.7 um2. The same partition built with 4 threads had the same cells and area at the clock tree stage.
 
 Trial, with the flow of commit 5ce2dbf and 4 threads: a latency of -40 ps on the clock pins of the 779 registers that the context inputs reach, built into the tree by the tree builder's latency-as-skew option, so that these registers are clocked early and the context inputs need less delay. The tree clocked them up to 31 ps before the registers' mean at SS and 18.5 ps at FF. At the clock tree stage the hold buffers took 183.2 um2 against 183.0 um2 without it (2,355 cells against 2,068), and the tree 73 more buffers: the paths from those registers into the rest of the partition took the delay that their inputs were spared. Global route then overflowed on 2 edges. The trial was not taken further; the budget's cause lies in the top's tree.
+
+Release 1.1: the layout of the repaired RTL (commits 4c0f8c7 and 0675044)
+--------------------------------------------------------------------------
+
+The partition RTL of commit 4c0f8c7 (``mbist_mode`` through two registers) is that of 0675044, whose change is in the top's request queues alone. ``make final-partition abstract-partition`` (8 threads) took 36 s from synthesis: 13,944 synthesized cells (14,006 before), and in the flow's final view +6.6 ps setup (SS) and +9.5 ps hold (FF), 2,837.9 um2 of cells (2,833.7 before) and 53.6% utilization.
+
+The top's first build, on commit 4c0f8c7, stopped at its global route judgement: -64.1 ps of setup at SS, TNS -4,918.8 ps. All 231 failing paths in the register view of that database started at the top's count ``u_request_crossbar.time_now``: a head's last cycle within ``MAX_WAIT`` came from the wait comparison in the same cycle, and it then drove the queue's pop and push, the queues' clock gates, the stale queues' entries and the drop counters. Commit 0675044 registers that flag one cycle ahead, as the queue already did for the first one. The same flow (6 threads) then built the top to GDS in 80 minutes, from 21:41 to 23:01 on 2026-12-22, the port ECO's six rounds about an hour of it:
+
+================================= ============================================================
+Stage                             Result
+================================= ============================================================
+synthesis                         47,520 cells (47,258 before), 21,133 registers
+global route                      no overflow; setup +0.1 ps (SS), hold +1.9 ps (FF)
+detailed route                    0 markers
+port ECO                          six rounds of 245, 28, 21, 34, 11 and 14 edits; the last
+                                  view read +0.9 ps setup at SS, with 124 endpoints under
+                                  the 15 ps target, all engine returns of lookup port 1
+final                             0 router markers, 0 wiring faults
+================================= ============================================================
+
+``make top-corners`` on the final layout (9 minutes, each mode at each corner in a session of its own, OpenROAD's extraction and timer):
+
+========== ================ ================ =================================================
+Mode       Setup, SS (ps)   Hold, FF (ps)    Worst path
+========== ================ ================ =================================================
+func       +7.2             +9.3             ``lookup1_rsp_data[118]`` into the return crossbar's input register (setup)
+capture    +7.2             +9.3             as func
+bist       +7.2             +9.3             as func
+shift      +207.7           +4.1             ``lookup1_rsp_data[122]`` into the return crossbar's input register (hold)
+========== ================ ================ =================================================
+
+Every path meets its constraint, but the engine returns of lookup port 1 miss the closing margins by 2.8 ps of setup and 0.9 ps of hold (+10 and +5 ps; release 1.0 had +14.0 and +5.7 ps). They are the port budget's own class: the window of these inputs is narrow at both ends, and the port ECO's last rounds traded setup and hold on them without gaining either. No further round was run.
