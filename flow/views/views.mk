@@ -70,7 +70,7 @@ views_session = REPORTS_DIR=$(abspath $(VIEWS_WORK)/$(1)) VIEWS_DESIGN=$(1) \
   || { tail -20 $(VIEWS_WORK)/$(1)/$(2).log; exit 1; }
 VIEWS_SCRIPTS := flow/common/checks.tcl tools/views.tcl
 # A top session takes about 2 GB; make -j2 runs two side by side.
-$(VIEWS)/%: TOP_THREADS := $(VIEWS_THREADS)
+$(VIEWS)/%: private TOP_THREADS := $(VIEWS_THREADS)
 
 # Writing, one corner a session: SPEF at every corner, the top's Liberty,
 # and in the slow corner's session the netlists and the top's LEF
@@ -160,7 +160,7 @@ define views_expect_fail
 	echo "views self-test: the $(strip $(4)) fails:"; grep -m1 -E '$(strip $(3))' $(2)
 
 endef
-views-selftest: TOP_THREADS := $(VIEWS_THREADS)
+views-selftest: private TOP_THREADS := $(VIEWS_THREADS)
 views-selftest: $(call views_checked,eap_partition) $(call views_checked,bittern_eap)
 	rm -rf $(VS) && mkdir -p $(VS)/spef $(VS)/netlist $(VS)/lef
 	python3 flow/views/break_arc.py --liberty $(VT)/bittern_eap_SS.lib --port $(VIEWS_BROKEN_ARC) \
