@@ -505,6 +505,43 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - 0 judged markers
      - 13,485.2 (top cells); 2,833.7 (partition)
      - partition **SIGNOFF PASS** (29 checks, 24.6 min) and top **SIGNOFF PASS** (30 checks, 3 h 8 min), both with the release bars, record within 2%; own checks 19 of 21 pass (shares and the floorplan rules on the routed partition fail); ``make signoff`` 4 h 51 min
+   * - 4c0f8c7, ``make final-top`` (first build of the repaired RTL, 6 threads)
+     - top, global route
+     - -64.1
+     - -4,918.8
+     - +10.0 (FF)
+     - 0
+     - --
+     - --
+     - stopped by the flow's judgement: 231 paths from the top's count through the queues' wait comparison; mended by 0675044
+   * - 4c0f8c7 (partition) and 0675044 (top), ``make final-partition abstract-partition``, ``make final-top``
+     - both levels, layout to GDS
+     - top +0.1 at global route; partition +6.6 (flow view)
+     - 0
+     - top +1.9 (FF) at global route; partition +9.5 (FF)
+     - 0
+     - 0 router markers at both levels
+     - 2,837.9 (partition cells)
+     - partition 36 s from synthesis; top 80 min, six port ECO rounds
+   * - 0675044, ``make top-corners``
+     - top, each mode at each corner
+     - +7.2 (func, capture, bist SS)
+     - 0
+     - +9.3 (func FF), +4.1 (shift FF)
+     - --
+     - --
+     - --
+     - meets every constraint; misses the closing margins (+10 / +5) at the engine returns of lookup port 1
+   * - c1cc853, ``signoff run signoff/eap_partition.toml -j 14 --release``
+     - partition, whole sign-off, release bars
+     - +9.5 (SS)
+     - 0
+     - +9.1 (FF)
+     - --
+     - 0 judged markers
+     - 2,837.9 (cells)
+     - **SIGNOFF PASS** (29 checks, 11 min), record 20 of 20; 13.01 mW with the register files at 1.5 mW each, IR 0.251%; own checks: scan shift, reset, BIST, shift IR (0.049%) pass; floorplan rules fail on utilization (53.6%)
+
 
 Records
 -------
