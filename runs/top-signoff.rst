@@ -320,3 +320,40 @@ timing self-tests            pass     flat timing, its copies, shift hold and sh
 ============================ ======== ==================================================================
 
 The own checks took 80 minutes beside the top's run; 19 of 21 passed. The two that fail are the open item of ``signoff/pending`` (the partition's context hold budget).
+
+Release 1.1: the repaired RTL with the release bars (commit c4db9f2, not ended)
+------------------------------------------------------------------------------
+
+The top of commit 0675044 (``runs/top-layout.rst``) with the partition of 4c0f8c7. Before the whole run, ``--only`` runs with ``--record`` renewed the figures that had moved: synthesized cells 47,512, cell area 13,770 um2, wire length 1.431e6 um, and power 129.81 mW, taken after the partition's release run, since the top counts each partition with its own run's power (13.01 mW, each register file at 1.5 mW). A first power record before the partition's whole run read 25.7 mW, each partition by its Liberty alone, and was not kept. The configuration's ``[power] macro_mw`` for the register files was refused at the top ("must be a macro of the layout") and withdrawn.
+
+``signoff run signoff/bittern_eap.toml -j 12 --release`` from 00:04 on 2026-12-23, the project's own checks beside it until 01:36, CI in another clone from 00:56 to 01:10. Stopped with the session at 03:50, after 3 h 45 min, with the four constraint audits at 6,420 (func) and 6,053 (shift) of about 11,050 ports in their walk after the mode files, at 45 to 135 ports a minute:
+
+============ ====== ===========================================================
+Check        Result Figures
+============ ====== ===========================================================
+lock, size   pass   47,512 cells
+structure    pass   60 listed latches
+design       pass
+coverage     pass   lines and branches 100%
+bench        pass   20 of 20 (the repairs' tests in ``credit_stall`` and ``bist``)
+placement    pass
+equiv, rtl   pass
+crossings    pass   14 of 14
+grid, macros pass
+parasitics   pass
+electrical   pass   25 of 25
+corners      pass   17 of 17
+slack        pass   96 of 96: setup +7.2 ps (SS, func), hold +9.3 ps (FF, func), +3.5 ps (FF, shift)
+lvs          pass   metal and vias traced to the cells' pins
+gatesim      pass   24 of 24
+power        pass   129.8 mW, each partition at 13.01 mW
+ir           pass   0.48% VDD, 0.53% VSS (at most 2.0%)
+mutants      pass   29 of 30 (96.7%), control 20 of 20; the survivor of ``runs/mutants.rst``
+drc          pass   0 judged markers
+============ ====== ===========================================================
+
+Not reported when stopped: clocks, sdc, constrained, exceptions, levels, goals and record. The top is therefore not signed off at release 1.1.
+
+Own checks beside the run (``build/rel11``): scan shift of 144 chains (167 to 477 flops) and its self-test, four-state reset (52 of 52 outputs), BIST on the final netlists (24 of 24), shift IR (0.140% top, 0.189% with the partition), budgets (11 of 11 groups, 40 to 180 ps to spare; ``rst_n`` 408.5 ps of 500), bumps, flat timing (setup +7.2 ps SS, hold +9.3 ps FF, shift hold +4.1 ps FF, worst path across the levels +9.8 ps), shift hold (+40.2 to +57.9 ps, 120 of 120) and every self-test pass. Shares fail: partition 9.15% hold buffers and 53.61% utilization, top 6.99%, chip 8.34% (``signoff/pending``).
+
+CI in a clean clone of commit 38fd495 with an empty HOME: 9 passed, 0 failed, in 14 min 22 s, with coverage at both levels.
