@@ -541,7 +541,15 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - 0 judged markers
      - 2,837.9 (cells)
      - **SIGNOFF PASS** (29 checks, 11 min), record 20 of 20; 13.01 mW with the register files at 1.5 mW each, IR 0.251%; own checks: scan shift, reset, BIST, shift IR (0.049%) pass; floorplan rules fail on utilization (53.6%)
-
+   * - c4db9f2, ``signoff run signoff/bittern_eap.toml -j 12 --release`` (not ended)
+     - top, whole sign-off, release bars
+     - +7.2 (func SS)
+     - 0
+     - +9.3 (func FF), +3.5 (shift FF)
+     - --
+     - 0 judged markers
+     - 13,770 (cells)
+     - 23 checks passed, IR 0.48% / 0.53% at 129.8 mW; stopped with the session after 3 h 45 min in its constraint audits; own checks beside it pass except shares (partition 9.15%, chip 8.34%)
 
 Records
 -------
