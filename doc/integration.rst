@@ -349,7 +349,7 @@ Every view is read back by the tools, and any fault stops ``make views``.
      - read without a warning, with the LEF view's signal pins
    * - Integration netlist and SPEF, each corner
      - the timer
-     - link from Liberty alone (a fill or tap cell has no timing view and stops the link), and take the SPEF with no unknown net and every driver annotated but those of nets without loads (33 unused carry outputs of full adders at the top)
+     - link from Liberty alone (a fill or tap cell has no timing view and stops the link), and take the SPEF with no unknown net and every driver annotated but those of nets without loads (68 at the top and none in the partition on the layout of release 1.1)
    * - Constraints, four modes
      - the timer
      - read on the integration netlist without a warning
@@ -359,7 +359,7 @@ Liberty comparison
 
 For each level and corner a timing session reads the integration netlist, that corner's libraries and its SPEF, with the constraints that the views were written from, less the maximum delays and the exceptions that name an end, which a view cannot hold. Every input gets a 40 ps transition, every output a 4 fF load, and clock reconvergence pessimism removal is off so that each port's worst path is its longest one (its shortest one for hold). For every port, edge and clock the session reports the worst late and early path. From these paths the comparison takes the setup and hold margins of each input (the data delay from the port to the register, less the capture clock's latency, plus the register's setup or hold time) and the clock-to-output delay of each output, counted from the clock port's edge. Recovery and removal count as setup and hold. It interpolates each view's tables at 40 ps and at the pin's own capacitance plus 4 fF, and multiplies its clock-to-output delays by 1.05 (late) and 0.95 (early) as the next level's timer would. Every arc of the view must meet its path, and every path its arc.
 
-The tolerance is 5 ps. The largest differences are about half of that, so a view from another corner fails at once (the SS view against the FF run is off by up to 1.1 ns) while table interpolation passes.
+The tolerance is 5 ps. The largest differences are about two thirds of that (3.36 ps), so a view from another corner fails at once (the SS view against the FF run is off by up to 1.1 ns) while table interpolation passes.
 
 .. list-table::
    :header-rows: 1
@@ -372,41 +372,41 @@ The tolerance is 5 ps. The largest differences are about half of that, so a view
      - Early delay
    * - Top, SS
      - 44,188
-     - +0.95 ps
-     - +0.03 ps
-     - -0.85 ps
-     - +2.43 ps
+     - +3.35 ps
+     - +0.02 ps
+     - -1.21 ps
+     - +1.81 ps
    * - Top, TT
      - 44,188
-     - +0.95 ps
+     - +3.36 ps
      - +0.02 ps
-     - -0.97 ps
-     - +1.02 ps
+     - -1.27 ps
+     - +1.08 ps
    * - Top, FF
      - 44,188
-     - +0.96 ps
+     - +3.36 ps
      - +0.01 ps
-     - -0.90 ps
-     - +0.86 ps
+     - -1.00 ps
+     - +0.99 ps
    * - Partition, SS
      - 6,694
-     - +2.46 ps
-     - -0.06 ps
-     - -0.74 ps
-     - +0.35 ps
+     - +1.67 ps
+     - -0.01 ps
+     - -0.66 ps
+     - +0.41 ps
    * - Partition, TT
      - 6,694
-     - +2.50 ps
-     - -0.05 ps
+     - +1.68 ps
+     - +0.01 ps
      - -0.38 ps
-     - +0.23 ps
+     - +0.24 ps
    * - Partition, FF
      - 6,694
-     - +2.56 ps
-     - -0.04 ps
-     - -0.42 ps
-     - +0.17 ps
+     - +1.70 ps
+     - -0.01 ps
+     - -0.40 ps
+     - +0.20 ps
 
-Each figure is the largest difference of its kind (the timing run less the view). The top's largest are the early delays of the scan outputs, whose paths are about 1.8 ns long. The partition's largest is the setup arc of ``scan_en``, which reaches several thousand registers.
+Each figure is the largest difference of its kind (the timing run less the view), as ``make views`` printed it on the layout of release 1.1 (top of commit 0675044, partition of commit 4c0f8c7). The top's largest is the setup arc of ``scan_in[67]``, and the partition's the setup arc of ``scan_en``, which reaches several thousand registers.
 
 ``make views-selftest`` shows that the checks fail. The comparison must fail on the top's SS view with the setup arc of ``lookup0_rsp_valid`` moved by 10 ps, and on no other arc, and it must fail on a partition view with a line that is not Liberty and on a timing run cut short. The read-back must fail on a SPEF without one net, on an integration netlist with a fill cell, on a LEF view without one pin, and on a GDS checked against an outline of half its height.

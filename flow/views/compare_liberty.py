@@ -454,6 +454,8 @@ def main():
 
     faults = []
     worst = (0.0, None)
+    # the largest difference of each kind: a check, or a delay's early or late side
+    worst_of_kind = {}
     for key, (value, line) in sorted(arcs.items()):
         port, clock, check, clock_edge, port_edge, side = key
         if key not in measured:
@@ -464,6 +466,9 @@ def main():
         difference = measured[key][0] - expected
         if abs(difference) > abs(worst[0]):
             worst = (difference, key)
+        kind = f"{side} delay" if check == 'delay' else check
+        if kind not in worst_of_kind or abs(difference) > abs(worst_of_kind[kind]):
+            worst_of_kind[kind] = difference
         if abs(difference) > arguments.tolerance:
             faults.append(f"{port} {check} {port_edge} ({side}, {clock} {clock_edge}): liberty {expected:.2f} ps "
                           f"(line {line}), timing run {measured[key][0]:.2f} ps (report line {measured[key][1]}), "
@@ -483,6 +488,8 @@ def main():
         print(f"compare views FAIL: {len(faults)} faults; {summary}")
         return 1
     print(f"compare views PASS: {summary}, tolerance {arguments.tolerance:g} ps")
+    print("compare views largest by kind: "
+          + ", ".join(f"{kind} {worst_of_kind[kind]:+.2f} ps" for kind in sorted(worst_of_kind)))
     return 0
 
 
