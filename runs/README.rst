@@ -550,6 +550,24 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - 0 judged markers
      - 13,770 (cells)
      - 23 checks passed, IR 0.48% / 0.53% at 129.8 mW; stopped with the session after 3 h 45 min in its constraint audits; own checks beside it pass except shares (partition 9.15%, chip 8.34%)
+   * - a73cba9, ``signoff run signoff/bittern_eap.toml -j 12 --release``
+     - top, whole sign-off, release bars
+     - +7.2 (func SS)
+     - 0
+     - +9.3 (func FF), +3.5 (shift FF)
+     - --
+     - 0 judged markers
+     - 13,770 (cells)
+     - **SIGNOFF PASS** (30 checks, 4 h 42 min), record 21 of 21; IR 0.480% / 0.534% at 129.8 mW; sdc 43 of 43, constrained 33 of 33, exceptions 3 of 3, clocks 29 of 29; same layout as the run of c4db9f2
+   * - d39281c, ``make -j2 views``, ``make views-selftest``
+     - both levels, hand-off views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every view read back; each Liberty view within 3.36 ps (top) and 1.70 ps (partition) of a timing run (tolerance 5 ps); self-test passes
 
 Records
 -------
@@ -562,6 +580,6 @@ Records
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
 - Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, and a useful-skew trial at its context registers (``top-layout.rst``)
-- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, and the release run of release 1.0 (``top-signoff.rst``)
+- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, the release run of release 1.0, and the release runs of release 1.1 (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

@@ -352,8 +352,52 @@ mutants      pass   29 of 30 (96.7%), control 20 of 20; the survivor of ``runs/m
 drc          pass   0 judged markers
 ============ ====== ===========================================================
 
-Not reported when stopped: clocks, sdc, constrained, exceptions, levels, goals and record. The top is therefore not signed off at release 1.1.
+Not reported when stopped: clocks, sdc, constrained, exceptions, levels, goals and record. That run therefore signed nothing off; the whole run of commit a73cba9 below did.
 
 Own checks beside the run (``build/rel11``): scan shift of 144 chains (167 to 477 flops) and its self-test, four-state reset (52 of 52 outputs), BIST on the final netlists (24 of 24), shift IR (0.140% top, 0.189% with the partition), budgets (11 of 11 groups, 40 to 180 ps to spare; ``rst_n`` 408.5 ps of 500), bumps, flat timing (setup +7.2 ps SS, hold +9.3 ps FF, shift hold +4.1 ps FF, worst path across the levels +9.8 ps), shift hold (+40.2 to +57.9 ps, 120 of 120) and every self-test pass. Shares fail: partition 9.15% hold buffers and 53.61% utilization, top 6.99%, chip 8.34% (``signoff/pending``).
 
 CI in a clean clone of commit 38fd495 with an empty HOME: 9 passed, 0 failed, in 14 min 22 s, with coverage at both levels.
+
+Release 1.1: the whole run again (commit a73cba9)
+-------------------------------------------------
+
+The same layouts as the run of commit c4db9f2: commits after it change only records, documents and the views makefile, which the run does not read. The development build's top stages up to the shift ECO had been rewritten by the leaked thread count of ``make views`` (commit 9e2c006 mends it); they were built again at the flow's 6 threads in a scratch copy of the build, and the trim stage's content stamp, which holds the hash of the shift ECO's database, came out unchanged, so the trim, port ECO and final stages stand as built and were not run again.
+
+``signoff run signoff/bittern_eap.toml -j 12 --release`` from 04:01 on 2026-12-23, with the partition's release run of commit c1cc853 in ``build/signoff/eap_partition`` for the top's power. Beside it only the scratch rebuild of the top's route and ECO stages (6 threads, ``nice``, 04:01 to 04:58), ``make views`` (two minutes), and ``make model`` (5 minutes). The four constraint audits ran side by side from 04:20; their walk before the mode files ended at about 06:25 (60 to 150 ports a minute), and the walk after them ended at about 08:42 (60 to 110 ports a minute).
+
+============ ====== ===========================================================
+Check        Result Figures
+============ ====== ===========================================================
+lock, size   pass   47,512 cells
+structure    pass   60 listed latches
+design       pass
+coverage     pass   lines 670 of 670, branches 227 of 227
+bench        pass   20 of 20 (the repairs' tests in ``credit_stall`` and ``bist``)
+placement    pass
+equiv, rtl   pass
+crossings    pass   14 of 14
+grid, macros pass
+parasitics   pass
+electrical   pass   25 of 25
+corners      pass   17 of 17
+slack        pass   96 of 96: setup +7.2 ps (SS, func, ``lookup1_rsp_data[118]``), hold +9.3 ps (FF, func), +3.5 ps (FF, shift, ``lookup1_rsp_data[122]``)
+lvs          pass   7 of 7
+gatesim      pass   24 of 24
+power        pass   129.8 mW, each partition at 13.01 mW
+ir           pass   0.480% VDD, 0.534% VSS (at most 2.0%)
+mutants      pass   29 of 30 (96.7%), control 20 of 20; the survivor of ``runs/mutants.rst``
+drc          pass   0 judged markers
+routing      pass   0 opens of 101,190 signal nets, 0 shorts
+exceptions   pass   3 of 3; 26 exceptions, each with its reason
+clocks       pass   29 of 29
+constrained  pass   33 of 33
+sdc          pass   43 of 43, 16,917 s
+levels       pass   1 of 1
+goals        pass   3 of 3
+record       pass   21 of 21 figures within their tolerance
+============ ====== ===========================================================
+
+**SIGNOFF PASS bittern_eap**: 30 passed; not applicable: frozen, antenna, rebuilt, faults. The run took 16,917 s (4 h 42 min), within the 5 h target. The top is signed off at release 1.1 with the release bars, on the layout whose figures ``runs/signoff.csv`` holds (setup +7.19 ps, hold +3.5 ps, 129.81 mW).
+
+Own checks: those beside the run of commit c4db9f2 stand for this layout (above). ``make views`` at commit d39281c rebuilt the hand-off views of both levels from the same final databases: every view read back, each Liberty view within 3.36 ps (top) and 1.70 ps (partition) of a timing run against the 5 ps tolerance, and ``make views-selftest`` passes. ``make model``: both protocol models pass.
+
