@@ -322,7 +322,7 @@ timing self-tests            pass     flat timing, its copies, shift hold and sh
 The own checks took 80 minutes beside the top's run; 19 of 21 passed. The two that fail are the open item of ``signoff/pending`` (the partition's context hold budget).
 
 Release 1.1: the repaired RTL with the release bars (commit c4db9f2, not ended)
-------------------------------------------------------------------------------
+-------------------------------------------------------------------------------
 
 The top of commit 0675044 (``runs/top-layout.rst``) with the partition of 4c0f8c7. Before the whole run, ``--only`` runs with ``--record`` renewed the figures that had moved: synthesized cells 47,512, cell area 13,770 um2, wire length 1.431e6 um, and power 129.81 mW, taken after the partition's release run, since the top counts each partition with its own run's power (13.01 mW, each register file at 1.5 mW). A first power record before the partition's whole run read 25.7 mW, each partition by its Liberty alone, and was not kept. The configuration's ``[power] macro_mw`` for the register files was refused at the top ("must be a macro of the layout") and withdrawn.
 
