@@ -401,3 +401,5 @@ record       pass   21 of 21 figures within their tolerance
 
 Own checks: those beside the run of commit c4db9f2 stand for this layout (above). ``make views`` at commit d39281c rebuilt the hand-off views of both levels from the same final databases: every view read back, each Liberty view within 3.36 ps (top) and 1.70 ps (partition) of a timing run against the 5 ps tolerance, and ``make views-selftest`` passes. ``make model``: both protocol models pass.
 
+
+CI in a clean clone of commit 498cc2a with an empty HOME: 9 passed, 0 failed, in 13 min 58 s, with coverage at both levels. A first try that also emptied the environment failed 7 steps on the missing ``FLOW_HOME`` and was not a run of CI as it is called.
