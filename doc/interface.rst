@@ -323,7 +323,7 @@ The top's counters behave as the partitions' do: they saturate at 0xFFFF, and an
 Configuration changes
 ---------------------
 
-A write to a request-side field (enables, ports, offsets, ``MAX_WAIT``) applies to every context on ``ctx<p>_in`` after ``reg_ack`` rises, and to none before ``reg_req`` rises. A write to a field register applies to every context leaving ``ctx<p>_out`` after ``reg_ack`` rises, and to none before ``reg_req`` rises. Between the two either setting may apply. Requests already issued keep the port they were sent to.
+A write to a request-side field (enables, ports, offsets) applies to every context on ``ctx<p>_in`` after ``reg_ack`` rises, and to none before ``reg_req`` rises. A write to ``MAX_WAIT`` applies to every request in the top's queues from one ``clk`` cycle between ``reg_req`` rising and ``reg_ack`` rising, so a request queued before the write may be sent or dropped under either value. A write to a field register applies to every context leaving ``ctx<p>_out`` after ``reg_ack`` rises, and to none before ``reg_req`` rises. Between the two either setting may apply. Requests already issued keep the port they were sent to.
 
 Resets
 ======
