@@ -4,6 +4,13 @@
 # TOP_SCAN_CHAINS strips of equal count from west to east; each chain runs
 # south along the west half of its strip and back north along the east half,
 # from scan_in[first + c] to scan_out[first + c].
+# Within a strip the flops behind one clock gate (or behind no gate) follow
+# each other: the groups take their place on the strip's path by their mean
+# position on it, and each group's flops keep the path's order. Each link of
+# a chain then joins two flops of one gate wherever the strip allows, since
+# the tree builder balances a gate's flops among themselves more closely than
+# against other gates' flops, and a link between two gates asks hold repair
+# for delay cells at the fast corner.
 set db [ord::get_db]
 set chains $::env(TOP_SCAN_CHAINS)
 set chain_max $::env(TOP_SCAN_CHAIN_MAX)
@@ -35,11 +42,13 @@ foreach inst [$block getInsts] {
 if {$root eq "NULL"} {
     error "the top's clock mux not found"
 }
-set waiting [list $root]
+# Each net is walked with the clock gate that drives it (none at the root).
+set waiting [list $root none]
 set seen {}
 set flops {}
+set gate_of [dict create]
 while {[llength $waiting]} {
-    set waiting [lassign $waiting net]
+    set waiting [lassign $waiting net gate]
     if {[dict exists $seen [$net getId]]} continue
     dict set seen [$net getId] 1
     foreach term [$net getITerms] {
@@ -48,8 +57,11 @@ while {[llength $waiting]} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master]} {
             lappend flops [list [plain_name $inst] {*}[centre $inst]]
-        } elseif {[regexp {^(ICG|BUF|HB)} $master] && [[$term getMTerm] getName] in {A CLK}} {
-            lappend waiting [output_net $inst]
+            dict set gate_of [plain_name $inst] $gate
+        } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+            lappend waiting [output_net $inst] [plain_name $inst]
+        } elseif {[regexp {^(BUF|HB)} $master] && [[$term getMTerm] getName] eq "A"} {
+            lappend waiting [output_net $inst] $gate
         }
     }
 }
@@ -131,7 +143,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set half [expr {[llength $strip] / 2}]
     set west [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set east [lsort -integer -index 2 [lrange $strip $half end]]
-    set order [lmap flop [concat $west $east] { lindex $flop 0 }]
+    set path [lmap flop [concat $west $east] { lindex $flop 0 }]
+    # Each gate's group at its mean place on the path, its flops in path order
+    set sum [dict create]
+    set size [dict create]
+    set place 0
+    foreach name $path {
+        set gate [dict get $gate_of $name]
+        dict incr sum $gate $place
+        dict incr size $gate
+        incr place
+    }
+    set keyed {}
+    set place 0
+    foreach name $path {
+        set gate [dict get $gate_of $name]
+        lappend keyed [list $name [expr {double([dict get $sum $gate]) / [dict get $size $gate]}] $gate $place]
+        incr place
+    }
+    set keyed [lsort -real -index 1 [lsort -index 2 [lsort -integer -index 3 $keyed]]]
+    set order [lmap flop $keyed { lindex $flop 0 }]
+    set crossings 0
+    for {set i 1} {$i < [llength $keyed]} {incr i} {
+        if {[lindex $keyed $i 2] ne [lindex $keyed [expr {$i - 1}] 2]} {
+            incr crossings
+        }
+    }
     if {[first_stage [lindex $order end]]} {
         set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
     }
@@ -183,7 +220,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         -buffer_name input_scan_in_$port -net_name scan_in_${port}_buffered
     set_dont_touch [get_cells input_scan_in_$port]
 
-    puts $report "chain $port flops $length first [lindex $order 0] last [lindex $order end]"
+    puts $report "chain $port flops $length gate changes $crossings first [lindex $order 0] last [lindex $order end]"
 }
 close $report
 
