@@ -108,16 +108,21 @@ set_output_delay {*}$outside -max 530 [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$outside -max 635 [get_ports {mbist_start}]
 set_output_delay {*}$outside -max 590 [get_ports {mbist_done mbist_fail}]
 
-# Hold budgets: 0 ns on the north ports. The context ports take 45 ps of the
-# top's clock skew at the fast corner inside the partition: an input may
-# change 45 ps before the registers' mean arrival, and an output must hold
-# until 45 ps after it. On the routed top, partitions 0 to 2 reached their
-# registers up to 48 ps after the top's flops at the fast corner, and the
-# delay cells that their context inputs then needed did not fit in the strip.
+# Hold budgets: 0 ns on the north ports and the context outputs. The context
+# inputs take 45 ps of the top's clock skew at the fast corner inside the
+# partition: an input may change 45 ps before the registers' mean arrival.
+# On the routed top, partitions 0 to 2 reached their registers up to 48 ps
+# after the top's flops at the fast corner, and the delay cells that their
+# context inputs then needed did not fit in the strip. The same lateness
+# helps the context outputs, which reach nothing but the top's context output
+# ports through the strip: the partitions' registers reach their clock after
+# the top's registers at both corners, so an output needs no hold beyond the
+# partition's clock, and the top's timing with the partition's real views
+# holds those ports.
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -min 0 $north_outputs
 set_input_delay {*}$outside -min -45 $context_inputs
-set_output_delay {*}$outside -min -45 $context_outputs
+set_output_delay {*}$outside -min 0 $context_outputs
 
 # Scan and mode pins
 # Scan ports take 4 ns at the 100 MHz shift clock; the mode pins are static and share that budget.
