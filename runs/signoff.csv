@@ -23,16 +23,16 @@ eap_partition,bench_late_results,0
 eap_partition,bench_results_per_kilocycle,6000
 eap_partition,bench_steady_from_ns,5763
 eap_partition,bench_steady_to_ns,7763
-eap_partition,cell_area_um2,2833.7
+eap_partition,cell_area_um2,2817.06
 eap_partition,core_area_um2,6865.58
 eap_partition,die_area_um2,7249.9
 eap_partition,excepted_endpoints,4624
 eap_partition,exceptions,16
-eap_partition,hold_slack_ns,0.008385
+eap_partition,hold_slack_ns,0.011222
 eap_partition,max_delays_ns,1
 eap_partition,period_ns,1
-eap_partition,power_mw,13.0081
-eap_partition,setup_slack_ns,0.010226
-eap_partition,synth_cells,14006
-eap_partition,timed_endpoints,29644
-eap_partition,wire_length_um,160126
+eap_partition,power_mw,12.9961
+eap_partition,setup_slack_ns,0.012527
+eap_partition,synth_cells,13941
+eap_partition,timed_endpoints,29672
+eap_partition,wire_length_um,158864
