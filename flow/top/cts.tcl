@@ -121,8 +121,12 @@ dict for {mux_name delay} $wanted {
 global_connect
 detailed_placement
 
-# Port budgets count from the tree's mean register arrival from here on
+# Port budgets count from the tree's mean register arrival from here on. The
+# wires are estimated first, so that the register nearest the mean, from
+# which every port budget counts, is chosen on the built tree's wires rather
+# than on its cells alone.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints constraints/bittern_eap.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -69,6 +69,16 @@ tree_report ${report}_tree.rpt groute
 global_route -start_incremental
 even_clock_trees $::env(TOP_CTS_MAX_SKEW)
 estimate_parasitics -global_routing
+# The constraints again, on the routed and evened tree: the register nearest
+# the registers' mean arrival, from which every port budget counts, was chosen
+# when the stage began, on the tree's placement estimate; routing and evening
+# move the mean by tens of picoseconds at the slow corner, and repair would
+# then size the port paths against a register that sign-off does not take.
+read_routed_constraints constraints/bittern_eap.func.sdc
+if {[info exists ::core]} {
+  puts "global route: port budgets count from [get_full_name [lindex $::core 3]]"
+}
+estimate_parasitics -global_routing
 report_corner_slack ${report}_tree_evened.rpt groute_tree_evened
 tree_report ${report}_tree_evened_arrivals.rpt groute_tree_evened
 repair_design
