@@ -113,12 +113,12 @@ set_output_delay {*}$outside -max 590 [get_ports {mbist_done mbist_fail}]
 # partition: an input may change 45 ps before the registers' mean arrival.
 # On the routed top, partitions 0 to 2 reached their registers up to 48 ps
 # after the top's flops at the fast corner, and the delay cells that their
-# context inputs then needed did not fit in the strip. The same lateness
-# helps the context outputs, which reach nothing but the top's context output
-# ports through the strip: the partitions' registers reach their clock after
-# the top's registers at both corners, so an output needs no hold beyond the
-# partition's clock, and the top's timing with the partition's real views
-# holds those ports.
+# context inputs then needed did not fit in the strip. The context outputs
+# reach nothing but the top's context output ports through the strip, and
+# each changes no sooner than about 165 ps after the partition's clock pin at
+# the fast corner (the partition's tree and its registers' clock-to-output),
+# which holds those ports against the top's registers with room to spare;
+# the top's timing with the partition's real views judges them.
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -min 0 $north_outputs
 set_input_delay {*}$outside -min -45 $context_inputs

@@ -550,7 +550,7 @@ The budgets were set from the top with its long wires planned (Long wires), rais
      - 550
      - +82.6
 
-The top's share spreads over the partitions with their distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 265 ps, less 30 ps of uncertainty, from its pin to its first register. Hold budgets are 0 ns on the north ports. On the context ports the partition takes 45 ps of the top's clock skew at the fast corner: an input may change 45 ps before its registers' mean arrival, and an output holds until 45 ps after it. On the first routed top with these budgets, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, and the delay cells that their context inputs then needed did not fit in the strip; inside the partition there is room for them. With them the context inputs' budget came back from 690 to 640 ps.
+The top's share spreads over the partitions with their distance from the mid-spine crossbars, and one budget for all eight copies is set by the farthest. The lookup return is the tightest: it leaves the partition 265 ps, less 30 ps of uncertainty, from its pin to its first register. Hold budgets are 0 ns on the north ports. On the context inputs the partition takes 45 ps of the top's clock skew at the fast corner: an input may change 45 ps before its registers' mean arrival. The context outputs have a hold budget of 0 ns: they reach nothing but the top's context output ports, and each changes no sooner than about 165 ps after the partition's clock pin at the fast corner (its tree and its registers' clock-to-output), which holds those ports against the top's registers with room to spare. On the first routed top with these budgets, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, and the delay cells that their context inputs then needed did not fit in the strip; inside the partition there is room for them. With them the context inputs' budget came back from 690 to 640 ps.
 
 The top's layout closes against the budgets, not against the room that the partition happens to have: at the slow corner it times the partitions by a budget view, their real view with each budgeted port's setup or clock-to-output set from its budget (``scripts/budget_view.py``). With I the partition's insertion delay in its view (its minimum clock-tree path, 161.1 ps at the slow corner) and the top's flops balanced to the partitions' registers, a north input's setup becomes 1000 - I - B and a north output's clock-to-output (1000 + I - B) / 1.05, net of the top's 5% late derate on the arc, so that the top's share and its 30 ps of uncertainty fit in the budget B; the context ports, whose budget counts 450 ps outside the top and no uncertainty, take 970 in place of 1000. Hold at the fast corner, the sign-off command and flat timing take the real views.
 
@@ -649,14 +649,14 @@ The placer's own buffering is turned off: in two rounds it left chains of buffer
 Port paths after routing
 ------------------------
 
-The engines leave 350 ps of the cycle inside the top, and a port's delay counts from the reference register's late clock arrival while the capturing register takes its early one, with no reconvergence credit on a port path: the 5% derates take about 50 ps of setup at the slow corner and 28 ps of hold at the fast one. The delay cells that the fast corner's hold asks for on the engine-response inputs cost 2.2 to 2.5 times as much at the slow corner, so these paths have a narrow window between the two. A session that loads both corners counts the budgets from another register than sign-off's sessions of one corner, so the routed top closes its port paths in a port ECO stage of its own: each mode and corner is timed in a session of its own (setup at SS; hold at SS, TT and FF, in ``func`` and in ``shift``), and on the paths short of a target the cells that hold repair put there are swapped for smaller delay cells or taken out, or a delay cell is put before the endpoint, until every session holds +15 ps of setup and +9 ps of hold, 5 and 4 ps over the closing margins. Each round also times slew in OpenROAD's timer, which sign-off uses, and puts a repeater halfway along each net with a pin over 90% of the kit's 320 ps limit: on a 173 um net the layout tool's timer read 210 ps where sign-off read 329 ps. Port buffers stay at their ports.
+The engines leave 350 ps of the cycle inside the top, and a port's delay counts from the reference register's late clock arrival while the capturing register takes its early one, with no reconvergence credit on a port path: the 5% derates take about 50 ps of setup at the slow corner and 28 ps of hold at the fast one. The delay cells that the fast corner's hold asks for on the engine-response inputs cost 2.2 to 2.5 times as much at the slow corner, so these paths have a narrow window between the two. From the clock tree on, each stage reads the constraints on its own wires once the tree stands: the clock tree stage on the placement estimate, global route again on the routed and evened tree, and the ECO stages on extraction, so that repair counts the budgets from the register that those wires put nearest the mean, as sign-off chooses it on its extraction. A session that loads both corners counts the budgets from another register than sign-off's sessions of one corner, so the routed top closes its port paths in a port ECO stage of its own: each mode and corner is timed in a session of its own (setup at SS; hold at SS, TT and FF, in ``func`` and in ``shift``), and on the paths short of a target the cells that hold repair put there are swapped for smaller delay cells or taken out, or a delay cell is put before the endpoint, until every session holds +15 ps of setup and +9 ps of hold, 5 and 4 ps over the closing margins. Each round also times slew in OpenROAD's timer, which sign-off uses, and puts a repeater halfway along each net with a pin over 90% of the kit's 320 ps limit: on a 173 um net the layout tool's timer read 210 ps where sign-off read 329 ps. Port buffers stay at their ports.
 
 Clocking and scan
 =================
 
 ``clk`` enters at the middle of the north edge and is balanced to the five muxes: the four group muxes, each in the spine above its two partitions, and the top's own mux at mid-spine. Each group mux drives its two partitions and the lockup latches on its clock; the top's mux drives the tree of the top's own flops, which spreads from the middle of the spine both ways. The tree builder balances the top's flops against the partitions' insertion delay, which the partitions' timing views give.
 
-Each partition has 20 scan segments of at most 250 flops, stitched by location in the partition flow. The first placement has 3,337 scan flops in 20 segments of 166 to 167 flops, so a chain through two partitions holds at most 334. The top joins segment c of partition 2g+1 to segment c of partition 2g+2 (g = 0 to 2) through a lockup latch in the spine above that boundary, giving the 144 chains of the Bittern-EAP interface, Test and BIST. The top's own flops form chains 100 to 143 inside group 0, at most 44 x 500 = 22,000 flops.
+Each partition has 20 scan segments of at most 250 flops, stitched by location in the partition flow. The first placement has 3,337 scan flops in 20 segments of 166 to 167 flops, so a chain through two partitions holds at most 334. The top joins segment c of partition 2g+1 to segment c of partition 2g+2 (g = 0 to 2) through a lockup latch in the spine above that boundary, giving the 144 chains of the Bittern-EAP interface, Test and BIST. The top's own flops form chains 100 to 143 inside group 0, at most 44 x 500 = 22,000 flops. They are stitched by location in strips from west to east, and within a strip the flops behind one clock gate follow each other, so that few links join flops whose clocks the tree balances apart, and those links need few delay cells for hold while shifting.
 
 Every register is a scan flop except the synchronizers and the register port's acknowledge and read data registers. The clock gates that synthesis puts on wide enable registers (see Sizes and margins) are opened by ``scan_en`` in shift mode, so every flop behind them shifts.
 
