@@ -12,9 +12,14 @@ Two kinds of edit, judged against every session at once:
   port_hold*) are swapped for smaller delay cells or taken out, the slowest
   first, while every
   endpoint behind each cell keeps the hold target in every hold session;
-- hold: before an endpoint under the hold target in some session, a delay cell
-  is put whose delay at that corner covers the shortfall, the one that costs
-  least at the slow corner, while the endpoint keeps the setup target.
+- hold: on an endpoint under the hold target in some session, a delay cell
+  that hold repair put on its path is swapped for a larger one whose added
+  delay covers the shortfall at every corner, while every endpoint behind the
+  cell keeps the setup target; where no such swap exists, a delay cell is put
+  before the endpoint whose delay covers the shortfall. Of either kind, the
+  one that costs least at the slow corner. A swap adds no cell and no net, so
+  it also serves where the wires are crowded, as in the band over the
+  partitions' pins.
 
 - slew: on each net that the slew facts (flow/top/slew_facts.tcl, sign-off's
   timer) list over their share of the limit, a repeater after the driver,
@@ -34,8 +39,8 @@ import collections
 import statistics
 import sys
 
-# Delay cells, smallest first; swaps go down this list. BUFx2 is the kit's
-# smallest buffer, which the hold repair uses too.
+# Delay cells, smallest first; setup swaps go down this list and hold swaps
+# up it. BUFx2 is the kit's smallest buffer, which the hold repair uses too.
 LADDER = ["BUFx2_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R",
           "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R"]
 DELAY_CELLS = set(LADDER) | {"BUFx2_ASAP7_75t_L", "HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L",
@@ -196,7 +201,8 @@ def main():
             if need > 0:
                 unmet.append(f"setup {setup.name()} {end}: {args.setup_ps - need:.1f} ps after edits, target {args.setup_ps}")
 
-    # Hold: a delay cell before the endpoint, covering every session's shortfall
+    # Hold: a larger delay cell in place of one on the path, or a delay cell
+    # before the endpoint, covering every session's shortfall
     inserted = set()
     for hold in holds:
         for end in sorted(hold.ends, key=lambda e: get(hold, e)):
@@ -206,6 +212,39 @@ def main():
             for h in holds:
                 if get(h, end) < args.hold_ps:
                     needs[h.corner] = max(needs.get(h.corner, 0.0), args.hold_ps - get(h, end))
+            # A swap up the ladder of a cell that hold repair put on the path
+            swap = None
+            for inst, master, _ in hold.cells[end]:
+                if not inst.startswith(("hold", "port_hold")) or master not in LADDER \
+                        or changed.get(inst, master) != master:
+                    continue
+                try:
+                    now = {c: delay(inst, master, c) for c in {x.corner for x in sessions}}
+                except KeyError:
+                    continue
+                for bigger in LADDER[LADDER.index(master) + 1:]:
+                    if any((bigger, c) not in table for c in now):
+                        continue
+                    added = {c: table[(bigger, c)] - now[c] for c in now}
+                    if any(added[c] < need for c, need in needs.items()):
+                        continue
+                    if any(get(s, other) - added[s.corner] < args.setup_ps for s in setups for other in users[inst]):
+                        continue
+                    cost = max(added[s.corner] for s in setups)
+                    if swap is None or cost < swap[3]:
+                        swap = (inst, master, bigger, cost, added)
+            if swap is not None:
+                inst, master, bigger, _, added = swap
+                changed[inst] = bigger
+                inserted.add(end)
+                edits.append(f"swap {inst} {bigger}")
+                for h in holds:
+                    for other in users[inst]:
+                        put(h, other, get(h, other) + added[h.corner])
+                for s in setups:
+                    for other in users[inst]:
+                        put(s, other, get(s, other) - added[s.corner])
+                continue
             worst_setup = min(get(s, end) for s in setups)
             choice = None
             for master in LADDER:

@@ -1,7 +1,8 @@
 # One round of the port ECO on the routed top: the edits that port_eco.py chose
 # from sessions of one mode at one corner each (TOP_PORT_EDITS), one a line:
 #   remove INSTANCE         a delay cell taken out
-#   swap INSTANCE MASTER    a delay cell swapped for a smaller one
+#   swap INSTANCE MASTER    a delay cell swapped for another: smaller for setup,
+#                           larger for hold
 #   insert PIN MASTER       a delay cell put before an endpoint's pin
 #   repeat NET MASTER X Y   a repeater after the net's driver, at X Y (um)
 # Only the edited and new cells move in legalisation; the nets that they join
@@ -160,6 +161,38 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc ${report}_drc.rpt -droute_end_iter 64
+
+# Markers that routing left: the wires of the nets they name are destroyed
+# and routed again, in up to two rounds, as in the ECO stage (seen: 3,255
+# markers in the band over the partitions' pins, after a round that put 143
+# delay cells before the spine registers there)
+proc marked_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set markers [router_markers ${report}_drc.rpt]
+  if {!$markers} {
+    break
+  }
+  set names [marked_nets ${report}_drc.rpt]
+  puts "port edit: round $round routes again the [llength $names] nets of $markers markers"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc ${report}_drc.rpt -droute_end_iter 64
+}
 set markers [router_markers ${report}_drc.rpt]
 set wiring [wiring_faults]
 check_placement -verbose
