@@ -25,8 +25,9 @@ Two kinds of edit, judged against every session at once:
   timer) list over their share of the limit, a repeater after the driver,
   halfway to the load farthest from it.
 
-A cell's delay at a corner where no path showed it is taken from the median
-of its master at that corner, over the hold cells of every path of the facts. Writes one edit a
+A cell's delay at a corner, on a path of one side (setup paths take late
+delays, hold paths early ones), where no path showed it is taken from the median
+of its master there, over the hold cells of every path of the facts. Writes one edit a
 line: 'remove INSTANCE', 'swap INSTANCE MASTER', 'insert PIN MASTER' or
 'repeat NET MASTER X Y'.
 Exits 0 with no edits when every endpoint meets both targets; fails on a file
@@ -58,6 +59,9 @@ class Session:
             if len(head) != 5 or head[0] != "session":
                 sys.exit(f"port eco: {path} has no session line")
             self.mode, self.corner, self.side, window = head[1:]
+            # Delays are kept by corner and side: a cell's delay on a setup
+            # path at SS (late, max) is not its delay on a hold path there
+            self.view = (self.corner, self.side)
             self.window = float(window)
             for number, line in enumerate(stream, 2):
                 words = line.rstrip("\n").split("\t")
@@ -109,7 +113,7 @@ def main():
         for cells in session.cells.values():
             for inst, master, delay in cells:
                 if inst.startswith(("hold", "port_hold")):
-                    seen[(master, session.corner)].append(delay)
+                    seen[(master, session.view)].append(delay)
     table = {key: statistics.median(values) for key, values in seen.items()}
 
     # Delay of one instance at one session's corner: as a path there showed it,
@@ -119,7 +123,7 @@ def main():
     for session in sessions:
         for end, cells in session.cells.items():
             for inst, master, delay in cells:
-                shown[(inst, session.corner)] = delay
+                shown[(inst, session.view)] = delay
                 users[inst].add(end)
     masters = {inst: master for session in sessions for cells in session.cells.values() for inst, master, _ in cells}
 
@@ -143,6 +147,68 @@ def main():
     changed = {}  # instance -> master now (None: taken out)
     unmet = []
 
+    corners = sorted({x.view for x in sessions})
+
+    def swap_pair(setup, end, need):
+        """Two swaps on one setup path, one down the ladder and one up it, where
+        no single swap fits: the ladder's steps are coarse (HB4 to HB3 gives
+        about 33 ps at SS for 10 ps at FF), and a step down on one cell with a
+        smaller step up on another covers what lies between. Every endpoint
+        behind either cell keeps the hold target in every hold session and
+        the setup target in every other setup session. Returns the gain at
+        this session's corner, 0 when no pair fits."""
+        cells = [(inst, master) for inst, master, _ in setup.cells[end]
+                 if inst.startswith(("hold", "port_hold")) and master in LADDER
+                 and changed.get(inst, master) == master]
+        now = {}
+        for inst, master in cells:
+            try:
+                now[inst] = {c: delay(inst, master, c) for c in corners}
+            except KeyError:
+                pass
+        best = None
+        for down, down_master in cells:
+            for up, up_master in cells:
+                if down == up or down not in now or up not in now:
+                    continue
+                for new_down in LADDER[:LADDER.index(down_master)]:
+                    for new_up in LADDER[LADDER.index(up_master) + 1:]:
+                        if any((m, c) not in table for m in (new_down, new_up) for c in corners):
+                            continue
+                        d_down = {c: table[(new_down, c)] - now[down][c] for c in corners}
+                        d_up = {c: table[(new_up, c)] - now[up][c] for c in corners}
+                        gain = -(d_down[setup.view] + d_up[setup.view])
+                        if gain <= 0:
+                            continue
+                        fits = True
+                        for other in users[down] | users[up]:
+                            change = {c: (d_down[c] if other in users[down] else 0.0)
+                                      + (d_up[c] if other in users[up] else 0.0) for c in corners}
+                            if any(get(h, other) + change[h.view] < args.hold_ps for h in holds):
+                                fits = False
+                                break
+                            if other != end and any(get(s, other) - change[s.view] < args.setup_ps
+                                                    for s in setups):
+                                fits = False
+                                break
+                        if not fits:
+                            continue
+                        # the smallest gain that covers the need, else the largest
+                        key = (0, gain) if gain >= need else (1, -gain)
+                        if best is None or key < best[0]:
+                            best = (key, down, down_master, new_down, d_down, up, up_master, new_up, d_up, gain)
+        if best is None:
+            return 0.0
+        _, down, down_master, new_down, d_down, up, up_master, new_up, d_up, gain = best
+        for inst, new, change in ((down, new_down, d_down), (up, new_up, d_up)):
+            changed[inst] = new
+            edits.append(f"swap {inst} {new}")
+            for session in sessions:
+                sign = -1.0 if session.side == "max" else 1.0
+                for other in users[inst]:
+                    put(session, other, get(session, other) + sign * change[session.view])
+        return gain
+
     # Setup: delay cells on the worst setup paths, swapped down or taken out
     for setup in setups:
         for end in sorted(setup.ends, key=lambda e: get(setup, e)):
@@ -152,25 +218,25 @@ def main():
             cells = [(inst, master) for inst, master, _ in setup.cells[end]
                      if inst.startswith(("hold", "port_hold")) and (master in DELAY_CELLS or master.startswith("BUF"))
                      and changed.get(inst, master) == master]
-            cells.sort(key=lambda c: -shown.get((c[0], setup.corner), 0.0))
+            cells.sort(key=lambda c: -shown.get((c[0], setup.view), 0.0))
             for inst, master in cells:
                 if need <= 0:
                     break
                 try:
-                    now = delay(inst, master, setup.corner)
-                    [delay(inst, master, hold.corner) for hold in holds]
+                    now = delay(inst, master, setup.view)
+                    [delay(inst, master, hold.view) for hold in holds]
                 except KeyError:
                     continue  # a master that no hold cell of the facts shows at some corner
-                options = [(None, now)] + [(m, now - table[(m, setup.corner)]) for m in LADDER
-                                           if m != master and (m, setup.corner) in table and table[(m, setup.corner)] < now]
+                options = [(None, now)] + [(m, now - table[(m, setup.view)]) for m in LADDER
+                                           if m != master and (m, setup.view) in table and table[(m, setup.view)] < now]
                 feasible = []
                 for new, gain in options:
                     if gain <= 0:
                         continue
                     fits = True
                     for hold in holds:
-                        old_delay = delay(inst, master, hold.corner)
-                        new_delay = 0.0 if new is None else table.get((new, hold.corner))
+                        old_delay = delay(inst, master, hold.view)
+                        new_delay = 0.0 if new is None else table.get((new, hold.view))
                         if new_delay is None:
                             fits = False
                             break
@@ -188,16 +254,18 @@ def main():
                 enough = [f for f in feasible if f[1] >= need]
                 new, gain = min(enough, key=lambda f: f[1]) if enough else max(feasible, key=lambda f: f[1])
                 for hold in holds:
-                    loss = delay(inst, master, hold.corner) - (0.0 if new is None else table[(new, hold.corner)])
+                    loss = delay(inst, master, hold.view) - (0.0 if new is None else table[(new, hold.view)])
                     for other in users[inst]:
                         put(hold, other, get(hold, other) - loss)
                 for other_setup in setups:
-                    gain_there = delay(inst, master, other_setup.corner) - (0.0 if new is None else table[(new, other_setup.corner)])
+                    gain_there = delay(inst, master, other_setup.view) - (0.0 if new is None else table[(new, other_setup.view)])
                     for other in users[inst]:
                         put(other_setup, other, get(other_setup, other) + gain_there)
                 need -= gain
                 changed[inst] = new
                 edits.append(f"remove {inst}" if new is None else f"swap {inst} {new}")
+            if need > 0:
+                need -= swap_pair(setup, end, need)
             if need > 0:
                 unmet.append(f"setup {setup.name()} {end}: {args.setup_ps - need:.1f} ps after edits, target {args.setup_ps}")
 
@@ -211,7 +279,7 @@ def main():
             needs = {}
             for h in holds:
                 if get(h, end) < args.hold_ps:
-                    needs[h.corner] = max(needs.get(h.corner, 0.0), args.hold_ps - get(h, end))
+                    needs[h.view] = max(needs.get(h.view, 0.0), args.hold_ps - get(h, end))
             # A swap up the ladder of a cell that hold repair put on the path
             swap = None
             for inst, master, _ in hold.cells[end]:
@@ -219,7 +287,7 @@ def main():
                         or changed.get(inst, master) != master:
                     continue
                 try:
-                    now = {c: delay(inst, master, c) for c in {x.corner for x in sessions}}
+                    now = {c: delay(inst, master, c) for c in {x.view for x in sessions}}
                 except KeyError:
                     continue
                 for bigger in LADDER[LADDER.index(master) + 1:]:
@@ -228,9 +296,9 @@ def main():
                     added = {c: table[(bigger, c)] - now[c] for c in now}
                     if any(added[c] < need for c, need in needs.items()):
                         continue
-                    if any(get(s, other) - added[s.corner] < args.setup_ps for s in setups for other in users[inst]):
+                    if any(get(s, other) - added[s.view] < args.setup_ps for s in setups for other in users[inst]):
                         continue
-                    cost = max(added[s.corner] for s in setups)
+                    cost = max(added[s.view] for s in setups)
                     if swap is None or cost < swap[3]:
                         swap = (inst, master, bigger, cost, added)
             if swap is not None:
@@ -240,30 +308,30 @@ def main():
                 edits.append(f"swap {inst} {bigger}")
                 for h in holds:
                     for other in users[inst]:
-                        put(h, other, get(h, other) + added[h.corner])
+                        put(h, other, get(h, other) + added[h.view])
                 for s in setups:
                     for other in users[inst]:
-                        put(s, other, get(s, other) - added[s.corner])
+                        put(s, other, get(s, other) - added[s.view])
                 continue
             worst_setup = min(get(s, end) for s in setups)
             choice = None
             for master in LADDER:
                 if all((master, corner) in table and table[(master, corner)] >= need for corner, need in needs.items()):
-                    cost = max(table.get((master, s.corner), 0.0) for s in setups)
+                    cost = max(table.get((master, s.view), 0.0) for s in setups)
                     if worst_setup - cost >= args.setup_ps and (choice is None or cost < choice[1]):
                         choice = (master, cost)
             if choice is None:
                 unmet.append(f"hold {hold.name()} {end}: {get(hold, end):.1f} ps, no delay cell covers "
-                             f"{', '.join(f'{v:.1f} ps at {c}' for c, v in needs.items())} within the setup target "
+                             f"{', '.join(f'{v:.1f} ps at {c[0]}' for c, v in needs.items())} within the setup target "
                              f"(setup {worst_setup:.1f} ps)")
                 continue
             master = choice[0]
             inserted.add(end)
             edits.append(f"insert {end} {master}")
             for h in holds:
-                put(h, end, get(h, end) + table[(master, h.corner)])
+                put(h, end, get(h, end) + table[(master, h.view)])
             for s in setups:
-                put(s, end, get(s, end) - table[(master, s.corner)])
+                put(s, end, get(s, end) - table[(master, s.view)])
 
     # Slew: a repeater halfway along each net over its share of the limit
     slews = 0
