@@ -10,16 +10,18 @@ Two kinds of edit, judged against every session at once:
 - setup: on an endpoint under the setup target, the cells that hold repair
   put on its path (delay cells and buffers named hold*, and this ECO's own,
   port_hold*) are swapped for smaller delay cells or taken out, the slowest
-  first, while every
-  endpoint behind each cell keeps the hold target in every hold session;
+  first, while every endpoint behind each cell keeps the hold target in every
+  hold session; where no single swap fits, two cells of the path are swapped,
+  one down the ladder and one up it;
 - hold: on an endpoint under the hold target in some session, a delay cell
   that hold repair put on its path is swapped for a larger one whose added
   delay covers the shortfall at every corner, while every endpoint behind the
   cell keeps the setup target; where no such swap exists, a delay cell is put
-  before the endpoint whose delay covers the shortfall. Of either kind, the
-  one that costs least at the slow corner. A swap adds no cell and no net, so
-  it also serves where the wires are crowded, as in the band over the
-  partitions' pins.
+  before the endpoint whose delay covers the shortfall; where neither fits
+  between the two targets, two cells on the path are swapped, each up or down
+  the ladder. Of each kind, the one that costs least at the slow corner. A
+  swap adds no cell and no net, so it also serves where the wires are
+  crowded, as in the band over the partitions' pins.
 
 - slew: on each net that the slew facts (flow/top/slew_facts.tcl, sign-off's
   timer) list over their share of the limit, a repeater after the driver,
@@ -209,6 +211,64 @@ def main():
                     put(session, other, get(session, other) + sign * change[session.view])
         return gain
 
+    def hold_pair(hold, end):
+        """Two swaps on one hold path where no swap up and no new cell fits
+        between the hold target and the setup target: each cell may go up or
+        down the ladder, and the pair is taken that brings the endpoint to the
+        hold target in every hold session at least cost at the slow corner,
+        while every endpoint behind either cell keeps the setup target and no
+        other one falls under the hold target. Returns True when one fits."""
+        cells = [(inst, master) for inst, master, _ in hold.cells[end]
+                 if inst.startswith(("hold", "port_hold")) and master in LADDER
+                 and changed.get(inst, master) == master]
+        now = {}
+        for inst, master in cells:
+            try:
+                now[inst] = {c: delay(inst, master, c) for c in corners}
+            except KeyError:
+                pass
+        best = None
+        for first, first_master in cells:
+            for second, second_master in cells:
+                if first >= second or first not in now or second not in now:
+                    continue
+                for new_first in LADDER:
+                    for new_second in LADDER:
+                        if new_first == first_master and new_second == second_master:
+                            continue
+                        if any((m, c) not in table for m in (new_first, new_second) for c in corners):
+                            continue
+                        d_first = {c: table[(new_first, c)] - now[first][c] for c in corners}
+                        d_second = {c: table[(new_second, c)] - now[second][c] for c in corners}
+                        fits = True
+                        for other in users[first] | users[second]:
+                            change = {c: (d_first[c] if other in users[first] else 0.0)
+                                      + (d_second[c] if other in users[second] else 0.0) for c in corners}
+                            if any(get(h, other) + change[h.view] < min(args.hold_ps, get(h, other)) for h in holds):
+                                fits = False
+                            elif other == end and any(get(h, end) + change[h.view] < args.hold_ps for h in holds):
+                                fits = False
+                            elif any(get(s, other) - change[s.view] < args.setup_ps for s in setups):
+                                fits = False
+                            if not fits:
+                                break
+                        if not fits:
+                            continue
+                        cost = max(d_first[s.view] + d_second[s.view] for s in setups)
+                        if best is None or cost < best[0]:
+                            best = (cost, first, new_first, d_first, second, new_second, d_second)
+        if best is None:
+            return False
+        _, first, new_first, d_first, second, new_second, d_second = best
+        for inst, new, change in ((first, new_first, d_first), (second, new_second, d_second)):
+            changed[inst] = new
+            edits.append(f"swap {inst} {new}")
+            for session in sessions:
+                sign = -1.0 if session.side == "max" else 1.0
+                for other in users[inst]:
+                    put(session, other, get(session, other) + sign * change[session.view])
+        return True
+
     # Setup: delay cells on the worst setup paths, swapped down or taken out
     for setup in setups:
         for end in sorted(setup.ends, key=lambda e: get(setup, e)):
@@ -280,31 +340,38 @@ def main():
             for h in holds:
                 if get(h, end) < args.hold_ps:
                     needs[h.view] = max(needs.get(h.view, 0.0), args.hold_ps - get(h, end))
-            # A swap up the ladder of a cell that hold repair put on the path
-            swap = None
-            for inst, master, _ in hold.cells[end]:
-                if not inst.startswith(("hold", "port_hold")) or master not in LADDER \
-                        or changed.get(inst, master) != master:
-                    continue
-                try:
-                    now = {c: delay(inst, master, c) for c in {x.view for x in sessions}}
-                except KeyError:
-                    continue
-                for bigger in LADDER[LADDER.index(master) + 1:]:
-                    if any((bigger, c) not in table for c in now):
+            # Swaps up the ladder of cells that hold repair put on the path: the
+            # one that covers the shortfall at least cost at the slow corner,
+            # else the one that covers most of it, and again, up to three swaps
+            for _ in range(3):
+                if not needs:
+                    break
+                best = None
+                for inst, master, _ in hold.cells[end]:
+                    if not inst.startswith(("hold", "port_hold")) or master not in LADDER \
+                            or changed.get(inst, master) != master:
                         continue
-                    added = {c: table[(bigger, c)] - now[c] for c in now}
-                    if any(added[c] < need for c, need in needs.items()):
+                    try:
+                        now = {c: delay(inst, master, c) for c in {x.view for x in sessions}}
+                    except KeyError:
                         continue
-                    if any(get(s, other) - added[s.view] < args.setup_ps for s in setups for other in users[inst]):
-                        continue
-                    cost = max(added[s.view] for s in setups)
-                    if swap is None or cost < swap[3]:
-                        swap = (inst, master, bigger, cost, added)
-            if swap is not None:
-                inst, master, bigger, _, added = swap
+                    for bigger in LADDER[LADDER.index(master) + 1:]:
+                        if any((bigger, c) not in table for c in now):
+                            continue
+                        added = {c: table[(bigger, c)] - now[c] for c in now}
+                        if any(added[c] <= 0 for c in needs):
+                            continue
+                        if any(get(s, other) - added[s.view] < args.setup_ps for s in setups for other in users[inst]):
+                            continue
+                        cost = max(added[s.view] for s in setups)
+                        covered = min(1.0, min(added[c] / need for c, need in needs.items()))
+                        key = (-covered, cost)
+                        if best is None or key < best[0]:
+                            best = (key, inst, bigger, added)
+                if best is None:
+                    break
+                _, inst, bigger, added = best
                 changed[inst] = bigger
-                inserted.add(end)
                 edits.append(f"swap {inst} {bigger}")
                 for h in holds:
                     for other in users[inst]:
@@ -312,6 +379,12 @@ def main():
                 for s in setups:
                     for other in users[inst]:
                         put(s, other, get(s, other) - added[s.view])
+                needs = {}
+                for h in holds:
+                    if get(h, end) < args.hold_ps:
+                        needs[h.view] = max(needs.get(h.view, 0.0), args.hold_ps - get(h, end))
+            if not needs:
+                inserted.add(end)
                 continue
             worst_setup = min(get(s, end) for s in setups)
             choice = None
@@ -320,6 +393,9 @@ def main():
                     cost = max(table.get((master, s.view), 0.0) for s in setups)
                     if worst_setup - cost >= args.setup_ps and (choice is None or cost < choice[1]):
                         choice = (master, cost)
+            if choice is None and hold_pair(hold, end):
+                inserted.add(end)
+                continue
             if choice is None:
                 unmet.append(f"hold {hold.name()} {end}: {get(hold, end):.1f} ps, no delay cell covers "
                              f"{', '.join(f'{v:.1f} ps at {c[0]}' for c, v in needs.items())} within the setup target "
