@@ -2,7 +2,7 @@
 Bittern-EAP design review
 =========================
 
-The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Findings 17 to 20 came up in later work on the contract, the protocol models and the first synthesis, and findings 21 to 25 in the layout of the top. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification). The last column gives each finding's state at release 1.1, as its release runs judged it: the whole sign-off run of each level with the release bars (the partition at commit c1cc853, the top at commit a73cba9) and the project's own checks on the same layouts (run records, "Top sign-off runs", release 1.1).
+The plan was reviewed before any design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings 1 to 12 come from the first review and findings 13 to 16 from a second review of the revised plan. Findings 17 to 20 came up in later work on the contract, the protocol models and the first synthesis, and findings 21 to 25 in the layout of the top. Each fix below is in the Bittern-EAP specification and the Bittern-EAP interface, and no requirement was eased. Run names are those of the testbench (Bittern-EAP specification, Verification). The last column gives each finding's state at release 1.1, as its release runs judged it: the whole sign-off run of each level with the release bars (the partition at commit c1cc853, the top at commit a73cba9) and the project's own checks on the same layouts (run records, "Top sign-off runs", release 1.1). Findings 24 and 25 also give their state on the layouts of commit 3b4eaf4, on which the top's sign-off has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -155,12 +155,12 @@ The plan was reviewed before any design work by working concrete cases through i
    * - 24
      - After detailed routing, partitions 0 to 2 reached their registers up to 48 ps after the top's flops at the fast corner, while global route's estimate had shown 15 ps. The context inputs' hold checks then missed by up to 47.4 ps, and the ECO's delay cells for some 6,000 of them did not fit in the strip of port buffers.
      - serious
-     - The partition takes 45 ps of that skew on its context ports (hold budget: an input may change 45 ps before its registers' mean arrival, an output holds until 45 ps after it), where it has room for the delay cells; the context inputs' budget came back to 640 ps. The cause stays. On the final layout of the flow of commit ca3cf69 the partitions' registers reach their clock 1 to 51 ps after the top's at FF and 15 to 55 ps at SS, the two end groups latest: their trunks to the group muxes are 117 and 131 um of wire, and sign-off's extraction gives the clock layers 1.4 to 1.9 times the resistance of the platform's values that the tree builder balances on. Evening out the routed tree changed nothing, a tree with buffers every 40 um overflowed, and a tree built on the fitted values balanced the partitions among themselves at SS but not across the corners (runs, top layout). Budgets of 15 to 25 ps need a tree that keeps every partition within about 15 ps of the top's registers at FF; 0 ps on the outputs alone left the partition at 8.05% and 53.25%.
+     - The partition takes 45 ps of that skew on its context inputs (hold budget: an input may change 45 ps before its registers' mean arrival), where it has room for the delay cells; the context inputs' budget came back to 640 ps. Its context outputs have no hold budget: each changes no sooner than about 165 ps after the partition's clock pin at FF, which holds the top's context output ports. The cause stays. On the final layout of the flow of commit ca3cf69 the partitions' registers reach their clock 1 to 51 ps after the top's at FF and 15 to 55 ps at SS, the two end groups latest: their trunks to the group muxes are 117 and 131 um of wire, and sign-off's extraction gives the clock layers 1.4 to 1.9 times the resistance of the platform's values that the tree builder balances on. Evening out the routed tree changed nothing, a tree with buffers every 40 um overflowed, and a tree built on the fitted values balanced the partitions among themselves at SS but not across the corners (runs, top layout). Budgets of 15 to 25 ps need a tree that keeps every partition within about 15 ps of the top's registers at FF.
      - the fast-corner hold of the whole sign-off run; the partition's sign-off
-     - open: fast-corner hold met in both release runs; the 45 ps budget keeps the partition's hold share at 9.15% and utilization at 53.61% (``make shares``)
+     - open: fast-corner hold met in both release runs; on the layout of commit 3b4eaf4 the 45 ps context input budget keeps the partition's utilization at 53.31%, while the hold-buffer shares are within the bound (partition 7.84%, chip 5.97%; ``make shares``)
    * - 25
      - The engine-response inputs missed setup at the slow corner (-3.9 ps) and held too little at the fast one (+3.0 ps) on the routed top, although their capturing registers lie within 16 ps of the registers' mean clock arrival at both corners. A port's delay counts from the reference register's late arrival while the capturing register takes its early one, and a port path gets no reconvergence credit, so the 5% derates alone take about 50 ps of the engines' 350 ps at the slow corner and 28 ps of hold at the fast one; the delay cells that hold asks for then cost 2.2 to 2.5 times as much at the slow corner. The layout's repair and ECO, timed with both corners loaded in one session, count the budgets from another register than sign-off's sessions of one corner, and misjudged the window by up to 18 ps.
      - serious
-     - A port ECO stage on the routed top (Bittern-EAP specification, Port paths after routing) times each mode and corner in a session of its own, as sign-off does, and swaps, takes out or adds delay cells on the port paths until setup holds +15 ps and hold +9 ps in every session; it also times slew in sign-off's timer and puts repeaters on the nets near the limit. The trim stage no longer takes out port buffers. The partition's 45 ps context hold budget (24) stays: trials with 15 to 25 ps brought its shares within the specification, but the top's tree then spread to 75 to 92 ps and left the engine inputs no window.
+     - A port ECO stage on the routed top (Bittern-EAP specification, Port paths after routing) times each mode and corner in a session of its own, as sign-off does, and swaps, takes out or adds delay cells on the port paths until setup holds +15 ps and hold +9 ps in every session; it also times slew in sign-off's timer and puts repeaters on the nets near the limit. The trim stage no longer takes out port buffers. The port ECO keeps each cell's delay by corner and side (a cell's delay on a hold path at SS had stood for its setup-path delay there, and hid the swaps that setup needed), and swaps two cells of a path, one down the ladder and one up, where one step is too coarse. The partition's 45 ps context input hold budget (24) stays: trials with 15 to 25 ps brought its shares within the specification, but the top's tree then spread to 75 to 92 ps and left the engine inputs no window.
      - ``make top-corners``; the slack and electrical checks of the top's sign-off
-     - closed: top slack and electrical checks in the top's release run; ``make top-corners`` reads +7.2 ps setup (SS) and +4.1 ps shift hold (FF) at the returns of lookup port 1, under the closing margins of +10 and +5 ps
+     - closed: top slack and electrical checks in the top's release run of release 1.1; on the layout of commit 3b4eaf4, whose port ECO keeps delays by corner and side, ``make top-corners`` reads +10.6 ps setup (SS) and +5.4 ps shift hold (FF), within the closing margins of +10 and +5 ps; the top's sign-off on that layout has not run

@@ -1,6 +1,20 @@
 Partition sign-off
 ==================
 
+Release 1.1 laid out again: no context output hold budget
+----------------------------------------------------------
+
+The partition of commit 2b581df (its context outputs without a hold budget; ``top-layout.rst``), ``make final-partition abstract-partition`` (8 threads). ``signoff run signoff/eap_partition.toml -j 8 --record`` on that commit's files: **SIGNOFF PASS**, 28 checks, record written (commit 310d227). Then ``signoff run signoff/eap_partition.toml -j 8 --release``, started on the files of commit 310d227 (about 13 minutes, on 2026-12-23): **SIGNOFF PASS eap_partition**, 29 checks passed, record among them (20 of 20 figures within 2%); frozen, antenna, rebuilt, levels and faults do not apply. During that run commit 51c35e2 changed the partition's functional constraints in a comment alone; the partition rebuilt from 51c35e2's files came out byte for byte the same (equal DEF, LEF and Liberty hashes).
+
+Figures: setup +12.5 ps (SS), hold +11.2 ps (FF) (release 1.0: +10.2 and +8.4 ps; release 1.1: +9.5 and +9.1 ps), cell area 2,817.1 um2, 13,941 synthesized cells, 29,672 timed endpoints, 13.00 mW with each register file at 1.5 mW, static IR 0.251%, coverage 100% and 100%, mutants 100% and 100%. Own checks on this layout (run one by one): scan shift, four-state reset, BIST on the final netlist and shift IR pass; the floorplan rules on the routed partition fail on utilization alone, 53.3% against the band of 44% to 52% (``signoff/pending``).
+
+::
+
+   PASS  slack        81 of 81 items passed, 292 s
+   PASS  ir           2 of 2 items passed, 665 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS eap_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 1.1: the repaired RTL with the release bars
 ---------------------------------------------------
 
