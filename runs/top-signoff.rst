@@ -403,3 +403,20 @@ Own checks: those beside the run of commit c4db9f2 stand for this layout (above)
 
 
 CI in a clean clone of commit 498cc2a with an empty HOME: 9 passed, 0 failed, in 13 min 58 s, with coverage at both levels. A first try that also emptied the environment failed 7 steps on the missing ``FLOW_HOME`` and was not a run of CI as it is called.
+
+Release 1.1 laid out again: the record of the new top (commit 3b4eaf4's layout)
+-------------------------------------------------------------------------------
+
+The top of commit 3b4eaf4 (``top-layout.rst``) with the partition of 2b581df and its passing release run. ``signoff run signoff/bittern_eap.toml --only placement,routing,power,slack -j 6 --record --out build/signoff/top_record``, 16:56 to 17:20 on 2026-12-23, beside the own checks: placement, power, slack (96 of 96) and routing passed; **SIGNOFF PARTIAL**, 8 figures written to ``runs/signoff.csv`` (commit 1ef8f16): cell area 13,187.6 um2, wire length 1.449e6 um, 130.06 mW, setup +10.6 ps and hold +4.3 ps. The checks that were not run keep release 1.1's figures (timed endpoints, exceptions, synthesized cells), whose RTL and constraints are unchanged.
+
+Sign-off's sessions on this layout, worst of each (ps):
+
+=========== ============ ============ ============================================================
+Mode        Setup, SS    Hold, FF     Worst path
+=========== ============ ============ ============================================================
+func        +10.6        +9.9         ``counter0_rsp_data[23]`` into the return crossbar (setup)
+shift       +164.2       +4.3         ``counter0_rsp_data[37]`` into the return crossbar (hold)
+=========== ============ ============ ============================================================
+
+capture and bist equal func. Every path meets its constraint; setup holds the +10 ps closing margin, and shift hold at FF misses the +5 ps margin by 0.7 ps on four counter/meter returns (+4.3 to +4.6 ps), where ``make top-corners`` reads +5.4 ps. The port ECO's sixth and last round had left 12 endpoints under its 9 ps hold target, and its edits were not timed again. The top's whole sign-off run on this layout, with or without the release bars, has not run.
+
