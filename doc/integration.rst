@@ -359,7 +359,7 @@ Liberty comparison
 
 For each level and corner a timing session reads the integration netlist, that corner's libraries and its SPEF, with the constraints that the views were written from, less the maximum delays and the exceptions that name an end, which a view cannot hold. Every input gets a 40 ps transition, every output a 4 fF load, and clock reconvergence pessimism removal is off so that each port's worst path is its longest one (its shortest one for hold). For every port, edge and clock the session reports the worst late and early path. From these paths the comparison takes the setup and hold margins of each input (the data delay from the port to the register, less the capture clock's latency, plus the register's setup or hold time) and the clock-to-output delay of each output, counted from the clock port's edge. Recovery and removal count as setup and hold. It interpolates each view's tables at 40 ps and at the pin's own capacitance plus 4 fF, and multiplies its clock-to-output delays by 1.05 (late) and 0.95 (early) as the next level's timer would. Every arc of the view must meet its path, and every path its arc.
 
-The tolerance is 5 ps. The largest differences are about two thirds of that (3.36 ps), so a view from another corner fails at once (the SS view against the FF run is off by up to 1.1 ns) while table interpolation passes.
+The tolerance is 5 ps. The largest differences are about two thirds of that (3.21 ps), so a view from another corner fails at once (the SS view against the FF run is off by up to 1.1 ns) while table interpolation passes.
 
 .. list-table::
    :header-rows: 1
@@ -372,41 +372,41 @@ The tolerance is 5 ps. The largest differences are about two thirds of that (3.3
      - Early delay
    * - Top, SS
      - 44,188
-     - +3.35 ps
+     - +3.18 ps
      - +0.02 ps
-     - -1.21 ps
-     - +1.81 ps
+     - -1.05 ps
+     - +1.85 ps
    * - Top, TT
      - 44,188
-     - +3.36 ps
+     - +3.20 ps
      - +0.02 ps
-     - -1.27 ps
-     - +1.08 ps
+     - -1.09 ps
+     - +0.72 ps
    * - Top, FF
      - 44,188
-     - +3.36 ps
+     - +3.21 ps
      - +0.01 ps
      - -1.00 ps
-     - +0.99 ps
+     - +0.56 ps
    * - Partition, SS
      - 6,694
-     - +1.67 ps
+     - +1.39 ps
      - -0.01 ps
-     - -0.66 ps
-     - +0.41 ps
+     - -0.64 ps
+     - +0.34 ps
    * - Partition, TT
      - 6,694
-     - +1.68 ps
+     - +1.40 ps
      - +0.01 ps
      - -0.38 ps
-     - +0.24 ps
+     - +0.23 ps
    * - Partition, FF
      - 6,694
-     - +1.70 ps
-     - -0.01 ps
-     - -0.40 ps
-     - +0.20 ps
+     - +1.42 ps
+     - -0.02 ps
+     - -0.41 ps
+     - +0.19 ps
 
-Each figure is the largest difference of its kind (the timing run less the view), as ``make views`` printed it on the layout of release 1.1 (top of commit 0675044, partition of commit 4c0f8c7). The top's largest is the setup arc of ``scan_in[67]``, and the partition's the setup arc of ``scan_en``, which reaches several thousand registers.
+Each figure is the largest difference of its kind (the timing run less the view), as ``make views`` printed it on the layouts of commit 3b4eaf4. The top's largest is the setup arc of ``scan_in[95]``, and the partition's the setup arc of ``scan_en``, which reaches several thousand registers.
 
 ``make views-selftest`` shows that the checks fail. The comparison must fail on the top's SS view with the setup arc of ``lookup0_rsp_valid`` moved by 10 ps, and on no other arc, and it must fail on a partition view with a line that is not Liberty and on a timing run cut short. The read-back must fail on a SPEF without one net, on an integration netlist with a fill cell, on a LEF view without one pin, and on a GDS checked against an outline of half its height.
