@@ -568,6 +568,78 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - every view read back; each Liberty view within 3.36 ps (top) and 1.70 ps (partition) of a timing run (tolerance 5 ps); self-test passes
+   * - cc1cc3d, ``make top-groute TOP_BUILD=build/top_g1`` (trial, release 1.1's partition)
+     - top, global route
+     - +2.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - --
+     - --
+     - gate-ordered scan chains: 6,656 hold buffers at global route (13,504 on release 1.1's layout), 1,188 of them on links between two clock gates
+   * - 2b581df (partition), ``make final-partition abstract-partition``
+     - partition, layout to GDS
+     - +11.3 (flow view)
+     - 0
+     - +11.1 (FF)
+     - --
+     - 0 router markers
+     - 2,817.1 (cells)
+     - no context output hold budget: hold buffers 7.84%, utilization 53.31%
+   * - 2b581df, ``signoff run signoff/eap_partition.toml -j 8 --record``; 310d227, the same with ``--release``
+     - partition, whole sign-off
+     - +12.5 (SS)
+     - 0
+     - +11.2 (FF)
+     - --
+     - 0 judged markers
+     - 2,817.1 (cells)
+     - **SIGNOFF PASS** both (28 checks with the record written, commit 310d227; 29 checks with the release bars, record 20 of 20); 13.00 mW, IR 0.251%
+   * - 2b581df, ``make final-top`` (first build on that partition)
+     - top, global route
+     - -21.5
+     - -51.5
+     - +1.1 (FF)
+     - 0
+     - --
+     - --
+     - stopped by the flow's judgement: port budgets counted from a register 36 ps before the routed mean; mended by b3aba83 (-14.7 / +10.0, passed)
+   * - b3aba83 to 3b4eaf4, ``make final-top`` (port ECO run again at af6b179, 46b6213 and 3b4eaf4)
+     - top, layout to GDS
+     - -14.7 at global route
+     - -24.7
+     - +10.0 (FF) at global route
+     - 0
+     - 0 router markers
+     - 13,187.6 (top cells)
+     - port ECO six rounds (430, 97, 71, 52, 34, 33 edits), each routed clean; 79,617 cells; the first port ECO run at af6b179's parent stopped at 3,255 markers
+   * - 3b4eaf4, ``make top-corners``, ``make shares``
+     - top, each mode at each corner
+     - +10.6 (func, capture, bist SS)
+     - 0
+     - +9.9 (func FF), +5.4 (shift FF)
+     - --
+     - --
+     - --
+     - within the closing margins everywhere; hold buffers chip 5.97%, top 2.78%, partition 7.84%; partition utilization 53.31% (over)
+   * - 3b4eaf4, ``signoff run signoff/bittern_eap.toml --only placement,routing,power,slack -j 6 --record``
+     - top, partial sign-off
+     - +10.6 (func SS)
+     - 0
+     - +9.9 (func FF), +4.3 (shift FF)
+     - --
+     - --
+     - 13,187.6 (cells)
+     - **SIGNOFF PARTIAL**, 4 checks passed, 8 figures recorded (commit 1ef8f16); shift hold 0.7 ps under the +5 ps closing margin on four counter/meter returns
+   * - 3b4eaf4, ``make -j2 views``, ``make views-selftest``
+     - both levels, hand-off views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every view read back; each Liberty view within 3.21 ps (top) and 1.42 ps (partition) of a timing run; self-test passes
 
 Records
 -------
@@ -579,7 +651,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, and a useful-skew trial at its context registers (``top-layout.rst``)
-- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, the release run of release 1.0, and the release runs of release 1.1 (``top-signoff.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, a useful-skew trial at its context registers, and release 1.1 laid out again (``top-layout.rst``)
+- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, the release run of release 1.0, the release runs of release 1.1, and the record of the top laid out again (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

@@ -4,7 +4,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 
 ![The routed top, signal layers M2 to M7: the eight partitions in the south row, the spine above them with the crossbars at mid-spine, the context strip along the south edge (the layout of release 1.1, flow of commit 0675044)](runs/pictures/bittern_eap.png)
 
-**Release 1.1: both levels signed off with the release bars (partition at commit c1cc853, top at commit a73cba9).** The release 1.1 repairs change the RTL, which is frozen again at commit 0675044: the request queues drop or move a head that is not granted in the cycle in which its wait reaches `MAX_WAIT` at the end of that cycle and take a push in a cycle in which their head leaves, and each partition samples `mbist_mode` through two registers, so that the judgement, the write and the merge of a result see one value. The bench has a test for each repair, seen to fail on release 1.0's RTL, and a reference model that samples the mode as the partition does. Both levels were laid out again by the flow from synthesis (partition of commit 4c0f8c7, whose partition RTL is that of 0675044; top of 0675044), with no ECO on release 1.0's layout. The partition passes its whole sign-off run with the release bars (**SIGNOFF PASS**, 29 checks) at commit c1cc853, and the top its own (**SIGNOFF PASS**, 30 checks, 4 h 42 min) at commit a73cba9, on the same layouts; an earlier top run at commit c4db9f2 was stopped with its session before its constraint audits ended. The own checks beside them pass except shares. Functional IR counts each register file at 1.5 mW at full load: the partition drops 0.251% at 13.01 mW, and the top counts each partition with that figure. The hand-off views were built again on this layout. Open, with figures in `signoff/pending`: the partition's hold-buffer share and utilization, as at release 1.0, and with them the chip's hold-buffer share. The top's setup and shift hold meet sign-off's bars but not the project's closing margins (`make top-corners`: +7.2 ps and +4.1 ps against +10 and +5). CI runs coverage at both levels. Every figure below comes from the runs of release 1.1 on 2026-12-22 and 23 unless its last column names another; `runs/` has the records.
+**Release 1.1, laid out again at commit 3b4eaf4: the partition signed off with the release bars on its new layout; the top laid out again, its whole sign-off on the new layout not yet run.** The RTL is frozen at commit 0675044 with the release 1.1 repairs: the request queues drop or move a head that is not granted in the cycle in which its wait reaches `MAX_WAIT` at the end of that cycle and take a push in a cycle in which their head leaves, and each partition samples `mbist_mode` through two registers. Release 1.1's first layouts lost figures that release 1.0 had met (the top's hold buffers, its closing margins at the engine returns); the flow was mended at their causes, and both levels were laid out again from the same RTL: the top's scan chains keep each clock gate's flops together (commit cc1cc3d), the partition's context outputs have no hold budget (2b581df), the top's clock tree and global route stages count the port budgets from the register that their own wires put nearest the mean (b3aba83), and the port ECO keeps cell delays by corner and side and swaps cells in pairs where one step of the ladder is too coarse (af6b179, 46b6213, 3b4eaf4). On these layouts the hold-buffer shares are within the bound at every level (chip 5.97%, top 2.78%, partition 7.84%), and `make top-corners` holds the closing margins in every mode and corner (+10.6 ps setup, +5.4 ps shift hold). The partition passes its whole sign-off run with the release bars (**SIGNOFF PASS**, 29 checks). The top's sign-off record was renewed by a partial run (`--only placement,routing,power,slack --record`): slack 96 of 96, +10.6 ps setup (SS), but +4.3 ps of shift hold at FF on four counter/meter returns, 0.7 ps under the +5 ps closing margin. The top's whole sign-off with the release bars ran on release 1.1's first layout (commit a73cba9, **SIGNOFF PASS**) and has not run on this one; the hand-off views are those of that first layout. Open: the top's whole sign-off on this layout, its shift hold margin in sign-off's sessions, the partition's utilization (53.31% against 52% +- 0.5), and one surviving top mutant. Every figure below comes from the runs of 2026-12-23 on the layouts of commit 3b4eaf4 unless its last column names another; `runs/` has the records.
 
 ## Targets against results
 
@@ -14,43 +14,44 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Late results, sustained load | 0 | 0 | a73cba9, top release run (sign-off bench) |
 | Request and return latency, no contention | 8 cycles each | 7 and 7 (asserted in the bench) | a73cba9, top release run (sign-off bench) |
 | A queue head past `MAX_WAIT`, a full queue whose head leaves, a return judged as `mbist_mode` rises (release 1.1 repairs) | as the interface gives | bench tests in `credit_stall` and `bist` pass; each failed on release 1.0's RTL | a73cba9, top release run (sign-off bench) |
-| Partition whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, record 20 of 20 within 2% of the recorded figures) | c1cc853, partition release run (`signoff run signoff/eap_partition.toml -j 14 --release`, 11 min) |
-| Partition setup / hold (sign-off, all modes) | 0 ps | +9.5 ps (SS) / +9.1 ps (FF) | c1cc853, partition release run |
-| Partition outline (goal) | 7,250 um2 | 7,249.9 um2, frozen at RTL freeze | c1cc853, partition release run |
-| Partition utilization | 52% +- 0.5 | 53.61% (cells and macros over the core) | c4db9f2, own checks beside the first top release run (`make shares`) |
-| Partition static IR drop at measured power, each register file at 1.5 mW | 0.4% | 0.251% (VDD), 0.241% (VSS) at 13.01 mW | c1cc853, partition release run |
-| Top static IR drop at measured power, each partition at its own run's 13.01 mW | 2.0% | 0.48% (VDD), 0.53% (VSS) at 129.8 mW | a73cba9, top release run |
-| Top whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks, record 21 of 21 within 2% of the recorded figures); a first run at c4db9f2 was stopped with its session before its constraint audits ended | a73cba9, top release run (`signoff run signoff/bittern_eap.toml -j 12 --release`, 4 h 42 min) |
-| Top slew, capacitance, port buffers (sign-off's electrical check) | within limits | 25 of 25 | a73cba9, top release run |
-| Top setup / hold, sign-off's sessions (each mode at each corner, real partition views) | 0 ps; closing margins +10 ps setup, +5 ps hold | +7.2 ps setup (SS, func, capture, bist); hold +9.3 ps (FF, func, capture, bist), +3.5 ps (FF, shift): meets 0 ps, under both closing margins; slack 96 of 96 items | a73cba9, top release run (timing reports of its slack check) |
-| Top setup / hold, `make top-corners` | closing margins +10 ps setup, +5 ps hold | +7.2 ps setup (SS, func, capture, bist), +4.1 ps hold (FF, shift): under both margins at the engine returns of lookup port 1 | 0675044, layout |
-| Top whole sign-off run's time | 5 h | 4 h 42 min with 12 cores; the four constraint audits ran side by side from 04:20 to 08:42 and set its length, walking the ports at about 60 to 150 a minute (85 to 150 at release 1.0) | a73cba9, top release run |
-| Top router markers | 0 | 0 (every port ECO round checked) | 0675044, layout |
-| Top outline (goal) | 130,140 um2 | 130,137.7 um2, frozen at RTL freeze | a73cba9, top release run |
-| Top cells without fill and taps | (spine repair kept to what is left) | 88,572 (84,702 at release 1.0) | c4db9f2, own checks beside the first top release run (`make shares`) |
-| Partition port budgets held by the top | every group | 11 of 11, 40 to 180 ps to spare | c4db9f2, own checks beside the first top release run (`make check-budgets`) |
-| `rst_n` to the farthest partition pin | 500 ps (the top's share of one cycle) | 408.5 ps | c4db9f2, own checks beside the first top release run (`make check-budgets`) |
-| Static IR drop in shift at 1.25x (random fill, 0.1 mW a macro) | 0.5% partition, 2.5% top, 3% in all | 0.049% / 0.140% / 0.189% (worst rail) | c4db9f2, own checks beside the first top release run (`make shift-ir-top`) |
-| SLVT share of cells | 25% at most | 0% at both levels | c4db9f2, own checks beside the first top release run (`make shares`) |
-| Hold buffers, share of cell area | under 8% | partition 9.15% (over), top 6.99%, chip 8.34% (over) | c4db9f2, own checks beside the first top release run (`make shares`) |
-| Scan chains, simulated with the staggered clocks | 500 flops at most, every chain shifts | top 144 chains of 167-477 flops, all pass; partition 20 of 167-168 (trace: each scan input and output on its chain's first and last flop alone) | c4db9f2, own checks beside the first top release run (`make scan-shift-top`, `scan-shift-partition`) |
-| No control output unknown after reset (four-state) | none | none (52 top outputs, 15 partition outputs judged) | c4db9f2, own checks beside the first top release run (`make reset-sim-top`, `reset-sim-partition`) |
-| BIST on the final netlists | every macro passes, a faulty one fails | 24 of 24 pass; each planted fault flags its own macro; sign-off's gatesim 24 of 24 at both levels | c4db9f2, own checks beside the first top release run (`make bist-gates-top`, sign-off gatesim) |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100%; top 100% / 100% (both no exclusion) | c1cc853 and a73cba9, both release runs |
-| Mutants caught, all / control | 85% / 70% | partition 100% / 100%; top 96.7% / 100% | c1cc853 and a73cba9, both release runs |
-| Synthesized cells, partition / top | 72,000 / 54,000 | 13,941 / 47,512 | c1cc853 and a73cba9, both release runs |
-| Flat timing across both levels | met | met in every mode at both corners: setup +7.2 ps (SS), hold +9.3 ps (FF), shift hold +4.1 ps (FF), shift setup +33.0 ps (SS); worst path across the levels +9.8 ps (shift hold, FF) | c4db9f2, own checks beside the first top release run (`make flat-timing`) |
-| Hold in shift across group boundaries (FF, flat) | met | +40.2 to +57.9 ps into the lockup latches, all 120 timed | c4db9f2, own checks beside the first top release run (`make shift-hold`) |
-| Hand-off views: Liberty against a timing run of the routed level, each corner | within 5 ps | top within 3.36 ps, partition within 1.70 ps; every view read back; `make views-selftest` passes | d39281c, `make views` on the layout of release 1.1 |
+| Partition whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, record 20 of 20 within 2% of the figures that its record run wrote) | 310d227, partition release run (`signoff run signoff/eap_partition.toml -j 8 --release`, 13 min; layout of 2b581df, rebuilt byte for byte from 51c35e2) |
+| Partition setup / hold (sign-off, all modes) | 0 ps | +12.5 ps (SS) / +11.2 ps (FF) | 310d227, partition release run |
+| Partition outline (goal) | 7,250 um2 | 7,249.9 um2, frozen at RTL freeze | 310d227, partition release run |
+| Partition utilization | 52% +- 0.5 | 53.31% (cells and macros over the core; 53.55% at release 1.0) | 3b4eaf4, `make shares` |
+| Partition static IR drop at measured power, each register file at 1.5 mW | 0.4% | 0.251% at 13.00 mW | 310d227, partition release run |
+| Top static IR drop at measured power, each partition at its own run's 13.01 mW | 2.0% | 0.48% (VDD), 0.53% (VSS) at 129.8 mW; not run on the layout of 3b4eaf4 (its power, 130.06 mW, was recorded) | a73cba9, top release run on release 1.1's first layout |
+| Top whole sign-off, release bars | SIGNOFF PASS | not run on the layout of 3b4eaf4; SIGNOFF PASS (30 checks) on release 1.1's first layout | a73cba9, top release run (4 h 42 min) |
+| Top slew, capacitance, port buffers (sign-off's electrical check) | within limits | 25 of 25 on release 1.1's first layout; not run on the layout of 3b4eaf4 | a73cba9, top release run |
+| Top setup / hold, sign-off's sessions (each mode at each corner, real partition views) | 0 ps; closing margins +10 ps setup, +5 ps hold | +10.6 ps setup (SS, func, capture, bist); hold +9.9 ps (FF, func, capture, bist), +4.3 ps (FF, shift, four counter/meter returns of +4.3 to +4.6 ps): meets 0 ps and the setup margin, 0.7 ps under the hold margin; slack 96 of 96 items | 1ef8f16, top record run (`signoff run signoff/bittern_eap.toml --only placement,routing,power,slack --record`) |
+| Top setup / hold, `make top-corners` | closing margins +10 ps setup, +5 ps hold | +10.6 ps setup (SS, func, capture, bist), +9.9 ps hold (FF, func), +5.4 ps hold (FF, shift): within both margins in every mode and corner | 3b4eaf4, layout |
+| Top whole sign-off run's time | 5 h | 4 h 42 min with 12 cores on release 1.1's first layout, where the four constraint audits set its length; not run on the layout of 3b4eaf4 | a73cba9, top release run |
+| Top router markers | 0 | 0 (every port ECO round checked) | 3b4eaf4, layout |
+| Top outline (goal) | 130,140 um2 | 130,137.7 um2, frozen at RTL freeze | 1ef8f16, top record run |
+| Top cells without fill and taps | (spine repair kept to what is left) | 79,617 (84,702 at release 1.0, 88,572 on release 1.1's first layout) | 3b4eaf4, `make shares` |
+| Partition port budgets held by the top | every group | 11 of 11, 50 to 205 ps to spare | 3b4eaf4, `make check-budgets` |
+| `rst_n` to the farthest partition pin | 500 ps (the top's share of one cycle) | 408.4 ps | 3b4eaf4, `make check-budgets` |
+| Static IR drop in shift at 1.25x (random fill, 0.1 mW a macro) | 0.5% partition, 2.5% top, 3% in all | partition 0.046% on the layout of 2b581df; top and in all 0.140% / 0.189% (worst rail) on release 1.1's first layout, not yet on the layout of 3b4eaf4 | 3b4eaf4, `make shift-ir-partition`; c4db9f2, `make shift-ir-top` |
+| SLVT share of cells | 25% at most | 0% at both levels | 3b4eaf4, `make shares` |
+| Hold buffers, share of cell area | under 8% | partition 7.84%, top 2.78%, chip 5.97% (release 1.0: 9.49%, 4.62%, 7.67%) | 3b4eaf4, `make shares` |
+| Scan chains, simulated with the staggered clocks | 500 flops at most, every chain shifts | top 144 chains of 167-477 flops, all pass; partition 20 of 167-168 (trace: each scan input and output on its chain's first and last flop alone) | 3b4eaf4, `make scan-shift-top`, `scan-shift-partition` |
+| No control output unknown after reset (four-state) | none | none (52 top outputs, 15 partition outputs judged) | 3b4eaf4, `make reset-sim-top`, `reset-sim-partition` |
+| BIST on the final netlists | every macro passes, a faulty one fails | 24 of 24 pass; each planted fault flags its own macro | 3b4eaf4, `make bist-gates-top`, `bist-gates-partition`; sign-off's gatesim 24 of 24 in the partition's release run |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100%; top 100% / 100% (both no exclusion) | 310d227 and a73cba9, partition and top release runs (the RTL is unchanged between them) |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 100%; top 96.7% / 100% | 310d227 and a73cba9, partition and top release runs |
+| Synthesized cells, partition / top | 72,000 / 54,000 | 13,941 / 47,512 | 310d227 and a73cba9, partition and top release runs |
+| Flat timing across both levels | met | met on release 1.1's first layout (setup +7.2 ps, hold +9.3 ps, shift hold +4.1 ps); not yet on the layout of 3b4eaf4 | c4db9f2, `make flat-timing` |
+| Hold in shift across group boundaries (FF, flat) | met | +40.2 to +57.9 ps into the lockup latches on release 1.1's first layout; not yet on the layout of 3b4eaf4 | c4db9f2, `make shift-hold` |
+| Hand-off views: Liberty against a timing run of the routed level, each corner | within 5 ps | top within 3.21 ps, partition within 1.42 ps; every view read back | 3b4eaf4, `make views` on these layouts |
 | `make signoff` from a clean checkout | about 6.5 h | not run for release 1.1 (its steps were run one by one, above); 4 h 51 min at release 1.0 | 5ce2dbf, release run of release 1.0 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`, with the long-wire plan, the port budgets and the port paths after routing), the interface contract with the cases that it had left open, the design review (findings 1 to 25, with their state at release 1.1), the protocol models, the RTL (frozen at 0675044), the self-checking testbench with 100% line and branch coverage and the tests of the release 1.1 repairs, constraints for all four modes at both levels, the whole sign-off of both levels with the release bars, the top's layout to GDS with its long wires planned and every partition port budget held, the top's setup and hold in every mode and corner, flat timing across both levels and shift hold at every group boundary, scan shift, four-state reset and BIST on the final netlists, functional IR with each register file at 1.5 mW, shift-mode IR, the bump plan, the port budgets, the integration notes and their generated tables (regenerated on this layout), the hand-off views of both levels (rebuilt on this layout at commit d39281c by `make views`: each Liberty view within 3.36 ps of a timing run at the top and 1.70 ps at the partition, against 5 ps, every view read back, and `make views-selftest` passes), the proof of the scan ports' multicycle paths (the chain trace), and CI with coverage at both levels.
+Closed: the specification (`doc/`, with the long-wire plan, the port budgets and the port paths after routing), the interface contract with the cases that it had left open, the design review (findings 1 to 25), the protocol models, the RTL (frozen at 0675044), the self-checking testbench with 100% line and branch coverage and the tests of the release 1.1 repairs, constraints for all four modes at both levels, the partition's whole sign-off with the release bars on its current layout, the top's layout to GDS with its long wires planned and every partition port budget held, the top's setup and hold in every mode and corner within the closing margins by `make top-corners`, the hold-buffer shares at every level, scan shift, four-state reset and BIST on the final netlists, functional IR with each register file at 1.5 mW, the bump plan, the port budgets, the integration notes and their generated tables (regenerated on these layouts), the hand-off views of both levels (rebuilt on these layouts by `make views`: each Liberty view within 3.21 ps of a timing run at the top and 1.42 ps at the partition, every view read back, and `make views-selftest` passes), the proof of the scan ports' multicycle paths (the chain trace), and CI with coverage at both levels.
 
 Open:
-- The partition pays for its 45 ps context hold budget with delay cells: hold buffers 9.15% of its cell area (under 8% asked) and 53.61% utilization (52% asked), so `make shares` and the floorplan rules held to the routed partition (`make check-floorplan-final`: utilization 53.6% over the 44% to 52% band, every other rule passes) fail (`signoff/pending`). The top's own hold buffers grew to 6.99% of its cell area on this layout (4.62% at release 1.0), so the chip as a whole now stands at 8.34%, over the bound as well. The budget stands in for how late the partitions' registers reach their clock against the top's (1 to 51 ps at the fast corner at release 1.0). Smaller budgets, three clock tree trials on wire values fitted to sign-off's extraction, and useful skew at the partition's context registers did not bring both within the bounds (`runs/top-layout.rst`). The next step is a top tree whose branches to the four group muxes are alike in wire and cells, so that they track across the corners.
-- The top meets every timing constraint, but not the project's closing margins: `make top-corners` reads +7.2 ps of setup (SS) and +4.1 ps of shift hold (FF) against +10 and +5 ps, both at the engine returns of lookup port 1 into the return crossbar (`runs/top-layout.rst`). The locked pending list has no row for this, so it stands here alone.
+- The top's whole sign-off on the layout of commit 3b4eaf4, with the release bars. Its record was renewed by a partial run (placement, routing, power and slack); the whole run, about 4 to 5 hours, has not run. Flat timing, the group-boundary shift hold and the top's shift IR, which read that run's export, were last run on release 1.1's first layout.
+- The top's shift hold in sign-off's sessions: +4.3 ps at FF on four counter/meter returns (`counter0_rsp_data[37]` and three more, up to +4.6 ps), 0.7 ps under the +5 ps closing margin, where `make top-corners` reads +5.4 ps. The port ECO's sixth and last round left 12 endpoints under its 9 ps hold target. The locked pending list has no row for the closing margins, so this stands here alone.
+- The partition's utilization: 53.31% against 52% +- 0.5, from the delay cells of its 45 ps context input hold budget, so `make shares` and the floorplan rules held to the routed partition (`make check-floorplan-final`: 53.3% over the band of 44% to 52%, every other rule passes) fail (`signoff/pending`). The budget stands in for how late the partitions' registers reach their clock against the top's at the fast corner; the next step is a top tree whose branches to the four group muxes are alike in wire and cells.
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
 
 ## Test command
