@@ -2,7 +2,7 @@
 
 Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's eight match-action stages hands it a 384-bit packet context every cycle. The block extracts a lookup key and a counter/meter index from the context, sends tagged requests through crossbars to four lookup and two counter/meter engines, parks the results in slot memories as they come back in any order, and writes them into the same context exactly 112 cycles after it arrived. It is built in ASAP7 for 1.0 GHz at the slow corner: eight identical hardened partitions (`eap_partition`, three 128x64 register files each) in one row, and a top (`bittern_eap`) with the request and return crossbars in the spine above them.
 
-![The routed top, signal layers M2 to M7: the eight partitions in the south row, the spine above them with the crossbars at mid-spine, the context strip along the south edge (the layout of release 1.1, flow of commit 0675044)](runs/pictures/bittern_eap.png)
+![The routed top, signal layers M2 to M7: the eight partitions in the south row, the spine above them with the crossbars at mid-spine, the context strip along the south edge (the layout of commit 3b4eaf4)](runs/pictures/bittern_eap.png)
 
 **Release 1.1, laid out again at commit 3b4eaf4: the partition signed off with the release bars on its new layout; the top laid out again, its whole sign-off on the new layout not yet run.** The RTL is frozen at commit 0675044 with the release 1.1 repairs: the request queues drop or move a head that is not granted in the cycle in which its wait reaches `MAX_WAIT` at the end of that cycle and take a push in a cycle in which their head leaves, and each partition samples `mbist_mode` through two registers. Release 1.1's first layouts lost figures that release 1.0 had met (the top's hold buffers, its closing margins at the engine returns); the flow was mended at their causes, and both levels were laid out again from the same RTL: the top's scan chains keep each clock gate's flops together (commit cc1cc3d), the partition's context outputs have no hold budget (2b581df), the top's clock tree and global route stages count the port budgets from the register that their own wires put nearest the mean (b3aba83), and the port ECO keeps cell delays by corner and side and swaps cells in pairs where one step of the ladder is too coarse (af6b179, 46b6213, 3b4eaf4). On these layouts the hold-buffer shares are within the bound at every level (chip 5.97%, top 2.78%, partition 7.84%), and `make top-corners` holds the closing margins in every mode and corner (+10.6 ps setup, +5.4 ps shift hold). The partition passes its whole sign-off run with the release bars (**SIGNOFF PASS**, 29 checks). The top's sign-off record was renewed by a partial run (`--only placement,routing,power,slack --record`): slack 96 of 96, +10.6 ps setup (SS), but +4.3 ps of shift hold at FF on four counter/meter returns, 0.7 ps under the +5 ps closing margin. The top's whole sign-off with the release bars ran on release 1.1's first layout (commit a73cba9, **SIGNOFF PASS**) and has not run on this one; the hand-off views are those of that first layout. Open: the top's whole sign-off on this layout, its shift hold margin in sign-off's sessions, the partition's utilization (53.31% against 52% +- 0.5), and one surviving top mutant. Every figure below comes from the runs of 2026-12-23 on the layouts of commit 3b4eaf4 unless its last column names another; `runs/` has the records.
 
