@@ -4,8 +4,9 @@
 Each round times the current database in one session for each mode, corner
 and side named (flow/top/port_facts.tcl, side by side), lets port_eco.py
 choose the edits, and applies them in an edit session (flow/top/port_edit.tcl).
-It stops when a round finds nothing left to edit or after the last round, and
-copies the last database to the output. The layout tool's command lines come
+It stops when a round finds nothing left to edit or after the last round,
+whose edits it times once more without editing, and copies the last database
+to the output. The layout tool's command lines come
 from the make include, so this file names no tool.
 """
 import argparse
@@ -108,6 +109,20 @@ def main():
             sys.exit(f"port eco: the sessions {', '.join(failed)} in sign-off's timer failed; see {round_folder}")
         return [round_folder / f"{name}.signoff.tsv" for name, _ in results]
 
+    def decide(round_folder, files, slew, edits):
+        done = subprocess.run([sys.executable, str(Path(__file__).with_name("port_eco.py")),
+                               "--setup-ps", str(args.setup_ps), "--hold-ps", str(args.hold_ps),
+                               "--edits", str(edits), *slew, *map(str, files)], capture_output=True, text=True)
+        (round_folder / "decide.log").write_text(done.stdout + done.stderr)
+        lines = (done.stdout + done.stderr).splitlines()
+        print("\n".join(line for line in lines if not line.startswith("port eco: unmet"))[:4000])
+        unmet = [line for line in lines if line.startswith("port eco: unmet")]
+        if unmet:
+            print(f"port eco: {len(unmet)} unmet, the first: {unmet[0]}")
+        if not edits.exists():
+            sys.exit(f"port eco: {round_folder.name} wrote no edits file; see {round_folder / 'decide.log'}")
+
+    edited = False
     for number in range(1, args.rounds + 1):
         round_folder = folder / f"round_{number}"
         round_folder.mkdir()
@@ -121,19 +136,10 @@ def main():
                 sys.exit(f"port eco: the slew session of round {number} failed; see {round_folder / 'slew.log'}")
             slew = ["--slew", str(round_folder / "slew.tsv")]
         edits = round_folder / "edits.txt"
-        decide = subprocess.run([sys.executable, str(Path(__file__).with_name("port_eco.py")),
-                                 "--setup-ps", str(args.setup_ps), "--hold-ps", str(args.hold_ps),
-                                 "--edits", str(edits), *slew, *map(str, files)], capture_output=True, text=True)
-        (round_folder / "decide.log").write_text(decide.stdout + decide.stderr)
-        lines = (decide.stdout + decide.stderr).splitlines()
         print(f"port eco round {number}:")
-        print("\n".join(line for line in lines if not line.startswith("port eco: unmet"))[:4000])
-        unmet = [line for line in lines if line.startswith("port eco: unmet")]
-        if unmet:
-            print(f"port eco: {len(unmet)} unmet, the first: {unmet[0]}")
-        if not edits.exists():
-            sys.exit(f"port eco: round {number} wrote no edits file; see {round_folder / 'decide.log'}")
-        if not edits.read_text().strip():
+        decide(round_folder, files, slew, edits)
+        edited = bool(edits.read_text().strip())
+        if not edited:
             print(f"port eco: round {number} finds nothing to edit")
             break
         output = round_folder / "edited.odb"
@@ -143,6 +149,14 @@ def main():
                    round_folder / "edit.out"):
             sys.exit(f"port eco: the edit session of round {number} failed; see {round_folder / 'edit.log'}")
         current = output
+    # The last round's edits, timed once more and left as they are: the view
+    # that the stage hands on
+    if edited:
+        round_folder = folder / "final"
+        round_folder.mkdir()
+        files = facts(round_folder, current, "final")
+        print("port eco: the view after the last round's edits (not applied):")
+        decide(round_folder, files, [], round_folder / "edits.txt")
     shutil.copyfile(current, args.output)
     shutil.copyfile(current.with_suffix(".def"), Path(args.output).with_suffix(".def"))
     print(f"port eco: {args.output} from {current}")

@@ -198,6 +198,35 @@ TOP_PARTITION_GDS ?= build/partition/9_final.gds
 # routed database before (runs/top-layout.rst)
 TOP_FILL_CELLS ?= $(foreach vt,R L,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export TOP_FILL_CELLS
+# Liberty of one corner for the top's sessions
+top_corner_libs = $(foreach vt,$(TOP_VT_TAGS),$(foreach kind,AO OA SIMPLE,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz) $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
+	$(TOP_PARTITION_ABSTRACT)/eap_partition_$(1).lib
+# The sessions that time the top as sign-off does (the port ECO's, make
+# top-corners, flat timing) read the kit's sequential Liberty through run-time
+# copies without the clock gates' condition on their clock arc, as sign-off
+# reads it (scripts/ungate_liberty.py). With the kit's files OpenROAD's timer
+# passes no edge through a gate whose SE is held at 1, which in shift is every
+# gate, and the port budgets count from another register: on the trim stage
+# of commit 3b4eaf4's flow the engine returns read up to 2.7 ps more shift
+# hold at FF than with the copies, and 13,137 more endpoints, scan links
+# behind the gates, came under 40 ps (the worst at +10.0 ps). The layout
+# stages before the port ECO keep the kit's files.
+GATE_LIB_DIR := build/liberty
+$(GATE_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/ungate_liberty.py
+	@mkdir -p $(dir $@)
+	python3 scripts/ungate_liberty.py $< $@ --expect 10
+# The copy must fail on a kit file whose gates hold another count of conditions
+.PHONY: ungate-liberty-selftest
+ungate-liberty-selftest:
+	@mkdir -p $(GATE_LIB_DIR)/selftest
+	if python3 scripts/ungate_liberty.py $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  $(GATE_LIB_DIR)/selftest/wrong_count.lib --expect 11; then echo "the copy passed a wrong count"; exit 1; fi
+	test ! -e $(GATE_LIB_DIR)/selftest/wrong_count.lib
+	@echo "Liberty copy self-test passed: a wrong count fails and writes no copy"
+ungated_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+top_timing_libs = $(call ungated_libs,$(call top_corner_libs,$(1)))
+TOP_GATE_LIBS = $(filter $(GATE_LIB_DIR)/%,$(foreach corner,SS TT FF,$(call top_timing_libs,$(corner))))
 TOP_SLOW_LIBS = $(filter-out %/eap_partition_SS.lib,$(call top_corner_libs,SS)) $(TOP_BUDGET_VIEW)
 TOP_FAST_LIBS = $(call top_corner_libs,FF)
 export TOP_CTS_MAX_SKEW TOP_CTS_MAX_SLEW TOP_HOLD_MARGIN TOP_ROUTED_HOLD_MARGIN TOP_SETUP_MARGIN
@@ -244,9 +273,12 @@ $(eval $(call top_layout_stage,11_trim,11_shift,$(TOP_FLOW)/trim_hold.tcl tools/
 # top-corners: the fill of the final stage took 1.8 ps of hold from the
 # ECO's last view, and sign-off's own extraction read 1.7 ps less setup than
 # make top-corners on the layout of b787ec9.
-# up to six rounds: with four, the last round's edits went untimed and left
-# one shift-mode hold path at +4.0 ps against the +5 ps margin
-TOP_PORT_ROUNDS ?= 6
+# Up to eight rounds, and the last round's edits timed once more (the view
+# that the stage's log ends with): with four, the last round's edits went
+# untimed and left one shift-mode hold path at +4.0 ps against the +5 ps
+# margin; with six, the sixth round left 12 endpoints under each target on
+# commit 3b4eaf4's layout.
+TOP_PORT_ROUNDS ?= 8
 TOP_PORT_SETUP_PS ?= 15
 TOP_PORT_HOLD_PS ?= 9
 TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:120 shift:TT:min:60 shift:FF:min:40
@@ -264,14 +296,14 @@ TOP_PORT_SLEW_SHARE ?= 0.9
 TOP_PORT_SLEW_LIMIT_PS ?= 320
 $(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl $(TOP_FLOW)/extract_spef.tcl \
   scripts/port_eco.py scripts/port_eco_rounds.py \
-  tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_trim.odb FORCE
+  tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_trim.odb $(TOP_GATE_LIBS) FORCE
 	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_PORT_ROUNDS) $(TOP_PORT_SETUP_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS) $(TOP_PORT_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS))
 $(TOP_BUILD)/11_ports.odb: $(TOP_BUILD)/11_ports.stamp
 	python3 scripts/port_eco_rounds.py --input $(TOP_BUILD)/11_trim.odb --output $@ --dir $(TOP_PORT_DIR) \
 	  --facts-tool "$(subst -threads $(TOP_THREADS),-threads $(TOP_PORT_THREADS),$(TOP_LAYOUT_TOOL))" \
 	  --edit-tool "$(TOP_LAYOUT_TOOL)" --slew-tool "$(TOP_SLEW_TOOL)" --facts-in-signoff-timer --slew-share $(TOP_PORT_SLEW_SHARE) \
 	  --slew-limit-ps $(TOP_PORT_SLEW_LIMIT_PS) --rounds $(TOP_PORT_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
-	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_corner_libs,$(corner))") \
+	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_timing_libs,$(corner))") \
 	  --setup-ps $(TOP_PORT_SETUP_PS) --hold-ps $(TOP_PORT_HOLD_PS) || { rm -f $<; exit 1; }
 top-ports: $(TOP_BUILD)/11_ports.odb
 
@@ -305,9 +337,6 @@ ci-top: top-synth
 # make top-modes TOP_MODE_STAGE=7_place (placement parasitics)
 TOP_MODE_STAGE ?= 7_place
 TOP_MODE_RUNS ?= func:SS shift:SS shift:FF
-top_corner_libs = $(foreach vt,$(TOP_VT_TAGS),$(foreach kind,AO OA SIMPLE,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
-	$(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz) $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
-	$(TOP_PARTITION_ABSTRACT)/eap_partition_$(1).lib
 top-modes: $(TOP_BUILD)/$(TOP_MODE_STAGE).odb
 	$(foreach run,$(TOP_MODE_RUNS),TOP_MODE=$(word 1,$(subst :, ,$(run))) \
 	TOP_LIBS="$(call top_corner_libs,$(word 2,$(subst :, ,$(run))))" \
@@ -332,14 +361,14 @@ TOP_CORNER_JOBS ?= 4
 TOP_CORNER_THREADS ?= 3
 TOP_JUDGE_SETUP_PS ?= 10
 TOP_JUDGE_HOLD_PS ?= 5
-top_corner_command = TOP_MODE=$(1) TOP_CORNER_NAME=$(2) TOP_LIBS="$(call top_corner_libs,$(2))" \
+top_corner_command = TOP_MODE=$(1) TOP_CORNER_NAME=$(2) TOP_LIBS="$(call top_timing_libs,$(2))" \
 	TOP_CORNER_REPORT=$(TOP_CORNER_DIR)/$(1)_$(2) TOP_CORNER_DEF=$(TOP_BUILD)/$(TOP_TIMING_STAGE).def \
 	TOP_CORNER_SPEF=$(TOP_CORNER_DIR)/extracted.spef \
 	$(TOP_SLEW_TOOL) $(TOP_FLOW)/corner_timing.tcl > $(TOP_CORNER_DIR)/$(1)_$(2).log 2>&1
 TOP_CORNER_JUDGE = python3 scripts/judge_corners.py --setup-ps $(TOP_JUDGE_SETUP_PS) --hold-ps $(TOP_JUDGE_HOLD_PS) \
 	--modes "$(TOP_CORNER_MODES)" --corners "$(TOP_CORNER_CORNERS)"
 .PHONY: top-corners top-corners-selftest
-top-corners: $(TOP_BUILD)/$(TOP_TIMING_STAGE).odb
+top-corners: $(TOP_BUILD)/$(TOP_TIMING_STAGE).odb $(TOP_GATE_LIBS)
 	rm -rf $(TOP_CORNER_DIR) && mkdir -p $(TOP_CORNER_DIR)
 	TOP_EXTRACT_DEF=$(TOP_BUILD)/$(TOP_TIMING_STAGE).def TOP_EXTRACT_SPEF=$(TOP_CORNER_DIR)/extracted.spef \
 	  $(TOP_SLEW_TOOL) $(TOP_FLOW)/extract_spef.tcl > $(TOP_CORNER_DIR)/extract.log 2>&1

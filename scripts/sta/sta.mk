@@ -8,11 +8,14 @@ STA_PARTITION_SIGNOFF ?= build/signoff/eap_partition
 STA_TOP_SIGNOFF ?= build/signoff/bittern_eap
 STA_PARTITION_COPIES := $(foreach index,0 1 2 3 4 5 6 7,u_partition$(index))
 
-# Liberty of one corner: every threshold voltage of the kit, and the register file
+# Liberty of one corner: every threshold voltage of the kit, and the register
+# file; the sequential cells from the run-time copies without the clock gates'
+# condition, as sign-off reads them (ungated_libs, flow/top/top.mk)
 STA_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-sta_libs = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO OA SIMPLE,$(STA_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(STA_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(STA_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+sta_libs = $(call ungated_libs,$(foreach vt,RVT LVT SLVT,$(foreach kind,AO OA SIMPLE,$(STA_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(STA_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(STA_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)) \
   $(if $(STA_SELFTEST_NOMACRO),,$(STA_LIB_DIR)/fakeregfile_128x64.lib)
+STA_GATE_LIBS := $(filter $(GATE_LIB_DIR)/%,$(foreach corner,SS FF,$(call sta_libs,$(corner))))
 
 # LEF views of every master that a level places
 STA_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -102,7 +105,7 @@ endef
 
 # Setup at the slow corner and hold at the fast one, in every mode. The
 # shift session at the fast corner also times the group boundaries.
-STA_SESSION_INPUTS = $(STA_NETLISTS) scripts/sta/flat_timing.tcl scripts/sta/judge.py $(wildcard constraints/*.sdc)
+STA_SESSION_INPUTS = $(STA_NETLISTS) scripts/sta/flat_timing.tcl scripts/sta/judge.py $(wildcard constraints/*.sdc) $(STA_GATE_LIBS)
 define sta_mode_rules
 $(STA_OUT)/$(1)_SS.rpt: $(STA_SESSION_INPUTS) $(filter %.spef,$(call sta_spef,SS))
 	$$(call sta_session,$(1),SS,setup,$$@,,$(call sta_spef,SS))
