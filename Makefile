@@ -214,7 +214,7 @@ SIGNOFF_PARTITION_CHECKS := scan-shift-partition reset-sim-partition \
 SIGNOFF_TOP_CHECKS := scan-shift-top scan-shift-selftest \
   reset-sim-top reset-sim-selftest bist-gates-top bist-gates-selftest \
   shift-ir-top shift-ir-selftest check-budgets check-budgets-selftest \
-  check-bumps check-bumps-selftest flat-timing shift-hold shares sta-selftest
+  check-bumps check-bumps-selftest flat-timing shift-hold shares sta-selftest ungate-liberty-selftest
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_PARTITION_CHECKS="$(SIGNOFF_PARTITION_CHECKS)" \

@@ -36,6 +36,7 @@ top_job=$!
 step lock-design-bench-coverage-mutants-top signoff run signoff/bittern_eap.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/bittern_eap
 step lock-design-bench-coverage-mutants-partition signoff run signoff/eap_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff/eap_partition
 step reset-skew bash tests/run_reset_skew.sh
+step liberty-copy-selftest make ungate-liberty-selftest
 step partition-through-global-placement make gpl-partition
 step partition-equivalence make equivalence-partition
 step partition-early make early-partition
