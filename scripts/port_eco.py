@@ -27,6 +27,11 @@ Two kinds of edit, judged against every session at once:
   timer) list over their share of the limit, a repeater after the driver,
   halfway to the load farthest from it.
 
+With triggers under the targets (a dead band), an endpoint is edited only
+once it falls under its trigger, and then brought to the target: an edit's
+delay is a median's, a few picoseconds off the cell's own, and without the
+band the rounds trade setup and hold on the same paths back and forth.
+
 A cell's delay at a corner, on a path of one side (setup paths take late
 delays, hold paths early ones), where no path showed it is taken from the median
 of its master there, over the hold cells of every path of the facts. Writes one edit a
@@ -94,12 +99,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--setup-ps", type=float, required=True, help="setup target at the setup sessions")
     parser.add_argument("--hold-ps", type=float, required=True, help="hold target at the hold sessions")
+    parser.add_argument("--setup-trigger-ps", type=float,
+                        help="edit for setup only an endpoint under this (default: the setup target)")
+    parser.add_argument("--hold-trigger-ps", type=float,
+                        help="edit for hold only an endpoint under this (default: the hold target)")
     parser.add_argument("--edits", required=True, help="file that gets the edits")
     parser.add_argument("--slew", help="slew facts of sign-off's timer")
     parser.add_argument("--repeater", default="BUFx6f_ASAP7_75t_R", help="cell of the slew repeaters")
     parser.add_argument("facts", nargs="+")
     args = parser.parse_args()
 
+    if args.setup_trigger_ps is None:
+        args.setup_trigger_ps = args.setup_ps
+    if args.hold_trigger_ps is None:
+        args.hold_trigger_ps = args.hold_ps
+    if args.setup_trigger_ps > args.setup_ps or args.hold_trigger_ps > args.hold_ps:
+        sys.exit("port eco: a trigger lies above its target")
     if os.path.exists(args.edits):
         os.remove(args.edits)
     sessions = [Session(path) for path in args.facts]
@@ -273,7 +288,7 @@ def main():
     for setup in setups:
         for end in sorted(setup.ends, key=lambda e: get(setup, e)):
             need = args.setup_ps - get(setup, end)
-            if need <= 0:
+            if need <= 0 or get(setup, end) >= args.setup_trigger_ps:
                 continue
             cells = [(inst, master) for inst, master, _ in setup.cells[end]
                      if inst.startswith(("hold", "port_hold")) and (master in DELAY_CELLS or master.startswith("BUF"))
@@ -334,7 +349,7 @@ def main():
     inserted = set()
     for hold in holds:
         for end in sorted(hold.ends, key=lambda e: get(hold, e)):
-            if end in inserted or get(hold, end) >= args.hold_ps:
+            if end in inserted or get(hold, end) >= args.hold_trigger_ps:
                 continue
             needs = {}
             for h in holds:

@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--slew-limit-ps", type=float, default=320.0)
     parser.add_argument("--setup-ps", type=float, required=True)
     parser.add_argument("--hold-ps", type=float, required=True)
+    parser.add_argument("--setup-trigger-ps", type=float, help="port_eco.py's trigger (default: the target)")
+    parser.add_argument("--hold-trigger-ps", type=float, help="port_eco.py's trigger (default: the target)")
     args = parser.parse_args()
 
     libs = dict(entry.split("=", 1) for entry in args.libs)
@@ -112,6 +114,8 @@ def main():
     def decide(round_folder, files, slew, edits):
         done = subprocess.run([sys.executable, str(Path(__file__).with_name("port_eco.py")),
                                "--setup-ps", str(args.setup_ps), "--hold-ps", str(args.hold_ps),
+                               *(["--setup-trigger-ps", str(args.setup_trigger_ps)] if args.setup_trigger_ps is not None else []),
+                               *(["--hold-trigger-ps", str(args.hold_trigger_ps)] if args.hold_trigger_ps is not None else []),
                                "--edits", str(edits), *slew, *map(str, files)], capture_output=True, text=True)
         (round_folder / "decide.log").write_text(done.stdout + done.stderr)
         lines = (done.stdout + done.stderr).splitlines()
