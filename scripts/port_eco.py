@@ -30,7 +30,10 @@ Two kinds of edit, judged against every session at once:
 With triggers under the targets (a dead band), an endpoint is edited only
 once it falls under its trigger, and then brought to the target: an edit's
 delay is a median's, a few picoseconds off the cell's own, and without the
-band the rounds trade setup and hold on the same paths back and forth.
+band the rounds trade setup and hold on the same paths back and forth. For
+the same reason a setup pair may be bound to a least gain: two swaps that
+exchange an HB1 and an HB4 on one path were predicted to gain 1.2 ps at SS
+and lost 1.0 ps.
 
 A cell's delay at a corner, on a path of one side (setup paths take late
 delays, hold paths early ones), where no path showed it is taken from the median
@@ -103,6 +106,8 @@ def main():
                         help="edit for setup only an endpoint under this (default: the setup target)")
     parser.add_argument("--hold-trigger-ps", type=float,
                         help="edit for hold only an endpoint under this (default: the hold target)")
+    parser.add_argument("--pair-min-gain-ps", type=float, default=0.0,
+                        help="least gain at the setup session's corner of a setup swap pair (default 0)")
     parser.add_argument("--edits", required=True, help="file that gets the edits")
     parser.add_argument("--slew", help="slew facts of sign-off's timer")
     parser.add_argument("--repeater", default="BUFx6f_ASAP7_75t_R", help="cell of the slew repeaters")
@@ -195,7 +200,7 @@ def main():
                         d_down = {c: table[(new_down, c)] - now[down][c] for c in corners}
                         d_up = {c: table[(new_up, c)] - now[up][c] for c in corners}
                         gain = -(d_down[setup.view] + d_up[setup.view])
-                        if gain <= 0:
+                        if gain <= max(0.0, args.pair_min_gain_ps):
                             continue
                         fits = True
                         for other in users[down] | users[up]:

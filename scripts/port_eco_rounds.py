@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--hold-ps", type=float, required=True)
     parser.add_argument("--setup-trigger-ps", type=float, help="port_eco.py's trigger (default: the target)")
     parser.add_argument("--hold-trigger-ps", type=float, help="port_eco.py's trigger (default: the target)")
+    parser.add_argument("--pair-min-gain-ps", type=float, help="port_eco.py's least gain of a setup pair (default 0)")
     args = parser.parse_args()
 
     libs = dict(entry.split("=", 1) for entry in args.libs)
@@ -116,6 +117,7 @@ def main():
                                "--setup-ps", str(args.setup_ps), "--hold-ps", str(args.hold_ps),
                                *(["--setup-trigger-ps", str(args.setup_trigger_ps)] if args.setup_trigger_ps is not None else []),
                                *(["--hold-trigger-ps", str(args.hold_trigger_ps)] if args.hold_trigger_ps is not None else []),
+                               *(["--pair-min-gain-ps", str(args.pair_min_gain_ps)] if args.pair_min_gain_ps is not None else []),
                                "--edits", str(edits), *slew, *map(str, files)], capture_output=True, text=True)
         (round_folder / "decide.log").write_text(done.stdout + done.stderr)
         lines = (done.stdout + done.stderr).splitlines()

@@ -309,7 +309,7 @@ top-ports: $(TOP_BUILD)/11_ports.odb
 
 # Settling rounds of the port ECO on its output, with a dead band: an endpoint
 # is edited only once it falls under TOP_SETTLE_SETUP_PS of setup or
-# TOP_SETTLE_HOLD_PS of hold, and is then brought to the port ECO's targets.
+# TOP_SETTLE_HOLD_PS of hold, and is then brought to the targets.
 # On commit eaafbd2's flow the port ECO's eight rounds traded setup and hold
 # on the counter/meter returns back and forth (shift hold at FF, worst of each
 # round from the third: 3.1, 3.4, 0.5, 2.4, 2.6, 1.9 ps; 3.5 ps after the
@@ -317,22 +317,30 @@ top-ports: $(TOP_BUILD)/11_ports.odb
 # lay up to 3 ps off the cell's own on those paths, so a path that one round
 # brought to one target by two or three swaps fell under the other in the
 # next. The band lies over the closing margins by what the final stage's
-# fill takes (about 2 ps of hold) and a swap's error.
+# fill takes (about 2 ps of hold) and a swap's error. Hold edits keep
+# TOP_SETTLE_SETUP_TARGET_PS of setup, 3 ps over its margin, since these
+# sessions now read setup as sign-off does: with the port ECO's 15 ps, three
+# settling rounds on that layout left a counter/meter return at +4.3 ps of
+# hold with 37.7 ps of setup, where an HB1 swapped for an HB2 costs about 25 ps
+# at SS. A setup pair must gain TOP_SETTLE_PAIR_GAIN_PS, over the error of
+# two swaps (about 2 ps each at SS).
 TOP_SETTLE_ROUNDS ?= 3
 TOP_SETTLE_SETUP_PS ?= 12
 TOP_SETTLE_HOLD_PS ?= 7.5
+TOP_SETTLE_SETUP_TARGET_PS ?= 13
+TOP_SETTLE_PAIR_GAIN_PS ?= 3
 TOP_SETTLE_DIR = $(TOP_BUILD)/port_settle
 $(TOP_BUILD)/11_settle.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl $(TOP_FLOW)/extract_spef.tcl \
   scripts/port_eco.py scripts/port_eco_rounds.py \
   tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_ports.odb $(TOP_GATE_LIBS) FORCE
-	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_SETTLE_ROUNDS) $(TOP_SETTLE_SETUP_PS) $(TOP_SETTLE_HOLD_PS) $(TOP_PORT_SETUP_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS) $(TOP_PORT_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS))
+	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_SETTLE_ROUNDS) $(TOP_SETTLE_SETUP_PS) $(TOP_SETTLE_HOLD_PS) $(TOP_SETTLE_SETUP_TARGET_PS) $(TOP_SETTLE_PAIR_GAIN_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS) $(TOP_PORT_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS))
 $(TOP_BUILD)/11_settle.odb: $(TOP_BUILD)/11_settle.stamp
 	python3 scripts/port_eco_rounds.py --input $(TOP_BUILD)/11_ports.odb --output $@ --dir $(TOP_SETTLE_DIR) \
 	  --facts-tool "$(subst -threads $(TOP_THREADS),-threads $(TOP_PORT_THREADS),$(TOP_LAYOUT_TOOL))" \
 	  --edit-tool "$(TOP_LAYOUT_TOOL)" --slew-tool "$(TOP_SLEW_TOOL)" --facts-in-signoff-timer --slew-share $(TOP_PORT_SLEW_SHARE) \
 	  --slew-limit-ps $(TOP_PORT_SLEW_LIMIT_PS) --rounds $(TOP_SETTLE_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
 	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_timing_libs,$(corner))") \
-	  --setup-ps $(TOP_PORT_SETUP_PS) --hold-ps $(TOP_PORT_HOLD_PS) \
+	  --setup-ps $(TOP_SETTLE_SETUP_TARGET_PS) --hold-ps $(TOP_PORT_HOLD_PS) --pair-min-gain-ps $(TOP_SETTLE_PAIR_GAIN_PS) \
 	  --setup-trigger-ps $(TOP_SETTLE_SETUP_PS) --hold-trigger-ps $(TOP_SETTLE_HOLD_PS) || { rm -f $<; exit 1; }
 top-settle: $(TOP_BUILD)/11_settle.odb
 
