@@ -153,7 +153,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
 	$(6) $$(call $(if $(5),TOP_CORNER_STAGE,TOP_STAGE),$(if $(2),$(TOP_BUILD)/$(2).odb),$$@,$(firstword $(3))) || { rm -f $$<; exit 1; }
 endef
 
-.PHONY: top-synth top-settle top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
+.PHONY: top-synth top-floorplan top-grid top-gpl top-place top-groute top-pictures top-ir \
 	place-top early-top ci-top top-modes budgets-top check-bumps check-bumps-selftest top-cts top-shift \
 	top-route top-eco final-top check-budgets check-budgets-selftest
 
@@ -202,16 +202,19 @@ export TOP_FILL_CELLS
 top_corner_libs = $(foreach vt,$(TOP_VT_TAGS),$(foreach kind,AO OA SIMPLE,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz) $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
 	$(TOP_PARTITION_ABSTRACT)/eap_partition_$(1).lib
-# The sessions that time the top as sign-off does (the port ECO's, make
-# top-corners, flat timing) read the kit's sequential Liberty through run-time
-# copies without the clock gates' condition on their clock arc, as sign-off
-# reads it (scripts/ungate_liberty.py). With the kit's files OpenROAD's timer
-# passes no edge through a gate whose SE is held at 1, which in shift is every
-# gate, and the port budgets count from another register: on the trim stage
-# of commit 3b4eaf4's flow the engine returns read up to 2.7 ps more shift
-# hold at FF than with the copies, and 13,137 more endpoints, scan links
-# behind the gates, came under 40 ps (the worst at +10.0 ps). The layout
-# stages before the port ECO keep the kit's files.
+# The sessions that judge the top as sign-off does (make top-corners, flat
+# timing) read the kit's sequential Liberty through run-time copies without
+# the clock gates' condition on their clock arc, as sign-off reads it
+# (scripts/ungate_liberty.py). With the kit's files OpenROAD's timer passes no
+# edge through a gate whose SE is held at 1, which in shift is every gate, and
+# the port budgets count from another register: on the trim stage of commit
+# 3b4eaf4's flow the engine returns read up to 2.7 ps more shift hold at FF
+# than with the copies, and 13,137 more endpoints, scan links behind the
+# gates, came under 40 ps (the worst at +10.0 ps). The layout stages, the port
+# ECO among them, keep the kit's files: the port ECO on the copies, with up
+# to eight rounds and settling rounds after them (commits eaafbd2 to 516c631,
+# runs/top-layout.rst), ended at +10.2 ps setup and +4.3 ps shift hold at
+# best, no better than on the kit's files.
 GATE_LIB_DIR := build/liberty
 $(GATE_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/ungate_liberty.py
 	@mkdir -p $(dir $@)
@@ -273,12 +276,11 @@ $(eval $(call top_layout_stage,11_trim,11_shift,$(TOP_FLOW)/trim_hold.tcl tools/
 # top-corners: the fill of the final stage took 1.8 ps of hold from the
 # ECO's last view, and sign-off's own extraction read 1.7 ps less setup than
 # make top-corners on the layout of b787ec9.
-# Up to eight rounds, and the last round's edits timed once more (the view
+# Up to six rounds, and the last round's edits timed once more (the view
 # that the stage's log ends with): with four, the last round's edits went
 # untimed and left one shift-mode hold path at +4.0 ps against the +5 ps
-# margin; with six, the sixth round left 12 endpoints under each target on
-# commit 3b4eaf4's layout.
-TOP_PORT_ROUNDS ?= 8
+# margin.
+TOP_PORT_ROUNDS ?= 6
 TOP_PORT_SETUP_PS ?= 15
 TOP_PORT_HOLD_PS ?= 9
 TOP_PORT_SESSIONS ?= func:SS:max:150 func:TT:min:60 func:FF:min:40 shift:SS:min:120 shift:TT:min:60 shift:FF:min:40
@@ -296,55 +298,19 @@ TOP_PORT_SLEW_SHARE ?= 0.9
 TOP_PORT_SLEW_LIMIT_PS ?= 320
 $(TOP_BUILD)/11_ports.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl $(TOP_FLOW)/extract_spef.tcl \
   scripts/port_eco.py scripts/port_eco_rounds.py \
-  tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_trim.odb $(TOP_GATE_LIBS) FORCE
+  tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_trim.odb FORCE
 	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_PORT_ROUNDS) $(TOP_PORT_SETUP_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS) $(TOP_PORT_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS))
 $(TOP_BUILD)/11_ports.odb: $(TOP_BUILD)/11_ports.stamp
 	python3 scripts/port_eco_rounds.py --input $(TOP_BUILD)/11_trim.odb --output $@ --dir $(TOP_PORT_DIR) \
 	  --facts-tool "$(subst -threads $(TOP_THREADS),-threads $(TOP_PORT_THREADS),$(TOP_LAYOUT_TOOL))" \
 	  --edit-tool "$(TOP_LAYOUT_TOOL)" --slew-tool "$(TOP_SLEW_TOOL)" --facts-in-signoff-timer --slew-share $(TOP_PORT_SLEW_SHARE) \
 	  --slew-limit-ps $(TOP_PORT_SLEW_LIMIT_PS) --rounds $(TOP_PORT_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
-	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_timing_libs,$(corner))") \
+	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_corner_libs,$(corner))") \
 	  --setup-ps $(TOP_PORT_SETUP_PS) --hold-ps $(TOP_PORT_HOLD_PS) || { rm -f $<; exit 1; }
 top-ports: $(TOP_BUILD)/11_ports.odb
 
-# Settling rounds of the port ECO on its output, with a dead band: an endpoint
-# is edited only once it falls under TOP_SETTLE_SETUP_PS of setup or
-# TOP_SETTLE_HOLD_PS of hold, and is then brought to the targets.
-# On commit eaafbd2's flow the port ECO's eight rounds traded setup and hold
-# on the counter/meter returns back and forth (shift hold at FF, worst of each
-# round from the third: 3.1, 3.4, 0.5, 2.4, 2.6, 1.9 ps; 3.5 ps after the
-# last): a swap takes the new cell's delay from its master's median, which
-# lay up to 3 ps off the cell's own on those paths, so a path that one round
-# brought to one target by two or three swaps fell under the other in the
-# next. The band lies over the closing margins by what the final stage's
-# fill takes (about 2 ps of hold) and a swap's error. Hold edits keep
-# TOP_SETTLE_SETUP_TARGET_PS of setup, 3 ps over its margin, since these
-# sessions now read setup as sign-off does: with the port ECO's 15 ps, three
-# settling rounds on that layout left a counter/meter return at +4.3 ps of
-# hold with 37.7 ps of setup, where an HB1 swapped for an HB2 costs about 25 ps
-# at SS. A setup pair must gain TOP_SETTLE_PAIR_GAIN_PS, over the error of
-# two swaps (about 2 ps each at SS).
-TOP_SETTLE_ROUNDS ?= 3
-TOP_SETTLE_SETUP_PS ?= 12
-TOP_SETTLE_HOLD_PS ?= 7.5
-TOP_SETTLE_SETUP_TARGET_PS ?= 13
-TOP_SETTLE_PAIR_GAIN_PS ?= 3
-TOP_SETTLE_DIR = $(TOP_BUILD)/port_settle
-$(TOP_BUILD)/11_settle.stamp: $(TOP_FLOW)/port_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/slew_facts.tcl $(TOP_FLOW)/extract_spef.tcl \
-  scripts/port_eco.py scripts/port_eco_rounds.py \
-  tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_ports.odb $(TOP_GATE_LIBS) FORCE
-	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_SETTLE_ROUNDS) $(TOP_SETTLE_SETUP_PS) $(TOP_SETTLE_HOLD_PS) $(TOP_SETTLE_SETUP_TARGET_PS) $(TOP_SETTLE_PAIR_GAIN_PS) $(TOP_PORT_HOLD_PS) $(TOP_PORT_SESSIONS) $(TOP_PORT_JOBS) $(TOP_PORT_THREADS) $(TOP_PORT_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS))
-$(TOP_BUILD)/11_settle.odb: $(TOP_BUILD)/11_settle.stamp
-	python3 scripts/port_eco_rounds.py --input $(TOP_BUILD)/11_ports.odb --output $@ --dir $(TOP_SETTLE_DIR) \
-	  --facts-tool "$(subst -threads $(TOP_THREADS),-threads $(TOP_PORT_THREADS),$(TOP_LAYOUT_TOOL))" \
-	  --edit-tool "$(TOP_LAYOUT_TOOL)" --slew-tool "$(TOP_SLEW_TOOL)" --facts-in-signoff-timer --slew-share $(TOP_PORT_SLEW_SHARE) \
-	  --slew-limit-ps $(TOP_PORT_SLEW_LIMIT_PS) --rounds $(TOP_SETTLE_ROUNDS) --jobs $(TOP_PORT_JOBS) --threads $(TOP_PORT_THREADS) \
-	  --sessions "$(TOP_PORT_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_timing_libs,$(corner))") \
-	  --setup-ps $(TOP_SETTLE_SETUP_TARGET_PS) --hold-ps $(TOP_PORT_HOLD_PS) --pair-min-gain-ps $(TOP_SETTLE_PAIR_GAIN_PS) \
-	  --setup-trigger-ps $(TOP_SETTLE_SETUP_PS) --hold-trigger-ps $(TOP_SETTLE_HOLD_PS) || { rm -f $<; exit 1; }
-top-settle: $(TOP_BUILD)/11_settle.odb
 
-$(eval $(call top_layout_stage,12_final,11_settle,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
+$(eval $(call top_layout_stage,12_final,11_ports,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
 
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb
