@@ -640,6 +640,51 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - every view read back; each Liberty view within 3.21 ps (top) and 1.42 ps (partition) of a timing run; self-test passes
+   * - 4ab894b, ``make all`` on a new machine; ``signoff run signoff/eap_partition.toml -j 8 --release``
+     - partition, whole sign-off
+     - +12.5 (SS)
+     - 0
+     - +11.2 (FF)
+     - --
+     - 0 judged markers
+     - 2,817.1 (cells)
+     - **SIGNOFF PASS**, 29 checks, record 20 of 20; every recorded figure repeats
+   * - eaafbd2, ``make final-top`` (port ECO timed on the Liberty copies, eight rounds; trial)
+     - top, port ECO
+     - +12.4 (func SS)
+     - 0
+     - +3.5 (shift FF)
+     - --
+     - 0 router markers
+     - --
+     - view after the last round's edits; the rounds traded setup and hold on the counter/meter returns (worst shift hold 0.5 to 4.5 ps from round 2)
+   * - 46d7a98, ``make final-top`` (three settling rounds on that output; trial), ``make top-corners``
+     - top, each mode at each corner
+     - +10.2 (func SS)
+     - 0
+     - +9.6 (func FF), +4.3 (shift FF)
+     - --
+     - 0 router markers
+     - --
+     - judged on the Liberty copies, as sign-off times; shift hold 0.7 ps under the margin
+   * - 516c631, ``make final-top`` (settling rounds with a 13 ps setup target; trial)
+     - top, port ECO
+     - +7.5 (func SS)
+     - 0
+     - +4.3 (shift FF)
+     - --
+     - 0 router markers
+     - --
+     - view after the last round's edits; setup under the margin; not adopted, the flow went back to 3b4eaf4's (93393cc)
+   * - 93393cc, ``make final-top`` (3b4eaf4's layout rebuilt on a new machine), ``make top-corners``, ``make shares``
+     - top, each mode at each corner
+     - +10.6 (func, capture, bist SS)
+     - 0
+     - +9.9 (func FF), +4.3 (shift FF)
+     - --
+     - 0 router markers
+     - 13,187.6 (top cells)
+     - port ECO rounds as at 3b4eaf4 (430 to 33 edits); judged on the Liberty copies, shift hold 0.7 ps under the margin, as sign-off read; shares as at 3b4eaf4
 
 Records
 -------
@@ -651,7 +696,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, a useful-skew trial at its context registers, and release 1.1 laid out again (``top-layout.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, a useful-skew trial at its context registers, release 1.1 laid out again, and sign-off's clock gates with the port ECO on a true view (``top-layout.rst``)
 - Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, the release run of release 1.0, the release runs of release 1.1, and the record of the top laid out again (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

@@ -1,6 +1,16 @@
 Partition sign-off
 ==================
 
+Release run on a new machine
+----------------------------
+
+The build folder was empty on 2026-12-23 (a new machine). ``make all`` at commit 4ab894b rebuilt the partition from synthesis (8 threads, about a minute with its abstract), then ``signoff run signoff/eap_partition.toml -j 8 --release`` ran beside the top's layout, 18:48 to 19:06: **SIGNOFF PASS eap_partition**, 29 checks passed, record among them (20 of 20 figures within 2%); frozen, antenna, rebuilt, levels and faults do not apply. Every recorded figure repeats as in the run below: setup +12.5 ps (SS), hold +11.2 ps (FF), cell area 2,817.1 um2, 13,941 synthesized cells, 29,672 timed endpoints, 13.00 mW. The own checks on the rebuilt partition (``make scan-shift-partition reset-sim-partition bist-gates-partition shift-ir-partition check-floorplan-final``) gave the same results: the first four pass, the floorplan rules fail on utilization alone (53.3%).
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS eap_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 1.1 laid out again: no context output hold budget
 ----------------------------------------------------------
 
