@@ -649,7 +649,7 @@ The placer's own buffering is turned off: in two rounds it left chains of buffer
 Port paths after routing
 ------------------------
 
-The engines leave 350 ps of the cycle inside the top, and a port's delay counts from the reference register's late clock arrival while the capturing register takes its early one, with no reconvergence credit on a port path: the 5% derates take about 50 ps of setup at the slow corner and 28 ps of hold at the fast one. The delay cells that the fast corner's hold asks for on the engine-response inputs cost 2.2 to 2.5 times as much at the slow corner, so these paths have a narrow window between the two. From the clock tree on, each stage reads the constraints on its own wires once the tree stands: the clock tree stage on the placement estimate, global route again on the routed and evened tree, and the ECO stages on extraction, so that repair counts the budgets from the register that those wires put nearest the mean, as sign-off chooses it on its extraction. A session that loads both corners counts the budgets from another register than sign-off's sessions of one corner, so the routed top closes its port paths in a port ECO stage of its own: each mode and corner is timed in a session of its own (setup at SS; hold at SS, TT and FF, in ``func`` and in ``shift``), and on the paths short of the setup target the cells that hold repair put there are swapped for smaller delay cells or taken out, and on those short of the hold target one of those cells is swapped for a larger one, or where none will do a delay cell is put before the endpoint, until every session holds +15 ps of setup and +9 ps of hold, 5 and 4 ps over the closing margins. These sessions read the kit's Liberty files. ``make top-corners`` and the flat timing read the kit's sequential Liberty without the clock gates' condition on their clock arc, as sign-off reads it: with the kit's files OpenROAD's timer passes no edge through a gate that ``scan_en`` holds open, so in ``shift`` the registers behind the gates go untimed and the budgets count from another register, and the port ECO's view of the engine returns' shift hold reads up to a few picoseconds more than sign-off's. Each round also times slew in OpenROAD's timer, which sign-off uses, and puts a repeater halfway along each net with a pin over 90% of the kit's 320 ps limit: on a 173 um net the layout tool's timer read 210 ps where sign-off read 329 ps. Port buffers stay at their ports.
+The engines leave 350 ps of the cycle inside the top, and a port's delay counts from the reference register's late clock arrival while the capturing register takes its early one, with no reconvergence credit on a port path: the 5% derates take about 50 ps of setup at the slow corner and 28 ps of hold at the fast one. The delay cells that the fast corner's hold asks for on the engine-response inputs cost 2.2 to 2.5 times as much at the slow corner, so these paths have a narrow window between the two. From the clock tree on, each stage reads the constraints on its own wires once the tree stands: the clock tree stage on the placement estimate, global route again on the routed and evened tree, and the ECO stages on extraction, so that repair counts the budgets from the register that those wires put nearest the mean, as sign-off chooses it on its extraction. A session that loads both corners counts the budgets from another register than sign-off's sessions of one corner, so the routed top closes its port paths in a port ECO stage of its own: each mode and corner is timed in a session of its own (setup at SS; hold at SS, TT and FF, in ``func`` and in ``shift``), and on the paths short of the setup target the cells that hold repair put there are swapped for smaller delay cells or taken out, and on those short of the hold target one of those cells is swapped for a larger one, or where none will do a delay cell is put before the endpoint, until every session holds +15 ps of setup and +9 ps of hold, 5 and 4 ps over the closing margins. These sessions read the kit's Liberty files. ``make top-corners`` and the flat timing read the kit's sequential Liberty without the clock gates' condition on their clock arc, as sign-off reads it: with the kit's files OpenROAD's timer passes no edge through a gate that ``scan_en`` holds open, so in ``shift`` the registers behind the gates go untimed and the budgets count from another register, and the port ECO's view of the engine returns' shift hold reads up to a few picoseconds more than sign-off's. Each round also times slew in OpenROAD's timer, which sign-off uses, and puts a repeater halfway along each net with a pin over 90% of the kit's 320 ps limit: on a 173 um net the layout tool's timer read 210 ps where sign-off read 329 ps. Port buffers stay at their ports. A swap's cost taken from its master's median is a few picoseconds off the cell's own, and the ladder's steps are 5 to 10 ps at FF, so the rounds leave some engine returns under the hold target. One margin ECO round follows them: on the Liberty copies, each endpoint still under either target in any mode (setup at SS, hold at FF) is timed with each delay cell or buffer of its path that drives only the next pin swapped in turn for each other delay cell and buffer of the same rows, in either threshold voltage, with the extracted wires kept. For each endpoint it makes the swap that meets both targets in every session and leaves the most slack on the side that was not short, and it puts a repeater on each net with a pin over 95% of the slew limit. The swapped cells alone move in legalisation, and only their nets are routed again.
 
 Clocking and scan
 =================

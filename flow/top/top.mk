@@ -309,8 +309,43 @@ $(TOP_BUILD)/11_ports.odb: $(TOP_BUILD)/11_ports.stamp
 	  --setup-ps $(TOP_PORT_SETUP_PS) --hold-ps $(TOP_PORT_HOLD_PS) || { rm -f $<; exit 1; }
 top-ports: $(TOP_BUILD)/11_ports.odb
 
+# Margin ECO (margin_eco.py): one round of cell swaps on the endpoints still
+# under the port ECO's targets, each candidate swap timed in sign-off's
+# extractor and timer with the wires kept, one mode at one corner a session
+# (swap_facts.tcl), and the swaps made in the port ECO's edit session. The
+# port ECO's rounds left four counter/meter returns at +4.3 to +4.6 ps of
+# shift hold at FF in sign-off's sessions (layout of commit 3b4eaf4), 0.7 ps
+# under the closing margin, where setup at SS had 30 to 44 ps: their delay
+# cells come in steps of 5 to 10 ps at FF, and a swap's cost taken from a
+# master's median was off by about 2 ps. The masters may take each other's
+# place: the hold ladder and the buffers of the same rows, in both threshold
+# voltages, which puts finer steps between the ladder's. The sessions read the
+# Liberty copies that sign-off reads (ungate_liberty.py). A net with a pin
+# over TOP_MARGIN_SLEW_SHARE of the kit's limit at SS takes a repeater, as in
+# the port ECO: sign-off's electrical check read 386 ps at a load buffer on
+# the layout of commit 3b4eaf4, whose port ECO had left that net after its
+# last slew session.
+TOP_MARGIN_SLEW_SHARE ?= 0.95
+TOP_MARGIN_SETUP_PS ?= 15
+TOP_MARGIN_HOLD_PS ?= 9
+TOP_MARGIN_SESSIONS ?= func:SS:max capture:SS:max bist:SS:max func:FF:min shift:FF:min capture:FF:min bist:FF:min
+TOP_MARGIN_MASTERS ?= $(foreach cell,HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4 BUFx4f BUFx5,$(foreach vt,R L,$(cell)_ASAP7_75t_$(vt)))
+TOP_MARGIN_JOBS ?= 4
+TOP_MARGIN_DIR = $(TOP_BUILD)/margin_eco
+$(TOP_BUILD)/11_margin.stamp: $(TOP_FLOW)/swap_facts.tcl $(TOP_FLOW)/port_edit.tcl $(TOP_FLOW)/extract_spef.tcl \
+  scripts/margin_eco.py tools/layout.tcl $(TOP_COMMON) $(TOP_BUILD)/11_ports.odb FORCE
+	$(call top_stamp,$(filter-out FORCE,$^),$(TOP_SETTINGS) $(TOP_MARGIN_SETUP_PS) $(TOP_MARGIN_HOLD_PS) $(TOP_MARGIN_SESSIONS) $(TOP_MARGIN_MASTERS) $(TOP_MARGIN_SLEW_SHARE) $(TOP_PORT_SLEW_LIMIT_PS) $(TOP_GATE_LIBS))
+$(TOP_BUILD)/11_margin.odb: $(TOP_BUILD)/11_margin.stamp $(TOP_GATE_LIBS)
+	python3 scripts/margin_eco.py --input $(TOP_BUILD)/11_ports.odb --output $@ --dir $(TOP_MARGIN_DIR) \
+	  --timer-tool "$(TOP_SLEW_TOOL)" --edit-tool "$(TOP_LAYOUT_TOOL)" --jobs $(TOP_MARGIN_JOBS) \
+	  --sessions "$(TOP_MARGIN_SESSIONS)" $(foreach corner,SS TT FF,--libs "$(corner)=$(call top_timing_libs,$(corner))") \
+	  --masters "$(TOP_MARGIN_MASTERS)" --slew-share $(TOP_MARGIN_SLEW_SHARE) --slew-limit-ps $(TOP_PORT_SLEW_LIMIT_PS) \
+	  --repeater BUFx6f_ASAP7_75t_R --setup-ps $(TOP_MARGIN_SETUP_PS) --hold-ps $(TOP_MARGIN_HOLD_PS) > $(TOP_BUILD)/11_margin.log 2>&1 \
+	  || { rm -f $<; tail -n 20 $(TOP_BUILD)/11_margin.log; exit 1; }
+	tail -n 30 $(TOP_BUILD)/11_margin.log
+top-margin: $(TOP_BUILD)/11_margin.odb
 
-$(eval $(call top_layout_stage,12_final,11_ports,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
+$(eval $(call top_layout_stage,12_final,11_margin,$(TOP_FLOW)/final.tcl tools/layout.tcl $(TOP_COMMON),$(TOP_PARTITION_GDS),1,))
 
 top-floorplan: $(TOP_BUILD)/3_strip.odb
 top-grid: $(TOP_BUILD)/4_grid.odb
