@@ -4,20 +4,20 @@ bittern_eap,bench_late_results,0
 bittern_eap,bench_results_per_kilocycle,6000
 bittern_eap,bench_steady_from_ns,5763
 bittern_eap,bench_steady_to_ns,7763
-bittern_eap,cell_area_um2,13187.6
+bittern_eap,cell_area_um2,13188.5
 bittern_eap,core_area_um2,129827
 bittern_eap,die_area_um2,130138
 bittern_eap,excepted_endpoints,14090
 bittern_eap,exceptions,26
-bittern_eap,hold_slack_ns,0.004306
+bittern_eap,hold_slack_ns,0.008595
 bittern_eap,max_delays_ns,1
 bittern_eap,multicycles,19
 bittern_eap,period_ns,1
-bittern_eap,power_mw,130.057
-bittern_eap,setup_slack_ns,0.010644
+bittern_eap,power_mw,130.058
+bittern_eap,setup_slack_ns,0.012265
 bittern_eap,synth_cells,47512
 bittern_eap,timed_endpoints,218890
-bittern_eap,wire_length_um,1.4492e+06
+bittern_eap,wire_length_um,1.44921e+06
 eap_partition,bench_cycles,13073
 eap_partition,bench_late_results,0
 eap_partition,bench_results_per_kilocycle,6000
