@@ -685,6 +685,42 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - 0 router markers
      - 13,187.6 (top cells)
      - port ECO rounds as at 3b4eaf4 (430 to 33 edits); judged on the Liberty copies, shift hold 0.7 ps under the margin, as sign-off read; shares as at 3b4eaf4
+   * - 8afd915, ``signoff run signoff/bittern_eap.toml -j 11 --release`` (stopped at 20 min)
+     - top, whole sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - electrical 21 of 25: 386.4 ps of slew at ``load_slew121344/A`` (SS) against 320 ps; the layout of 3b4eaf4 could not pass
+   * - 8939ba0, ``make top-margin``, ``make final-top``, ``make top-corners``, ``make shares``
+     - top, margin ECO
+     - +12.3 (func, capture, bist SS)
+     - 0
+     - +9.9 (func FF), +8.6 (shift FF)
+     - --
+     - 0 router markers
+     - 13,188.5 (top cells)
+     - 29 swaps timed before they were made, one slew repeater; within the closing margins in every mode and corner; hold buffers top 2.79%, chip 5.98%
+   * - a8c3a11, ``signoff run signoff/bittern_eap.toml --only placement,routing,power,slack,electrical -j 3 --record``
+     - top, record
+     - +12.27 (SS)
+     - 0
+     - +8.60 (shift FF)
+     - --
+     - --
+     - 13,188.5 (cells)
+     - SIGNOFF PARTIAL, 5 passed (electrical 25 of 25, slack 96 of 96); 8 figures written
+   * - a8c3a11, ``make flat-timing shift-hold STA_TOP_SIGNOFF=build/signoff/top_record``
+     - chip, flat
+     - +12.3 (SS)
+     - 0
+     - +9.9 (func FF), +5.1 (shift FF)
+     - --
+     - --
+     - --
+     - both pass; shift hold into the lockup latches +59.9 to +67.6 ps
 
 Records
 -------
@@ -696,7 +732,7 @@ Records
 - Top placement and global route (``top-placement.rst``)
 - Top early sign-off (``top-early-signoff.rst``)
 - Top clock tree, first trial (``top-clock-tree-trial.rst``)
-- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, a useful-skew trial at its context registers, release 1.1 laid out again, and sign-off's clock gates with the port ECO on a true view (``top-layout.rst``)
-- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, the release run of release 1.0, the release runs of release 1.1, and the record of the top laid out again (``top-signoff.rst``)
+- Top layout: clock tree, routing, ECO and GDS; the rebuild with signals from M2 and scan_clk0 balanced; the slow-corner ECO trial; the rebuild with the long wires planned, the repeater lines and the budget view; the port ECO; the trials of smaller partition hold budgets; the partitions' clock after routing and the tree trials on fitted wire values; where the partition's area goes, a useful-skew trial at its context registers, release 1.1 laid out again, sign-off's clock gates with the port ECO on a true view, and the margin ECO (``top-layout.rst``)
+- Top sign-off runs: the first whole run, the second, stopped before its constraint audits ended, the audits alone on the new top, the third, which ended in 2 h 8 min, the fourth on the port ECO's layout, the runs of ``make signoff``, flat timing against the top's registers, the release run of release 1.0, the release runs of release 1.1, the record of the top laid out again, and the runs on the margin ECO's layout (``top-signoff.rst``)
 - Mutation check (``mutants.rst``)
 - Protocol models (``protocol-models.rst``)

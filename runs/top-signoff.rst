@@ -420,3 +420,28 @@ shift       +164.2       +4.3         ``counter0_rsp_data[37]`` into the return 
 
 capture and bist equal func. Every path meets its constraint; setup holds the +10 ps closing margin, and shift hold at FF misses the +5 ps margin by 0.7 ps on four counter/meter returns (+4.3 to +4.6 ps), where ``make top-corners`` reads +5.4 ps. The port ECO's sixth and last round had left 12 endpoints under its 9 ps hold target, and its edits were not timed again. The top's whole sign-off run on this layout, with or without the release bars, has not run.
 
+
+The layout of 3b4eaf4 under the release bars, and the margin ECO's layout (commit 8939ba0)
+------------------------------------------------------------------------------------------
+
+A whole run with the release bars on the layout of 3b4eaf4 (commit 8afd915, ``-j 11``, from 00:32 on 2026-12-24) failed its electrical check, 21 of 25: the slew at ``load_slew121344/A`` read 386.4 ps at SS in each mode against the kit's 320 ps, on a 37 fF net driven by a BUFx2. Its other checks up to gatesim passed (slack 96 of 96, LVS, corners, power). It was stopped at 20 minutes, since that layout could no longer pass; the margin ECO (``top-layout.rst``) puts a repeater on that net and closes the shift hold margin.
+
+Record of the margin ECO's layout. ``signoff run signoff/bittern_eap.toml --only placement,routing,power,slack,electrical -j 3 --record --out build/signoff/top_record``, 02:19 to 02:52 on 2026-12-24, beside the release run below. A first try at ``-j 4`` was stopped by the machine's memory (the kernel ended its process when both runs extracted at once); the second ran with its processes marked to go first. Placement, power, electrical (25 of 25), slack (96 of 96) and routing passed; **SIGNOFF PARTIAL**, 8 figures written to ``runs/signoff.csv`` (commit a8c3a11): cell area 13,188.5 um2, wire length 1.449e6 um, 130.06 mW, setup +12.27 ps, hold +8.60 ps.
+
+Sign-off's sessions on this layout, worst of each (ps):
+
+=========== ============ ============ ============================================================
+Mode        Setup, SS    Hold, FF     Worst path
+=========== ============ ============ ============================================================
+func        +12.27       +9.95        ``counter0_rsp_data[43]`` into the return crossbar (setup)
+shift       +164.2       +8.60        ``counter0_rsp_data[26]`` into the return crossbar (hold)
+=========== ============ ============ ============================================================
+
+capture and bist equal func. Every mode holds the closing margins (+10 ps setup, +5 ps hold), and ``make top-corners`` reads the same figures.
+
+Own checks on this layout, at commits 8939ba0 and a8c3a11, 2026-12-24, beside the release run below:
+
+- ``make scan-shift-top``: 144 chains of 167 to 477 flops, 4 shift clocks, 0 failed; ``make reset-sim-top``: 52 of 52 judged outputs pass; ``make bist-gates-top``: 24 macros pass and each planted fault flags its own macro; ``make check-budgets``: 11 of 11 groups, 50 to 205 ps to spare.
+- ``make flat-timing shift-hold STA_TOP_SIGNOFF=build/signoff/top_record`` (the record run's export): setup +12.3 ps (SS), hold +9.9 ps (FF) outside shift and +5.1 ps in shift (``u_partition1`` into ``lookup_spine_key[167]``); hold into and out of the lockup latches +59.9 to +67.6 ps at FF. Both pass.
+- ``make shift-ir-top``: 24.67 mW in shift (10.59 mW of cells, 14.08 mW of partitions), drop at 1.25x 0.119% (VDD) and 0.124% (VSS) at the top, 0.168% and 0.170% with the partition's; limits 2.5% and 3%. Pass.
+- ``make views``: every view read back; each Liberty view within 3.21 ps of a timing run at the top and 1.42 ps at the partition (tolerance 5 ps). ``make integration-notes`` rewrote the timing and scan tables for this layout.
