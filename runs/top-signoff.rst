@@ -445,3 +445,4 @@ Own checks on this layout, at commits 8939ba0 and a8c3a11, 2026-12-24, beside th
 - ``make flat-timing shift-hold STA_TOP_SIGNOFF=build/signoff/top_record`` (the record run's export): setup +12.3 ps (SS), hold +9.9 ps (FF) outside shift and +5.1 ps in shift (``u_partition1`` into ``lookup_spine_key[167]``); hold into and out of the lockup latches +59.9 to +67.6 ps at FF. Both pass.
 - ``make shift-ir-top``: 24.67 mW in shift (10.59 mW of cells, 14.08 mW of partitions), drop at 1.25x 0.119% (VDD) and 0.124% (VSS) at the top, 0.168% and 0.170% with the partition's; limits 2.5% and 3%. Pass.
 - ``make views``: every view read back; each Liberty view within 3.21 ps of a timing run at the top and 1.42 ps at the partition (tolerance 5 ps). ``make integration-notes`` rewrote the timing and scan tables for this layout.
+- ``make views-selftest``: every broken copy fails on its fault. CI in a clean clone of commit ab6835d with an empty HOME: 10 passed, 0 failed, in 15 min 16 s.
