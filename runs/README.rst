@@ -721,6 +721,15 @@ Each row is one run of the flow, named by the commit it ran on and the make targ
      - --
      - --
      - both pass; shift hold into the lockup latches +59.9 to +67.6 ps
+   * - 8939ba0, ``signoff run signoff/bittern_eap.toml -j 10 --release``
+     - top, whole sign-off
+     - +12.27 (SS)
+     - 0
+     - +8.60 (shift FF)
+     - --
+     - 0 judged markers
+     - 13,189 (cells)
+     - **SIGNOFF PASS**, 30 checks, record 21 of 21, 4 h 30 min; IR 0.480% / 0.534% at 130.06 mW
 
 Records
 -------

@@ -446,3 +446,5 @@ Own checks on this layout, at commits 8939ba0 and a8c3a11, 2026-12-24, beside th
 - ``make shift-ir-top``: 24.67 mW in shift (10.59 mW of cells, 14.08 mW of partitions), drop at 1.25x 0.119% (VDD) and 0.124% (VSS) at the top, 0.168% and 0.170% with the partition's; limits 2.5% and 3%. Pass.
 - ``make views``: every view read back; each Liberty view within 3.21 ps of a timing run at the top and 1.42 ps at the partition (tolerance 5 ps). ``make integration-notes`` rewrote the timing and scan tables for this layout.
 - ``make views-selftest``: every broken copy fails on its fault. CI in a clean clone of commit ab6835d with an empty HOME: 10 passed, 0 failed, in 15 min 16 s.
+
+Release run on the margin ECO's layout. ``signoff run signoff/bittern_eap.toml -j 10 --release`` in a worktree of commit 8939ba0 with a copy of the build folder, 01:36 to 06:05 on 2026-12-24: **SIGNOFF PASS bittern_eap**, 30 passed; not applicable: frozen, antenna, rebuilt, faults. 16,171 s (4 h 30 min), within the 5 h target; the four constraint audits set the length (sdc 43 of 43 at 16,171 s, constrained 33 of 33, exceptions 3 of 3, clocks 29 of 29). Electrical 25 of 25, slack 96 of 96 (+12.27 ps setup, +8.60 ps hold), IR 0.480% (VDD) and 0.534% (VSS) at 130.06 mW, LVS, DRC, routing, gatesim 24 of 24, coverage 100% / 100%, mutants 96.7% / 100%, and record 21 of 21: every figure within its tolerance of ``runs/signoff.csv`` as it stood at 8939ba0 (the record of 3b4eaf4's layout; the record run above renewed it on this layout while the run went on, and the run's own figures equal that record's: setup 0.012265 ns, hold 0.008595 ns, cell area 13,189 um2, 130.06 mW). Timed endpoints, which the record run did not write, read 219,660 against the recorded 218,890.

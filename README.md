@@ -4,7 +4,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 
 ![The routed top, signal layers M2 to M7: the eight partitions in the south row, the spine above them with the crossbars at mid-spine, the context strip along the south edge (the layout of commit 8939ba0)](runs/pictures/bittern_eap.png)
 
-**Release 1.1, laid out again: the partition signed off with the release bars on its layout (commit 2b581df); the top's layout of commit 8939ba0 recorded and within its closing margins, its whole release run under way.** The RTL is frozen at commit 0675044 with the release 1.1 repairs: the request queues drop or move a head that is not granted in the cycle in which its wait reaches `MAX_WAIT` at the end of that cycle and take a push in a cycle in which their head leaves, and each partition samples `mbist_mode` through two registers. On these layouts every figure that release 1.0 met is met again or better: hold buffers are 7.84% of the partition's cell area, 2.79% of the top's and 5.98% of the chip's (release 1.0: 9.49%, 4.62%, 7.67%), the partition's utilization is 53.31% (53.55%), and the top holds the closing margins in sign-off's sessions and in `make top-corners` (+12.3 ps setup at SS, +9.9 ps hold at FF, +8.6 ps in shift). The flow reaches them through the top's scan chains, which keep each clock gate's flops together, the partition's context outputs without a hold budget, port budgets counted from the register that each stage's own wires put nearest the mean, a port ECO that keeps cell delays by corner and side, and a margin ECO after it that times each swap in sign-off's extractor and timer before making it (`runs/top-layout.rst`). Top whole sign-off with the release bars: under way on this layout (commit ab6835d, from 01:36 on 2026-12-24); every check that has reported passed (electrical 25 of 25, slack 96 of 96, IR, LVS, DRC, gatesim 24 of 24, coverage, mutants), and the four constraint audits had not ended when this was written. Open: the end of the top's release run, the partition's utilization (53.31% against 52% +- 0.5) and one surviving top mutant. Every figure below comes from the runs of 2026-12-23 and 2026-12-24 on these layouts unless its last column names another; `runs/` has the records.
+**Release 1.1, laid out again: both levels signed off with the release bars on their current layouts, the partition's of commit 2b581df and the top's of commit 8939ba0.** The RTL is frozen at commit 0675044 with the release 1.1 repairs: the request queues drop or move a head that is not granted in the cycle in which its wait reaches `MAX_WAIT` at the end of that cycle and take a push in a cycle in which their head leaves, and each partition samples `mbist_mode` through two registers. On these layouts every figure that release 1.0 met is met again or better: hold buffers are 7.84% of the partition's cell area, 2.79% of the top's and 5.98% of the chip's (release 1.0: 9.49%, 4.62%, 7.67%), the partition's utilization is 53.31% (53.55%), and the top holds the closing margins in sign-off's sessions and in `make top-corners` (+12.3 ps setup at SS, +9.9 ps hold at FF, +8.6 ps in shift). The flow reaches them through the top's scan chains, which keep each clock gate's flops together, the partition's context outputs without a hold budget, port budgets counted from the register that each stage's own wires put nearest the mean, a port ECO that keeps cell delays by corner and side, and a margin ECO after it that times each swap in sign-off's extractor and timer before making it (`runs/top-layout.rst`). Top whole sign-off with the release bars: **SIGNOFF PASS** (30 checks, record 21 of 21; sdc 43 of 43, constrained 33 of 33, exceptions 3 of 3, clocks 29 of 29, electrical 25 of 25, slack 96 of 96, LVS, DRC, gatesim 24 of 24, coverage 100% / 100%, mutants 96.7% / 100%). Open: the partition's utilization (53.31% against 52% +- 0.5) and one surviving top mutant. Every figure below comes from the runs of 2026-12-23 and 2026-12-24 on these layouts unless its last column names another; `runs/` has the records.
 
 ## Targets against results
 
@@ -19,12 +19,12 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Partition outline (goal) | 7,250 um2 | 7,249.9 um2, frozen at RTL freeze | 310d227, partition release run |
 | Partition utilization | 52% +- 0.5 | 53.31% (cells and macros over the core; 53.55% at release 1.0) | 8939ba0, `make shares` |
 | Partition static IR drop at measured power, each register file at 1.5 mW | 0.4% | 0.251% at 13.00 mW | 310d227, partition release run |
-| Top static IR drop at measured power, each partition at its own run's 13.01 mW | 2.0% | passed (2 of 2) in the release run under way; its figures are read from the run's report once it ends; 0.48% (VDD), 0.53% (VSS) at 129.8 mW on release 1.1's first layout | ab6835d, top release run |
-| Top whole sign-off, release bars | SIGNOFF PASS | under way on this layout (commit ab6835d, from 01:36 on 2026-12-24); every check that has reported passed (electrical 25 of 25, slack 96 of 96, IR, LVS, DRC, gatesim 24 of 24, coverage, mutants), and the four constraint audits had not ended when this was written | ab6835d, top release run (`signoff run signoff/bittern_eap.toml -j 10 --release`, layout of 8939ba0) |
-| Top slew, capacitance, port buffers (sign-off's electrical check) | within limits | 25 of 25 (a repeater from the margin ECO took the one slew over the limit, 386 ps, off the layout of 3b4eaf4) | a8c3a11, top record run; ab6835d, top release run |
+| Top static IR drop at measured power, each partition at its own run's 13.01 mW | 2.0% | 0.480% (VDD), 0.534% (VSS) at 130.06 mW | 8939ba0, top release run |
+| Top whole sign-off, release bars | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, record 21 of 21; sdc 43 of 43, constrained 33 of 33, exceptions 3 of 3, clocks 29 of 29, electrical 25 of 25, slack 96 of 96, LVS, DRC, gatesim 24 of 24, coverage 100% / 100%, mutants 96.7% / 100%) | 8939ba0, top release run (`signoff run signoff/bittern_eap.toml -j 10 --release`, layout of 8939ba0) |
+| Top slew, capacitance, port buffers (sign-off's electrical check) | within limits | 25 of 25 (a repeater from the margin ECO took the one slew over the limit, 386 ps, off the layout of 3b4eaf4) | a8c3a11, top record run; 8939ba0, top release run |
 | Top setup / hold, sign-off's sessions (each mode at each corner, real partition views) | 0 ps; closing margins +10 ps setup, +5 ps hold | +12.3 ps setup (SS, func, capture, bist); hold +9.9 ps (FF, func, capture, bist), +8.6 ps (FF, shift); slack 96 of 96 items | a8c3a11, top record run (`signoff run signoff/bittern_eap.toml --only placement,routing,power,slack,electrical --record`); the same in the release run |
 | Top setup / hold, `make top-corners` | closing margins +10 ps setup, +5 ps hold | +12.3 ps setup (SS, func, capture, bist), +9.9 ps hold (FF, func, capture, bist), +8.6 ps hold (FF, shift); judged on the Liberty copies, as sign-off reads them | 8939ba0, `make top-corners` |
-| Top whole sign-off run's time | 5 h | not known for this layout: the release run was under way; 4 h 42 min with 12 cores on release 1.1's first layout, where the four constraint audits set its length | ab6835d, top release run |
+| Top whole sign-off run's time | 5 h | 4 h 30 min (16,171 s) with 10 cores, where the four constraint audits set its length | 8939ba0, top release run |
 | Top router markers | 0 | 0 (every port ECO round and the margin ECO checked) | 8939ba0, layout |
 | Top outline (goal) | 130,140 um2 | 130,137.7 um2, frozen at RTL freeze | a8c3a11, top record run |
 | Top cells without fill and taps | (spine repair kept to what is left) | 79,618 (84,702 at release 1.0, 88,572 on release 1.1's first layout) | 8939ba0, `make shares` |
@@ -41,17 +41,16 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Synthesized cells, partition / top | 72,000 / 54,000 | 13,941 / 47,512 | 310d227 and a73cba9, partition and top release runs |
 | Flat timing across both levels | met | met: setup +12.3 ps (SS), hold +9.9 ps (FF), shift hold +5.1 ps (FF) | a8c3a11, `make flat-timing` on the record run's export |
 | Hold in shift across group boundaries (FF, flat) | met | +59.9 to +67.6 ps into the lockup latches | a8c3a11, `make shift-hold` |
-| Hand-off views: Liberty against a timing run of the routed level, each corner | within 5 ps | top within 3.21 ps, partition within 1.42 ps; every view read back | ab6835d's layouts, `make views` |
+| Hand-off views: Liberty against a timing run of the routed level, each corner | within 5 ps | top within 3.21 ps, partition within 1.42 ps; every view read back | 8939ba0, `make views` on these layouts |
 | `make signoff` from a clean checkout | about 6.5 h | not run for release 1.1 (its steps were run one by one, above); 4 h 51 min at release 1.0 | 5ce2dbf, release run of release 1.0 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`, with the long-wire plan, the port budgets and the port paths after routing), the interface contract with the cases that it had left open, the design review (findings 1 to 25), the protocol models, the RTL (frozen at 0675044), the self-checking testbench with 100% line and branch coverage and the tests of the release 1.1 repairs, constraints for all four modes at both levels, the partition's whole sign-off with the release bars on its current layout, the top's layout to GDS with its long wires planned and every partition port budget held, the top's setup and hold in every mode and corner within the closing margins in sign-off's sessions and by `make top-corners`, the hold-buffer shares at every level, scan shift, four-state reset and BIST on the final netlists, flat timing and the hold across the group boundaries, functional and shift IR, the bump plan, the port budgets, the integration notes and their generated tables (regenerated on these layouts), the hand-off views of both levels (rebuilt on these layouts by `make views`: each Liberty view within 3.21 ps of a timing run at the top and 1.42 ps at the partition, every view read back, and `make views-selftest` passes), the proof of the scan ports' multicycle paths (the chain trace), and CI with coverage at both levels.
+Closed: the specification (`doc/`, with the long-wire plan, the port budgets and the port paths after routing), the interface contract with the cases that it had left open, the design review (findings 1 to 25), the protocol models, the RTL (frozen at 0675044), the self-checking testbench with 100% line and branch coverage and the tests of the release 1.1 repairs, constraints for all four modes at both levels, the partition's whole sign-off with the release bars on its current layout, the top's whole sign-off with the release bars on its current layout, the top's layout to GDS with its long wires planned and every partition port budget held, the top's setup and hold in every mode and corner within the closing margins in sign-off's sessions and by `make top-corners`, the hold-buffer shares at every level, scan shift, four-state reset and BIST on the final netlists, flat timing and the hold across the group boundaries, functional and shift IR, the bump plan, the port budgets, the integration notes and their generated tables (regenerated on these layouts), the hand-off views of both levels (rebuilt on these layouts by `make views`: each Liberty view within 3.21 ps of a timing run at the top and 1.42 ps at the partition, every view read back, and `make views-selftest` passes), the proof of the scan ports' multicycle paths (the chain trace), and CI with coverage at both levels.
 
 The port ECO's settling stage (`make top-settle`), which the layout no longer uses, runs at commit 516c631; `scripts/port_eco.py` keeps its options for it.
 
 Open:
-- The top's whole sign-off with the release bars on the layout of commit 8939ba0: the run (from commit ab6835d) had passed every check that had reported (electrical, slack, IR, LVS, DRC, gatesim, coverage, mutants) and was still in its four constraint audits when this was written.
 - The partition's utilization: 53.31% against 52% +- 0.5, from the delay cells of its 45 ps context input hold budget, so `make shares` and the floorplan rules held to the routed partition (`make check-floorplan-final`: 53.3% over the band of 44% to 52%, every other rule passes) fail (`signoff/pending`). The budget stands in for how late the partitions' registers reach their clock against the top's at the fast corner; the next step is a top tree whose branches to the four group muxes are alike in wire and cells.
 - One mutant over all modules survives at the top; `runs/mutants.rst` says why no output shows it.
 
