@@ -847,7 +847,7 @@ The self-checking testbench is written from this specification and the interface
      - the backlog clears through age drops, late bits against the model
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, engine model released up to 15 cycles late, then full load, and a context and a register access in the first accepted cycle
-     - status bit 3 and late bits in the unchecked window, alignment counter, no credit lost
+     - status bit 3 and late bits in the unchecked window, alignment counter, no credit lost, every partition's control, offset and ``MBIST_CTRL`` registers at their reset values after the reset though configured before it
    * - ``reg_reset``
      - ``reg_rst_n`` alone in mid-traffic and in mid-access, and an access at the first accepted edge
      - no acknowledge, core traffic unaffected

@@ -2319,6 +2319,22 @@ module bittern_eap_tb;
     check_counters(1'b1);
   endtask
 
+  // Reset values of the partition registers (interface, Partition registers): the
+  // control and offset words and MBIST_CTRL read 0 in every defined bit. The event
+  // counters are left out, since returns may count as soon as the core leaves reset.
+  task automatic check_partition_reset_values(string when);
+    string names [7] = '{"LOOKUP_CTRL", "COUNTER_CTRL", "KEY_OFFSET0", "KEY_OFFSET1",
+                         "KEY_OFFSET2", "KEY_OFFSET3", "INDEX_OFFSET"};
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int word = 0; word < 7; word++) begin
+        expect_register(partition_address(p, 12'(word)), 32'h0, config_mask(word),
+                        $sformatf("partition %0d %s %s", p, names[word], when));
+      end
+      expect_register(partition_address(p, MBIST_CTRL), 32'h0, MBIST_READ_MASK,
+                      $sformatf("partition %0d MBIST_CTRL %s", p, when));
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     int release_cycle;
@@ -2357,6 +2373,9 @@ module bittern_eap_tb;
     if (fabricated_count != ENGINES) begin
       fail("engines did not all return something after reset");
     end
+    // every partition's configuration and BIST registers read their reset values,
+    // though all were configured before the reset
+    check_partition_reset_values("after core reset in mid-traffic");
 
     // full load again once configured
     configure_all();
@@ -3623,7 +3642,7 @@ module bittern_eap_tb;
       "contention": begin max_cycles = 20000; run_contention(); end
       "slow_engines": begin max_cycles = 20000; run_slow_engines(); end
       "credit_stall": begin max_cycles = 40000; run_credit_stall(); end
-      "core_reset": begin max_cycles = 20000; run_core_reset(); end
+      "core_reset": begin max_cycles = 30000; run_core_reset(); end
       "reg_reset": begin max_cycles = 120000; run_reg_reset(); end
       "reset_phases": begin max_cycles = 40000; run_reset_phases(); end
       "config_change": begin max_cycles = 20000; run_config_change(); end
