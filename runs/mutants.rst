@@ -45,3 +45,12 @@ partition  30 of 30         20 of 20         (same runs)
 One survivor remains: address bit 6 stuck at 1 in the ``COUNTER_CTRL`` item of the register read decode. That comparison only feeds the select of the decode's default branch, and for the two addresses it affects (0x001 and 0x041) the default branch matches nothing, so no output changes. The proof did not settle within its time, so it stays a listed survivor.
 
 Weak points: the stale-queue counts assume expired heads move at one per cycle and port, which the interface does not state; the collision sessions assume the round-robin pointer moves on every grant; the run time leaves 6.7 s of margin.
+
+Faults from outside the draw
+----------------------------
+
+A wrong reset value of ``COUNTER_CTRL.field`` (``counter_field`` reset to 1 instead of 0 in ``partition_registers``) passed every bench run on the bench of commit 74cfe5d. The ``core_reset`` run configured all partitions, reset the core and configured them again, and read back only ``MAX_WAIT`` in between, so a reset value that the next configuration overwrites reached no checked output. With ``COUNTER_CTRL.enable`` at 0 after reset no counter/meter result is merged, so the register read is the only output that shows it.
+
+Since commit a248f57 the ``core_reset`` run reads ``LOOKUP_CTRL``, ``COUNTER_CTRL``, the five offset words and ``MBIST_CTRL`` of every partition after the reset and expects 0 in each defined bit (Bittern-EAP interface, Partition registers). ``signoff run --only design,bench`` on a copy with the fault: the run fails at both levels (``partition 0 COUNTER_CTRL after core reset in mid-traffic (0001) reads 00000100``); on the RTL as it is, all 12 runs pass. The CI run of a248f57 draws the same mutants as before: top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20, coverage 100% of lines and branches at both levels. The 12 runs took 24.4 s together, each run one after another on this machine.
+
+Weak point: the event counters' reset values are not read right after a reset, because returns may count as soon as the core leaves reset; they are checked only at the end of each run against the model's counts, within the model's tolerance where it allows one.
