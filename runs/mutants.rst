@@ -53,4 +53,6 @@ A wrong reset value of ``COUNTER_CTRL.field`` (``counter_field`` reset to 1 inst
 
 Since commit a248f57 the ``core_reset`` run reads ``LOOKUP_CTRL``, ``COUNTER_CTRL``, the five offset words and ``MBIST_CTRL`` of every partition after the reset and expects 0 in each defined bit (Bittern-EAP interface, Partition registers). ``signoff run --only design,bench`` on a copy with the fault: the run fails at both levels (``partition 0 COUNTER_CTRL after core reset in mid-traffic (0001) reads 00000100``); on the RTL as it is, all 12 runs pass. The CI run of a248f57 draws the same mutants as before: top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20, coverage 100% of lines and branches at both levels. The 12 runs took 24.4 s together, each run one after another on this machine.
 
+On the netlists, after ``make all`` at cd182c1 rebuilt both levels (the margin ECO made the same 29 swaps and one repeater as on the layout of 8939ba0): ``signoff run signoff/eap_partition.toml --only gatesim -j 4`` passed 24 of 24 in 933 s, and ``signoff run signoff/bittern_eap.toml --only gatesim -j 10`` passed 24 of 24 in 753 s. The ``core_reset`` run ended in cycle 22,453 with 0 errors from each of the four starts on the synthesized and the final netlists at both levels.
+
 Weak point: the event counters' reset values are not read right after a reset, because returns may count as soon as the core leaves reset; they are checked only at the end of each run against the model's counts, within the model's tolerance where it allows one.

@@ -14,7 +14,7 @@ Bittern-EAP is the engine access point of one switch pipe. Each of the pipe's ei
 | Late results, sustained load | 0 | 0 | a73cba9, top release run (sign-off bench) |
 | Request and return latency, no contention | 8 cycles each | 7 and 7 (asserted in the bench) | a73cba9, top release run (sign-off bench) |
 | A queue head past `MAX_WAIT`, a full queue whose head leaves, a return judged as `mbist_mode` rises (release 1.1 repairs) | as the interface gives | bench tests in `credit_stall` and `bist` pass; each failed on release 1.0's RTL | a73cba9, top release run (sign-off bench) |
-| Partition registers after a core reset in mid-traffic | reset values (interface, Partition registers) | every partition's control, offset and `MBIST_CTRL` words read 0 in `core_reset`; all 12 runs pass, and a copy with `COUNTER_CTRL.field` reset to 1 fails that run at both levels. Run on RTL only: the netlist runs (sign-off's gatesim) predate it | a248f57, `signoff run --only design,bench` at both levels and CI |
+| Partition registers after a core reset in mid-traffic | reset values (interface, Partition registers) | every partition's control, offset and `MBIST_CTRL` words read 0 in `core_reset`; all 12 runs pass, and a copy with `COUNTER_CTRL.field` reset to 1 fails that run at both levels. On the synthesized and final netlists of both levels (sign-off's gatesim) it passes from all four starts | a248f57, `signoff run --only design,bench` at both levels and CI; cd182c1, `signoff run --only gatesim` at both levels after `make all` |
 | Partition whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS (29 checks, record 20 of 20 within 2% of the figures that its record run wrote) | 310d227, partition release run (`signoff run signoff/eap_partition.toml -j 8 --release`, 13 min; layout of 2b581df, rebuilt byte for byte from 51c35e2); again at 4ab894b on a new machine after `make all` (18 min, every recorded figure the same) |
 | Partition setup / hold (sign-off, all modes) | 0 ps | +12.5 ps (SS) / +11.2 ps (FF) | 310d227, partition release run |
 | Partition outline (goal) | 7,250 um2 | 7,249.9 um2, frozen at RTL freeze | 310d227, partition release run |
